@@ -1,0 +1,184 @@
+========================
+Pesaro-WCB design review
+========================
+
+The plan was checked before design work by working concrete cases through
+it. Rows DR-1 to DR-13 are the faults shown then, and rows SR-1 to SR-6 come
+from a second reading of the plan. Each fix is part of the Pesaro-WCB
+specification and interface. Coverage marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A fully dirty ECC line is 16 rows of the 32-bit ``u_ecc_store``, so its
+       write-back holds the write data channel for 16 cycles (667 beats per
+       1000 cycles). An ECC fill returns four beats in four cycles without a
+       ready, while port 0 takes 32 bits a cycle.
+     - serious
+     - 512-bit fill and write-back registers in ``wcb_ecc_cache``, one fill
+       in flight.
+     - bench run test=workload (``write_beats_per_kcycle`` at least 888),
+       bench run test=ecc_errors (back-to-back ECC fills), planned
+   * - DR-2
+     - A master writes a full line, gets B and reads it back. The line was
+       closed at once and stands in the hazard table, so the read waits,
+       misses and takes far longer than 6 cycles.
+     - serious
+     - R2 looks up closed entries too, and a full hit on a closed entry does
+       not wait on the hazard table.
+     - bench run test=read_hit (``read_hit_latency_cycles`` at most 6),
+       planned
+   * - DR-3
+     - A reused entry reads the old line's byte enables, so a later
+       read-modify-write fills nothing and a read is taken as a full hit on
+       old data. A third beat to one row two cycles after the first misses a
+       single forwarding register.
+     - serious
+     - Beat-written flops cleared on allocation, two forwarding registers,
+       enables read in W3 and written in W4.
+     - bench run test=partial_rmw (reuse after a full line, rows r, s, r in
+       consecutive cycles), planned
+   * - DR-4
+     - A read miss is overtaken by a write that fills and evicts the same
+       line, so old data is checked against new check bytes. Thirty-three
+       reads to lines 512 B apart replace an ECC line whose read is still
+       outstanding.
+     - serious
+     - No entry is closed while a DRAM read of its line is outstanding. ECC
+       lines are pinned from the read command to its return.
+     - bench run test=evict_reads (read miss with a full-line write to the
+       line, 33 reads with a row-hit-first scheduler), Murphi line model,
+       planned
+   * - DR-5
+     - Two misses in consecutive cycles both take the free entry chosen
+       ahead, and the first write is lost after its B.
+     - serious
+     - The next free entry is chosen with the current choice masked out.
+     - bench run test=alloc, Murphi pipeline model, planned
+   * - DR-6
+     - A double error in a word that a partial write does not cover is
+       re-encoded with good check bytes, and a later read returns corrupt data
+       with OKAY.
+     - serious
+     - The word is written with poisoned check bytes and logged as POISON.
+     - bench run test=partial_rmw (double error under a read-modify-write,
+       then SLVERR on a read), planned
+   * - DR-7
+     - A full hit sends beat 0 while RREADY is low. The unpinned entry times
+       out, is evicted and reused, and beat 1 returns another line's data.
+     - serious
+     - Full hits copy their beats into their read-buffer line and pin the
+       entry until copied. No pin waits on RREADY.
+     - bench run test=read_hit (RREADY low past the idle timeout and a
+       flush), planned
+   * - DR-8
+     - ``rst_n`` alone in mid-transfer leaves the scheduler with half a line
+       and a read outstanding, and the fabric with half a burst.
+     - serious
+     - The fabric master and the scheduler are reset with ``rst_n``. A read
+       return with no outstanding tag is dropped and logged as STRAY.
+     - bench run test=reset_core (partners reset with it, stray return after
+       the reset), planned
+   * - DR-9
+     - Two single-bit errors in one ``clk`` cycle, sent as toggles to
+       ``clk_cfg``, cancel and are never counted.
+     - serious
+     - ``wcb_err_collect`` keeps saturating counts with the first error's log
+       fields, and ``wcb_csr`` collects them by request and acknowledge.
+     - bench run test=ecc_errors (stuck DRAM bit, two corrected errors a
+       cycle), planned
+   * - DR-10
+     - ``rst_cfg_n`` alone clears a toggle receiver while the sender's
+       toggle stays 1, so an error is logged that never happened, or one in
+       flight is lost.
+     - serious
+     - Each side clears its senders and receivers while the other is in
+       reset. A transfer in flight is dropped, as the interface states.
+     - bench run test=reset_cfg (each cycle of a transfer between the
+       clocks), planned
+   * - DR-11
+     - A reserved met4 track in five falls on at least 20 SRAM met4 pins
+       wherever the macros are placed.
+     - serious
+     - The reserved-track blockage covers the block outside the macro
+       footprints, with only via3 access onto macro pins inside them. Macro x
+       offsets keep the ring sides used for power between reserved tracks.
+     - routed-database rule audit, sign-off routing and LVS, planned
+   * - DR-12
+     - With scan flops, padding and taps the cells come to 45.5% of the
+       plan's core, not 44%.
+     - minor
+     - The core is sized from the measured area (3,039.68 x 1,898.56 um,
+       44.0% before synthesis).
+     - floorplan target script (starting utilization), planned
+   * - DR-13
+     - The read port's address pins sit partly on the far edges of each
+       macro, adding about 450 um of wire to the R2 to port 1 path of the
+       six-cycle hit.
+     - minor
+     - Budgeted in the R2 path, with tracks kept in the macro gaps.
+     - placed timing of the R2 to port 1 path, planned
+   * - SR-1
+     - ``rst_n`` discards dirty check bytes of lines already in DRAM, so
+       later reads check new data against old check bytes.
+     - serious
+     - A flush also writes back every dirty ECC line and reports completion
+       in ``STATUS.FLUSH_BUSY``. Lines written since the last completed flush
+       are undefined after ``rst_n`` until fully rewritten.
+     - bench run test=csr (flush completion), bench run test=reset_core
+       (flush, then ``rst_n``), planned
+   * - SR-2
+     - The hazard entry is released while its closed buffer entry is still
+       pinned, and a waiting write then finds the entry closed at W2.
+     - serious
+     - The buffer entry is freed and its hazard entry released in the same
+       cycle, once no pin remains. After the last beat is accepted, new reads
+       of the line wait instead of pinning.
+     - bench run test=evict_reads, planned
+   * - SR-3
+     - An ECC fill overtakes the write-back of the same ECC line and brings
+       back stale check bytes.
+     - serious
+     - A fill is not offered until any pending write-back of its line has
+       been fully accepted.
+     - bench run test=ecc_errors, Murphi line model, planned
+   * - SR-4
+     - An asynchronous reset of one domain changes flops that the other,
+       still running domain reads between its clock edges.
+     - serious
+     - Those flops take their domain's reset synchronously from the
+       synchronizer, so the paths stay timed. The added cycles are in the
+       minimum reset lengths.
+     - bench runs test=reset_core, test=reset_cfg and test=reset_both,
+       planned
+   * - SR-5
+     - Two reads with the same ID return a new value and then the old one,
+       when the younger full hit reads the buffer before the older partial
+       hit merges after a later write.
+     - serious
+     - A full hit is held before it reads the buffer while an older partial
+       hit with the same ID on that entry has not merged.
+     - bench run test=evict_reads, planned
+   * - SR-6
+     - A buffer row is read and written in the same cycle, which the SRAM
+       does not define.
+     - serious
+     - The two ports' rows are compared and one side is held a cycle.
+     - bench run test=alloc (the testbench's SRAM model flags the case),
+       planned
+
+Open risks
+==========
+
+Two risks were raised without a failing case. The clock insertion delay
+across a die this size is estimated at 3.4 to 3.9 ns against the 3.5 ns
+limit, and it is measured from the first clock tree. The north strip carries
+about 175 signals on 220 met3 tracks at its west end, an estimate that global
+routing of the first placement will confirm or refute.

@@ -1,0 +1,705 @@
+======================
+Pesaro-WCB interface
+======================
+
+Pesaro-WCB sits between the SoC fabric and the DRAM scheduler of the DDR3L
+controller. The fabric writes and reads through one AXI4 slave with 128-bit
+data. Writes are merged into 64-byte lines, check bytes are added, and whole
+lines go to the scheduler as line commands with four 128-bit data beats. Reads
+are served from the write buffer where every requested byte is buffered, and
+otherwise from DRAM with single-bit correction. Software configures the block
+and reads its error counters through an AXI4-Lite slave, which also raises the
+error interrupt.
+
+This document gives what can be seen at the ports and registers. The units,
+memories and pipelines behind them are described in the Pesaro-WCB
+specification, and the obligations on the blocks around it in the Pesaro-WCB
+integration notes.
+
+Conventions
+===========
+
+Every port is sampled and launched on the rising edge of its clock. A
+handshake takes place in the cycle at whose closing rising edge both valid and
+ready are high. Cycle numbers count rising edges of ``clk`` unless another
+clock is named. A valid signal, once asserted, is held with its payload stable
+until the handshake, except when the reset of its domain is asserted.
+Multi-bit fields are little-endian, and byte lane *n* of a 128-bit bus is bits
+8n+7 to 8n.
+
+Clocks, resets and test
+=======================
+
+These pins are on the south edge.
+
+============= === ===== ==========================================================
+Port          Dir Width Function
+============= === ===== ==========================================================
+``clk``       in  1     core clock, 75 MHz (13.333 ns), shift clock (20 MHz) in
+                        scan shift
+``clk_cfg``   in  1     AXI4-Lite clock, 37.5 MHz, divided from ``clk`` outside
+                        the block, rising edges on alternate rising edges of
+                        ``clk``
+``rst_n``     in  1     reset of the ``clk`` domain, active low
+``rst_cfg_n`` in  1     reset of the ``clk_cfg`` domain, active low
+``test_mode`` in  1     1 in test, selects ``clk`` for the ``clk_cfg`` domain and
+                        bypasses the reset synchronizers
+``scan_en``   in  1     scan shift enable, also the test enable of the clock gates
+``scan_in``   in  8     scan chain inputs
+``scan_out``  out 8     scan chain outputs
+============= === ===== ==========================================================
+
+In functional operation ``test_mode`` and ``scan_en`` must be held at 0. The
+scan chains are stitched during layout, so in the RTL ``scan_in`` is not read
+and ``scan_out`` is tied to 0. Outside scan shift the value of ``scan_out`` is
+not defined.
+
+Fabric AXI4 slave
+=================
+
+The AXI4 slave is clocked by ``clk`` and its pins are on the west edge.
+
+================ === ===== ===============================================
+Port             Dir Width Function
+================ === ===== ===============================================
+``axi_awvalid``  in  1     write address valid
+``axi_awready``  out 1     write address ready
+``axi_awid``     in  6     write ID
+``axi_awaddr``   in  32    write byte address
+``axi_awlen``    in  8     beats less one
+``axi_awsize``   in  3     bytes per beat, log2
+``axi_awburst``  in  2     burst type
+``axi_wvalid``   in  1     write data valid
+``axi_wready``   out 1     write data ready
+``axi_wdata``    in  128   write data
+``axi_wstrb``    in  16    byte strobes
+``axi_wlast``    in  1     last beat of the burst
+``axi_bvalid``   out 1     write response valid
+``axi_bready``   in  1     write response ready
+``axi_bid``      out 6     ID of the burst answered
+``axi_bresp``    out 2     write response
+``axi_arvalid``  in  1     read address valid
+``axi_arready``  out 1     read address ready
+``axi_arid``     in  6     read ID
+``axi_araddr``   in  32    read byte address
+``axi_arlen``    in  8     beats less one
+``axi_arsize``   in  3     bytes per beat, log2
+``axi_arburst``  in  2     burst type
+``axi_rvalid``   out 1     read data valid
+``axi_rready``   in  1     read data ready
+``axi_rid``      out 6     ID of the burst returned
+``axi_rdata``    out 128   read data
+``axi_rresp``    out 2     read response of the beat
+``axi_rlast``    out 1     last beat of the burst
+================ === ===== ===============================================
+
+The slave has no lock, cache, protection, QoS, region or user signals. Their
+values would not change its behaviour.
+
+Address map
+-----------
+
+============================== ======== ============================================
+Byte address                   Size     Use
+============================== ======== ============================================
+0x0000_0000 to 0x1BFF_FFFF     448 MB   data, readable and writable
+0x1C00_0000 to 0x1FFF_FFFF     64 MB    check bytes, not reachable (DECERR)
+0x2000_0000 to 0xFFFF_FFFF              not mapped (DECERR)
+============================== ======== ============================================
+
+The region is decided on the burst's start address. A data line is 64 bytes
+and is addressed by bits 28 to 6 of the byte address. The master must not
+issue a burst that crosses a 4 KB boundary. The outcome of such a burst is not
+defined.
+
+Bursts and responses
+--------------------
+
+INCR bursts of 1 to 256 beats and WRAP bursts of 2, 4, 8 or 16 beats are
+supported with any beat size up to 16 bytes, aligned or unaligned as AXI4
+allows. Each beat's address follows the AXI4 rules for its burst type and
+size. The beat's address selects the line (bits 28 to 6) and the 16-byte beat
+within it (bits 5 and 4).
+
+The following bursts are not supported. A write of this kind takes exactly
+AWLEN+1 data beats, writes nothing and is answered with the response shown. A
+read of this kind returns ARLEN+1 beats with that response and RDATA 0.
+
+=========================================================== ==========
+Burst                                                       Response
+=========================================================== ==========
+start address at or above 0x1C00_0000                       DECERR
+FIXED burst, or burst type 3                                SLVERR
+beat size above 16 bytes                                    SLVERR
+WRAP burst of another length, or with an unaligned address  SLVERR
+=========================================================== ==========
+
+DECERR is chosen over SLVERR where both apply.
+
+Writes
+------
+
+A write burst always takes exactly AWLEN+1 beats on W. WSTRB is used only on
+the byte lanes that the beat's address and size select, and the other lanes
+are ignored. A beat without a set strobe writes nothing. When WLAST is not set
+on the beat that AWLEN predicts, or is set on an earlier beat, the burst still
+takes AWLEN+1 beats, their data is written, and the response is SLVERR.
+
+AW and W may arrive in either order. WREADY can stay low until the burst's AW
+has been accepted, and the testbench must not rely on either order.
+
+B responses are returned in the order in which the bursts' AW handshakes took
+place, over all IDs. BID is the burst's AWID. A burst's B response is sent
+after every one of its beats has been merged into the write buffer. Writes and
+B responses do not wait on RREADY.
+
+Reads
+-----
+
+Each R beat returns the aligned 16-byte block that holds the beat's address.
+Only the byte lanes that the beat's address and ARSIZE select are defined, and
+the testbench must mask the others. RID is the burst's ARID, and RLAST is set
+on beat ARLEN+1.
+
+Each line that a burst touches is classified when the read is looked up:
+
+================ ==================================================================
+Class            Condition for the line
+================ ==================================================================
+full hit         every beat that the burst requests from the line has all 16 byte
+                 enables set in a write-buffer entry that holds the line
+partial hit      not a full hit, but some requested beat of the line has been
+                 written in such an entry
+miss             no requested beat of the line is in the write buffer
+================ ==================================================================
+
+A full hit is returned from the write buffer. A partial hit reads the line from
+DRAM and replaces the returned bytes by the entry's buffered bytes. A miss
+reads the line from DRAM. Data from DRAM is corrected when ``CTRL.ECC_CHECK`` is
+1. A line whose entry is closed and is not a full hit waits until the entry's
+line has been written to DRAM, and is then read as a miss.
+
+RRESP is given per beat:
+
+===================================================================== ==========
+Beat                                                                  RRESP
+===================================================================== ==========
+beat of an unsupported burst                                          as above
+a requested byte lies in a 64-bit word with an uncorrectable error    SLVERR
+(double-bit error or poisoned check bytes), and the requested bytes
+of that word are not all supplied by the write buffer
+every other beat                                                      OKAY
+===================================================================== ==========
+
+The data of a word reported with SLVERR is not defined. With
+``CTRL.ECC_CHECK`` at 0 the DRAM data is returned as read and every supported
+beat is OKAY.
+
+Bursts with the same ID are returned in the order of their AR handshakes.
+Bursts with different IDs can be returned in any order, but once a burst's
+first beat has been sent, every beat up to its RLAST is sent before a beat of
+any other burst. The block does not interleave read data.
+
+Full-hit latency
+----------------
+
+A read whose first line is a full hit returns its first beat with RVALID high
+in cycle 6 at the latest, when its AR handshake is cycle 0, RREADY is high
+and no other read is outstanding at the AR handshake. Write traffic and
+evictions do not delay it.
+
+The bound holds for open entries and for closed entries that are being
+written to DRAM. A closed entry serves full hits only until the scheduler
+accepts the last data beat of its line write (the ``sch_wlast`` handshake). A
+read whose AR handshake is three or more cycles before that handshake is
+served from the entry. A read whose AR handshake is in the same cycle or later
+waits until the line has been written and then reads it from DRAM. For a read
+whose AR handshake is one or two cycles earlier, either outcome is allowed.
+
+When a line is completed by the last beat of a burst, the block presents the
+last beat of the line's write no earlier than the fourth cycle after the
+burst's B response is first presented. With BREADY high, a full hit on that
+line whose AR handshake comes in the cycle after the B handshake is therefore
+always served from the entry. Lines completed earlier in a longer burst have
+no such guarantee.
+
+Throughput
+----------
+
+A stream of full-line writes to consecutive lines, starting on an eight-line
+boundary, is accepted at 888 W beats or more per 1000 cycles in steady state,
+when BREADY, ``sch_cmd_ready`` and ``sch_wready`` are held high. Every eight
+data lines (32 beats) share one ECC line write-back of four beats, so 32 data
+beats take 36 cycles on the scheduler's write data channel.
+
+DRAM scheduler interface
+========================
+
+The scheduler interface is clocked by ``clk`` and its pins are on the east
+edge.
+
+================== === ===== ===============================================
+Port               Dir Width Function
+================== === ===== ===============================================
+``sch_cmd_valid``  out 1     command valid
+``sch_cmd_ready``  in  1     command ready
+``sch_cmd_write``  out 1     1 for a line write, 0 for a line read
+``sch_cmd_addr``   out 23    line address, data or ECC region
+``sch_cmd_tag``    out 7     read tag, 0 on writes
+``sch_wvalid``     out 1     write data beat valid
+``sch_wready``     in  1     write data beat ready
+``sch_wdata``      out 128   write data beat
+``sch_wmask``      out 16    byte write enables, 1 writes the byte
+``sch_wlast``      out 1     fourth beat of a line
+``sch_rvalid``     in  1     read return beat valid, no ready
+``sch_rdata``      in  128   read return beat
+``sch_rtag``       in  7     tag of the read returned
+``sch_rlast``      in  1     fourth beat of a return
+================== === ===== ===============================================
+
+Line addresses
+--------------
+
+A data line at byte address A has line address A[28:6], from 0x00_0000 to
+0x6F_FFFF. Its check bytes are in the ECC line 0x70_0000 + A[28:9]. Within the
+ECC line, the eight bytes at offset 8k (k = A[8:6]) hold the check bytes of the
+data line, byte j being the check byte of the data line's 64-bit word j (bytes
+8j to 8j+7). Beat b of an ECC line carries the check bytes of data lines with
+k = 2b (lanes 0 to 7) and k = 2b+1 (lanes 8 to 15).
+
+Commands and write data
+-----------------------
+
+Each command moves one whole line. A write command is followed by exactly four
+data beats on ``sch_w*``, beat 0 first, with ``sch_wlast`` on the fourth. The
+block presents the first beat of a write no earlier than the cycle after its
+command handshake, and the beats of successive writes follow in command order.
+The scheduler may accept further commands before it has taken the data of
+earlier writes.
+
+Data lines are always written whole, with every mask bit set. An ECC line
+write-back sets the mask only on its dirty 8-byte sub-blocks, in groups of
+eight bits, and a beat of a write-back can carry a mask of 0. Check bytes are
+Hsiao (72,64) SEC-DED over each 64-bit word.
+
+Read tags
+---------
+
+============ =======================================================
+Tag          Read
+============ =======================================================
+0 to 63      data read into read-buffer line 0 to 63 (miss or partial hit)
+64 to 79     read-modify-write fill of hazard entry 0 to 15
+80           ECC line fill
+81 to 127    not used
+============ =======================================================
+
+At most one read of each tag is outstanding. A read is outstanding from its
+command handshake until the last beat of its return.
+
+Read return
+-----------
+
+Each read returns four beats in four consecutive cycles, beat 0 first, with
+``sch_rlast`` on the fourth. Returns of different reads are not interleaved.
+There is no ready, and the block takes every beat. Reads of different lines can
+return in any order.
+
+A return whose tag is not outstanding is dropped and counted once as STRAY
+(see Error counters and log). Its beats change nothing else. A return that
+breaks the four-beat rule gives undefined results.
+
+Obligations on the scheduler
+----------------------------
+
+The block relies on these properties of the scheduler:
+
+* commands to one line address complete in the order of their handshakes,
+* the data of a read includes every write to the line accepted before the
+  read,
+* write data is accepted in command order, four beats for each write,
+* read returns follow the rules above,
+* the scheduler is reset whenever ``rst_n`` is asserted (see Resets).
+
+The block guarantees at this interface:
+
+* no read of a data line is presented from the time a write of that line is
+  presented until its last data beat is accepted,
+* no write of a data line and no read-modify-write fill of it is presented
+  while a data read of that line (tag 0 to 63) is outstanding,
+* no fill of an ECC line is presented from the time a write-back of that line
+  is presented until its last data beat is accepted,
+* at most one ECC line fill is outstanding.
+
+AXI4-Lite slave
+===============
+
+The AXI4-Lite slave is clocked by ``clk_cfg`` and its pins, with ``cfg_irq``,
+are on the south edge.
+
+================ === ===== =============================================
+Port             Dir Width Function
+================ === ===== =============================================
+``cfg_awvalid``  in  1     write address valid
+``cfg_awready``  out 1     write address ready
+``cfg_awaddr``   in  12    write byte address
+``cfg_wvalid``   in  1     write data valid
+``cfg_wready``   out 1     write data ready
+``cfg_wdata``    in  32    write data
+``cfg_wstrb``    in  4     byte strobes
+``cfg_bvalid``   out 1     write response valid
+``cfg_bready``   in  1     write response ready
+``cfg_bresp``    out 2     write response
+``cfg_arvalid``  in  1     read address valid
+``cfg_arready``  out 1     read address ready
+``cfg_araddr``   in  12    read byte address
+``cfg_rvalid``   out 1     read data valid
+``cfg_rready``   in  1     read data ready
+``cfg_rdata``    out 32    read data
+``cfg_rresp``    out 2     read response
+``cfg_irq``      out 1     error interrupt, active high level
+================ === ===== =============================================
+
+AW and W can arrive in either order. The slave holds one write and one read
+at a time, so a new AW is accepted only after the previous write's B handshake
+and a new AR only after the previous read's R handshake. A write and a read
+can be in progress together. When they touch one register, the read returns
+the value before or after the write, and the order is free.
+
+Address bits 1 and 0 are ignored. A write to an unmapped offset changes
+nothing and is answered SLVERR. A read of an unmapped offset returns 0 with
+SLVERR. A write to a read-only register changes nothing and is answered OKAY.
+Reserved bits read 0 and ignore writes. WSTRB is applied per byte to writable
+fields, and a write-1 action takes effect only where the strobe of its byte is
+set.
+
+Register map
+------------
+
+====== ============= ====== ============ ==============================================
+Offset Name          Access Reset        Contents
+====== ============= ====== ============ ==============================================
+0x000  ID            RO     0x5743_0100  block identifier
+0x004  CTRL          RW     0x0000_0001  ECC checking, flush command
+0x008  STATUS        RO     0x0000_0000  flush in progress
+0x00C  EVICT         RW     0x0040_0008  low-water mark, idle timeout
+0x010  IRQ_STATUS    W1C    0x0000_0000  error interrupt causes
+0x014  IRQ_ENABLE    RW     0x0000_0000  error interrupt enables
+0x018  CE_COUNT      RO     0x0000_0000  corrected errors
+0x01C  UE_COUNT      RO     0x0000_0000  uncorrectable errors on reads
+0x020  POISON_COUNT  RO     0x0000_0000  words written with poisoned check bytes
+0x024  STRAY_COUNT   RO     0x0000_0000  read returns with no outstanding tag
+0x028  ERR_ADDR      RO     0x0000_0000  address of the first logged error
+0x02C  ERR_INFO      RO     0x0000_0000  kind, syndrome and tag of the first logged
+                                         error
+0x030  ERR_CLEAR     WO     none         clears the counters and the log
+====== ============= ====== ============ ==============================================
+
+CTRL
+  ===== ========= ====== ===== ==============================================
+  Bits  Field     Access Reset Function
+  ===== ========= ====== ===== ==============================================
+  0     ECC_CHECK RW     1     1 corrects and checks DRAM data and counts
+                               CE, UE and POISON. 0 uses DRAM data as read,
+                               for reads and read-modify-write fills alike,
+                               poisons no word and counts none of them.
+                               Check bytes are written in both cases.
+  8     FLUSH     W1     0     writing 1 starts a flush (see Flush). Reads 0.
+  ===== ========= ====== ===== ==============================================
+
+STATUS
+  ===== ========== ====== ===== ==============================================
+  Bits  Field      Access Reset Function
+  ===== ========== ====== ===== ==============================================
+  0     FLUSH_BUSY RO     0     1 from a FLUSH write until that flush completes
+  ===== ========== ====== ===== ==============================================
+
+EVICT
+  ====== ============ ====== ===== ============================================
+  Bits   Field        Access Reset Function
+  ====== ============ ====== ===== ============================================
+  5:0    LOW_WATER    RW     8     the oldest open entry is closed while fewer
+                                   than LOW_WATER entries are free. 0 disables
+                                   this.
+  31:16  IDLE_TIMEOUT RW     64    an open entry not written for this many
+                                   ``clk`` cycles is closed. 0 disables this.
+  ====== ============ ====== ===== ============================================
+
+IRQ_STATUS and IRQ_ENABLE
+  ===== ====== ============================================================
+  Bits  Field  Set when a collection from the core raises
+  ===== ====== ============================================================
+  0     CE     CE_COUNT
+  1     UE     UE_COUNT
+  2     POISON POISON_COUNT
+  3     STRAY  STRAY_COUNT
+  ===== ====== ============================================================
+
+  A counter saturated at 0xFFFF does not rise, so its status bit is not set
+  again until ERR_CLEAR. A collection in the cycle of an ERR_CLEAR raises the
+  cleared counter. IRQ_ENABLE has the same bits, reset 0.
+
+CE_COUNT, UE_COUNT, POISON_COUNT, STRAY_COUNT
+  Bits 15 to 0 hold the count, which saturates at 0xFFFF. Bits 31 to 16 read 0.
+
+ERR_ADDR
+  ====== ======= ===============================================================
+  Bits   Field   Function
+  ====== ======= ===============================================================
+  22:0   LINE    data line address of the logged error, 0 for STRAY
+  25:23  WORD    index of the 64-bit word in the line, 0 for STRAY
+  31     VALID   1 when an error is logged
+  ====== ======= ===============================================================
+
+ERR_INFO
+  ====== ======== ==============================================================
+  Bits   Field    Function
+  ====== ======== ==============================================================
+  7:0    SYNDROME syndrome of the word, 0 for STRAY
+  11:8   KIND     0 CE, 1 UE, 2 POISON, 3 STRAY
+  18:12  TAG      ``sch_rtag`` of a STRAY return, 0 for other kinds
+  ====== ======== ==============================================================
+
+ERR_CLEAR
+  Writing 1 to bit 0 clears the four counters and the log (ERR_ADDR.VALID
+  becomes 0). IRQ_STATUS is not changed. Reads return 0.
+
+Error counters and log
+----------------------
+
+Every 64-bit word of every line returned by the scheduler for a data read (tag
+0 to 63) or a read-modify-write fill (tag 64 to 79) is decoded, whether or not
+its bytes were requested or are replaced by buffered bytes. With
+``CTRL.ECC_CHECK`` at 1 the events are counted as follows.
+
+=============================================================== ==============
+Event                                                           Counted as
+=============================================================== ==============
+word of a data read decoded with a single-bit error             CE
+word of a data read decoded with a double-bit error or          UE
+poisoned check bytes
+word of a read-modify-write fill decoded with a single-bit      CE
+error (the corrected word is written back)
+word of a read-modify-write fill decoded as uncorrectable and   POISON
+not fully overwritten by buffered bytes (written with poisoned
+check bytes)
+word of a read-modify-write fill decoded as uncorrectable and   not counted
+fully overwritten by buffered bytes
+return whose tag is not outstanding, once per return            STRAY
+=============================================================== ==============
+
+STRAY is counted whatever the value of ``CTRL.ECC_CHECK``. Poisoned check
+bytes are the good check bytes with bits 0 and 1 inverted, which decode as a
+double-bit error.
+
+The core keeps saturating counts of events not yet collected, with the log
+fields of the first of them, and the AXI4-Lite side collects them by a
+request and acknowledge handshake. A counter, IRQ_STATUS and the log show an
+event no later than 32 ``clk`` cycles after the last beat of the return that
+carried it, or for POISON after the ``sch_wlast`` handshake of the line
+written. The log holds the first event collected after the last ERR_CLEAR or
+``rst_cfg_n``, and later events only count. When several events are collected
+together, the logged one is one of those first in time, and among events of
+one cycle the choice is free.
+
+Interrupt
+---------
+
+``cfg_irq`` is a registered level, set in the ``clk_cfg`` cycle after any bit
+of IRQ_STATUS AND IRQ_ENABLE becomes 1 and cleared in the cycle after all of
+them are 0.
+
+Flush
+-----
+
+Writing 1 to ``CTRL.FLUSH`` starts a flush and sets ``STATUS.FLUSH_BUSY``. The
+flush closes every write-buffer entry and keeps closing entries allocated
+while it runs, then writes back every dirty ECC line. FLUSH_BUSY clears when,
+after the request, the write buffer is empty, no ECC line is dirty, no
+write-back is pending and the scheduler has accepted every write command and
+data beat. When a read of STATUS whose AR handshake follows the B handshake of
+the FLUSH write returns FLUSH_BUSY at 0, every write whose B handshake came
+before the FLUSH write has been accepted by the scheduler, together with its
+check bytes.
+
+Traffic continues during a flush. Writes accepted while it runs are also
+written before it completes, so a flush completes only after the fabric stops
+writing for long enough. Reads are served as usual. A FLUSH write while
+FLUSH_BUSY is 1 is answered OKAY and changes nothing, because the running
+flush already covers it. A flush completes while RREADY is held low.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests meet on one address or
+resource. Where the order is free, the testbench must accept every listed
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two writes to one byte
+     - The later in AW handshake order wins, also when the earlier one is
+       already being written to DRAM.
+   * - A read and a write to one byte, the AR handshake before the write's B
+       handshake
+     - Each byte returns either its old or its new value, chosen per byte.
+       The order is free.
+   * - A read whose AR handshake comes after a write's B handshake
+     - The read returns the write's data, or the data of a later write.
+   * - Two reads with the same ID
+     - They return in AR order. The later read never returns an older value
+       of a byte than the earlier read returned. A full hit is held while an
+       older partial hit with the same ID on that entry has not merged its
+       buffered bytes.
+   * - Two reads with different IDs
+     - They return in any order, each burst unbroken. Each byte of each read
+       takes a value allowed by the rows above, independently of the other
+       read.
+   * - Read of a line under eviction (entry closed)
+     - A full hit is served from the closed entry without waiting, within the
+       window given under Full-hit latency. Any other read of the line waits
+       until the eviction has finished and then reads DRAM, which holds the
+       evicted data.
+   * - Write to a line under eviction
+     - The write waits until the eviction has finished and then takes a new
+       entry. WREADY or AWREADY can stay low meanwhile.
+   * - Full hit on a closed entry
+     - The data is the entry's final content. The entry is freed only after
+       the read's beats have been copied to the read buffer, and its line
+       write to DRAM goes on meanwhile.
+   * - RREADY held low
+     - RVALID and the beat stay stable. Writes, evictions, timeouts and
+       flushes go on. New reads stall once the read buffer is full.
+   * - Partial write that needs read-modify-write while a read of the line is
+       waiting for DRAM
+     - The entry is not closed until that read's data has returned, so the
+       read-modify-write fill and the line write come after the read's
+       return.
+   * - ECC line fill and write-back of the same ECC line
+     - The fill is presented only after the write-back's command and all four
+       beats have been accepted.
+   * - Port 0 write and port 1 read of one SRAM row in the same cycle
+     - Never issued. One of the two is held for a cycle. This is seen only by
+       the testbench's SRAM model, which flags it as an error.
+   * - Read return with no outstanding tag
+     - Dropped, counted once as STRAY and logged if no error is logged.
+   * - FLUSH during traffic
+     - See Flush. Writes merged before the flush completes are included.
+   * - CTRL.ECC_CHECK changed during traffic
+     - A beat that arrives on ``sch_r*`` after the write's B handshake on
+       ``cfg_b*`` is handled under the new value. A beat in flight at the
+       time is handled under either value. The order is free.
+   * - EVICT changed during traffic
+     - Only the time at which entries are closed changes. Data and
+       responses are not affected.
+   * - IRQ_ENABLE or IRQ_STATUS changed while an event is collected
+     - ``cfg_irq`` follows IRQ_STATUS AND IRQ_ENABLE one ``clk_cfg`` cycle
+       later. A set wins over a clear in the same cycle.
+   * - ERR_CLEAR while an event is collected
+     - Events collected in the cycle of the clear are counted after the
+       clear and can be logged.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Flops that the other domain reads
+take the reset as a synchronous reset from one further flop, so the other
+domain never sees them change between its clock edges. Each side also sees
+that the other is in reset and clears its handshake senders and receivers
+meanwhile. A transfer between the clocks that is in flight when either reset
+is asserted is dropped, and none is invented. Both clocks must run during
+either reset.
+
+Effect of each reset
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * -
+     - ``rst_n`` alone
+     - ``rst_cfg_n`` alone
+     - Both
+   * - Ports held
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+       ``axi_rvalid``, ``sch_cmd_valid`` and ``sch_wvalid`` are 0, and
+       ``sch_rvalid`` is ignored
+     - ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
+       ``cfg_rvalid`` and ``cfg_irq`` are 0
+     - all of these
+   * - State lost
+     - bursts in progress and their responses, buffered writes, dirty check
+       bytes not yet written back, outstanding reads and their tags, error
+       counts not yet collected, a flush in progress
+     - registers, counters, log and IRQ_STATUS return to their reset
+       values. A collection in flight is lost, and an AXI4-Lite transfer in
+       progress may or may not take effect.
+     - all state
+   * - State kept
+     - CSR registers, counters, log, IRQ_STATUS and ``cfg_irq``
+     - write buffer, ECC cache and traffic, and error counts not yet
+       collected, which are collected after the reset
+     - none
+   * - Meanwhile
+     - a FLUSH write is answered OKAY, changes nothing, and FLUSH_BUSY reads 0
+     - the core runs on the reset values of CTRL and EVICT, and a running
+       flush may finish or stop, unreported
+     -
+
+Because the scheduler and the fabric master cannot resume a line write or a
+burst cut in half, both must be reset together with ``rst_n`` and held at
+least as long. For the same reason the AXI4-Lite master must be reset with
+``rst_cfg_n`` or have no transfer in progress when it is asserted. After ``rst_n`` without a completed flush, the DRAM contents of
+every line written since the last completed flush are undefined until the
+line is fully rewritten, because its check bytes may not have been written.
+
+The two resets may be asserted in any order, overlapping or not, at any time.
+When both are in reset the outcome is the same as for both together, and
+either may be released first.
+
+Minimum length
+--------------
+
+======================== ===================== =========================
+Reset                    Minimum low time      In ``clk`` cycles
+======================== ===================== =========================
+``rst_n``                16 ``clk`` cycles     16
+``rst_cfg_n``            8 ``clk_cfg`` cycles  16
+======================== ===================== =========================
+
+The length must cover the steps that clear the handshakes between the clocks.
+Every other flop is cleared at once by the asynchronous assertion. The worst
+case for each reset, counted while the reset input is low:
+
+======================================================== ============ ============
+Step                                                     ``rst_n``    ``rst_cfg_n``
+======================================================== ============ ============
+synchronized reset of the domain goes low                1 ``clk``    2 ``clk``
+flops read by the other domain are cleared               1 ``clk``    2 ``clk``
+first edge of the other clock after that                 2 ``clk``    1 ``clk``
+other side registers the state and clears its handshakes 2 ``clk``    1 ``clk``
+total                                                    6 ``clk``    6 ``clk``
+======================================================== ============ ============
+
+The minimum lengths leave a margin of ten ``clk`` cycles over these totals. A
+reset shorter than its minimum gives undefined results.
+
+First access after a reset
+--------------------------
+
+A valid may be asserted in the first cycle after a reset input rises. The
+ready outputs stay 0 until the synchronizer releases. Counting the first rising
+edge at which the reset input is sampled high as edge 1, ``axi_awready`` and
+``axi_arready`` (after ``rst_n``), and ``cfg_awready``, ``cfg_wready`` and
+``cfg_arready`` (after ``rst_cfg_n``, on ``clk_cfg`` edges), are 1 after edge 3
+at the latest. The first access is then served normally. The first write after
+``rst_n`` finds an empty write buffer and an empty ECC cache, and the first
+read after ``rst_n`` reads DRAM. ``sch_rvalid`` is ignored until the
+synchronizer releases, and a return whose first beat was ignored is dropped
+and not counted.
