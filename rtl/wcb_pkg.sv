@@ -5,6 +5,7 @@ package wcb_pkg;
   localparam int RB_LINES   = 64;
   localparam int HZ_ENTRIES = 16;
   localparam int EC_LINES   = 32;
+  localparam int RD_BURSTS  = 16;
 
   // widths
   localparam int LINE_AW = 23;
@@ -14,6 +15,12 @@ package wcb_pkg;
   localparam int RB_IDX_W = $clog2(RB_LINES);
   localparam int HZ_IDX_W = $clog2(HZ_ENTRIES);
   localparam int EC_IDX_W = $clog2(EC_LINES);
+  localparam int RD_IDX_W = $clog2(RD_BURSTS);
+
+  // memory rows and ECC lines
+  localparam int ROW_W   = 8;
+  localparam int EROW_W  = 9;
+  localparam int XLINE_W = LINE_AW - 3;
 
   // address map
   localparam logic [31:0] ECC_REGION_BASE = 32'h1C00_0000;
@@ -23,8 +30,56 @@ package wcb_pkg;
   localparam logic [TAG_W-1:0] TAG_RMW_BASE = 7'd64;
   localparam logic [TAG_W-1:0] TAG_ECC_FILL = 7'd80;
 
+  // hsiao (72,64) data columns: the 56 weight-3 patterns in ascending order, then
+  // five adjacent ones rotated left by 0 to 7, which gives every row 26 ones
+  function automatic logic [63:0][7:0] hsiao_columns();
+    logic [63:0][7:0] columns;
+    logic [7:0] pattern;
+    int weight;
+    int count;
+    columns = '0;
+    count = 0;
+    for (int value = 0; value < 256; value++) begin
+      pattern = 8'(value);
+      weight = 0;
+      for (int row = 0; row < 8; row++) begin
+        weight = weight + int'(pattern[row]);
+      end
+      if (weight == 3) begin
+        columns[count] = pattern;
+        count = count + 1;
+      end
+    end
+    for (int shift = 0; shift < 8; shift++) begin
+      columns[56 + shift] = (8'h1F << shift) | (8'h1F >> (8 - shift));
+    end
+    return columns;
+  endfunction
+
+  function automatic logic [7:0][63:0] hsiao_rows();
+    logic [63:0][7:0] columns;
+    logic [7:0][63:0] rows;
+    columns = hsiao_columns();
+    for (int row = 0; row < 8; row++) begin
+      for (int column = 0; column < 64; column++) begin
+        rows[row][column] = columns[column][row];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [63:0][7:0] ECC_COLUMNS = hsiao_columns();
+  localparam logic [7:0][63:0] ECC_ROWS = hsiao_rows();
+
   // two check bits inverted mark a word whose error must survive a read-modify-write
   localparam logic [7:0] POISON_MASK = 8'h03;
+
+  // value of the ID register
+  localparam logic [31:0] BLOCK_ID = 32'h5743_0100;
+
+  // AXI bursts
+  localparam logic [1:0] BURST_INCR = 2'b01;
+  localparam logic [1:0] BURST_WRAP = 2'b10;
 
   // AXI responses
   localparam logic [1:0] RESP_OKAY   = 2'b00;
