@@ -1,0 +1,79 @@
+MODEL_DIR := build/model
+MODEL_CC := cc -O2 -mcx16
+MODEL_THREADS := 4
+MODEL_SECONDS := 300
+
+# checked models: name, source and the constants set for that run
+model_pass := line pipe_write pipe_read
+
+line_src := model/wcb_line.m
+line_set :=
+pipe_write_src := model/wcb_pipe.m
+pipe_write_set :=
+pipe_read_src := model/wcb_pipe.m
+pipe_read_set := LINES=1 BEATS=2 READ_MASKS=3 WRITES=2 READS=2
+
+# each rule taken out again must give its counterexample
+model_fail := line_close line_pin line_fill pipe_choice pipe_clear pipe_forward pipe_release pipe_written pipe_order pipe_order_full
+
+line_close_src := model/wcb_line.m
+line_close_set := CLOSE_AFTER_READS=false
+line_close_expect := read data does not match its check bytes
+line_pin_src := model/wcb_line.m
+line_pin_set := PIN_ECC_LINES=false
+line_pin_expect := check bytes not in the ECC cache at read return
+line_fill_src := model/wcb_line.m
+line_fill_set := FILL_AFTER_WRITEBACK=false
+line_fill_expect := read data does not match its check bytes
+pipe_choice_src := model/wcb_pipe.m
+pipe_choice_set := MASK_CHOICE=false
+pipe_choice_expect := allocation takes an entry in use
+pipe_clear_src := model/wcb_pipe.m
+pipe_clear_set := CLEAR_WRITTEN=false
+pipe_clear_expect := read misses a write|read returns
+pipe_forward_src := model/wcb_pipe.m
+pipe_forward_set := FORWARD_TWO=false
+pipe_forward_expect := read misses a write|read returns
+pipe_release_src := model/wcb_pipe.m
+pipe_release_set := FREE_AFTER_PINS=false
+pipe_release_expect := write finds its line closed at W2
+pipe_written_src := model/wcb_pipe.m
+pipe_written_set := WRITTEN_AT_MERGE=false
+pipe_written_expect := read misses a write|read returns
+pipe_order_src := model/wcb_pipe.m
+pipe_order_set := $(pipe_read_set) HOLD_SAME_ID=0
+pipe_order_expect := same-ID reads go back in time
+pipe_order_full_src := model/wcb_pipe.m
+pipe_order_full_set := $(pipe_read_set) HOLD_SAME_ID=1
+pipe_order_full_expect := same-ID reads go back in time
+
+model_constants = $(foreach c,$($(1)_set),-e 's/^  $(word 1,$(subst =, ,$(c))): .*;/  $(word 1,$(subst =, ,$(c))): $(word 2,$(subst =, ,$(c)));/')
+
+.PHONY: model model_tool
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(model_pass)) $(addsuffix .fail,$(model_fail)))
+	@grep -h "^MODEL" $^
+
+model_tool:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+
+.SECONDEXPANSION:
+
+$(MODEL_DIR)/%.m: $$($$*_src) mk/model.mk | model_tool
+	mkdir -p $(MODEL_DIR)
+	sed -e "" $(call model_constants,$*) $< > $@
+	for c in $($*_set); do grep -q "^  $${c%%=*}: $${c#*=};" $@ || { echo "constant $$c not set in $@"; exit 1; }; done
+
+$(MODEL_DIR)/%: $(MODEL_DIR)/%.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --max-errors 1 --output $@.c $<
+	$(MODEL_CC) -o $@ $@.c -lpthread
+
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
+	status=0; timeout $(MODEL_SECONDS) $< > $<.log 2>&1 || status=$$?; \
+	grep -q "No error found" $<.log && [ $$status -eq 0 ] || { echo "model $* failed (exit $$status), see $<.log"; exit 1; }; \
+	echo "MODEL $* PASS $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $<.log)" > $@
+
+$(MODEL_DIR)/%.fail: $(MODEL_DIR)/%
+	status=0; timeout $(MODEL_SECONDS) $< > $<.log 2>&1 || status=$$?; \
+	[ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -Eq "failed.*($($*_expect))" $<.log \
+	  || { echo "model $* did not give its counterexample (exit $$status), see $<.log"; exit 1; }; \
+	echo "MODEL $* COUNTEREXAMPLE $$(grep -o 'failed: .*' $<.log | sed 's/^failed: [^ ]*: //') ($$(grep -c 'fired\.$$' $<.log) steps)" > $@
