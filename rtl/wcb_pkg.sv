@@ -86,4 +86,53 @@ package wcb_pkg;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 
+  // AXI burst address arithmetic
+  function automatic logic [11:0] size_mask(input logic [2:0] size);
+    return (12'd1 << size) - 12'd1;
+  endfunction
+
+  // container of a wrapping burst, less one
+  function automatic logic [11:0] wrap_mask(input logic [7:0] len, input logic [2:0] size);
+    return (({4'd0, len} + 12'd1) << size) - 12'd1;
+  endfunction
+
+  function automatic logic [1:0] burst_response(input logic [31:0] address, input logic [7:0] len,
+                                                input logic [2:0] size, input logic [1:0] burst);
+    logic legal_wrap_len;
+    legal_wrap_len = (len == 8'd1) | (len == 8'd3) | (len == 8'd7) | (len == 8'd15);
+    if (address >= ECC_REGION_BASE) begin
+      return RESP_DECERR;
+    end
+    if ((size > 3'd4) | ((burst != BURST_INCR) & (burst != BURST_WRAP))) begin
+      return RESP_SLVERR;
+    end
+    if ((burst == BURST_WRAP) & (~legal_wrap_len | (|(address[11:0] & size_mask(size))))) begin
+      return RESP_SLVERR;
+    end
+    return RESP_OKAY;
+  endfunction
+
+  // byte lanes that a beat at this address and size may carry
+  function automatic logic [15:0] beat_lanes(input logic [3:0] address, input logic [2:0] size);
+    logic [4:0] first;
+    logic [4:0] last;
+    logic [15:0] lanes;
+    first = {1'b0, address};
+    last = {1'b0, address & ~size_mask(size)[3:0]} + (5'd1 << size) - 5'd1;
+    for (int lane = 0; lane < 16; lane++) begin
+      lanes[lane] = (5'(lane) >= first) & (5'(lane) <= last);
+    end
+    return lanes;
+  endfunction
+
+  function automatic logic [11:0] next_address(input logic [11:0] address, input logic [2:0] size,
+                                              input logic wrap, input logic [11:0] container);
+    logic [11:0] step;
+    step = (address & ~size_mask(size)) + (12'd1 << size);
+    if (wrap) begin
+      return (address & ~container) | (step & container);
+    end
+    return step;
+  endfunction
+
 endpackage
