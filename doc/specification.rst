@@ -45,7 +45,7 @@ Parameters
 =============== ===== =============================================
 Parameter       Value Meaning
 =============== ===== =============================================
-``WB_LINES``    64    write-buffer entries, 40 to 64 allowed
+``WB_LINES``    40    write-buffer entries, 40 to 64 allowed
 ``RB_LINES``    64    read-buffer lines
 ``HZ_ENTRIES``  16    hazard-table entries
 ``EC_LINES``    32    ECC cache lines
@@ -55,7 +55,12 @@ Parameter       Value Meaning
 
 ``WB_LINES`` is the sizing parameter. It is set after the first synthesis to
 the value that comes nearest to 37,000 cells. Throughput does not depend on
-it.
+it. The first synthesis gave 69,971 cells (14,615 registers) at 64 entries and
+65,316 cells (13,751 registers) at 40, so ``WB_LINES`` is 40. Even at 40 the
+block is about 1.8 times the 37,000-cell estimate of the requirements. The
+tag CAM, the ECC cache with its two 512-bit line registers, the 64 read-buffer
+line records and the 64 read contexts of the return path hold most of the
+cells.
 
 Address map
 ===========

@@ -1,7 +1,7 @@
 package wcb_pkg;
 
   // buffer sizes
-  localparam int WB_LINES   = 64;
+  localparam int WB_LINES   = 40;
   localparam int RB_LINES   = 64;
   localparam int HZ_ENTRIES = 16;
   localparam int EC_LINES   = 32;
