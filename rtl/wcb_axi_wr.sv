@@ -192,6 +192,7 @@ module wcb_axi_wr
       b_count <= '0;
       b_merged <= '0;
       axi_bvalid <= 1'b0;
+      axi_bresp <= RESP_OKAY;
     end else begin
       b_write <= b_write + 3'(b_push);
       b_read <= b_read + 3'(b_load);
@@ -199,6 +200,7 @@ module wcb_axi_wr
       b_merged <= b_merged + 4'(burst_merged) - 4'(b_load);
       if (b_load) begin
         axi_bvalid <= 1'b1;
+        axi_bresp <= b_queue[b_read][1:0];
       end else if (axi_bready) begin
         axi_bvalid <= 1'b0;
       end
@@ -211,7 +213,6 @@ module wcb_axi_wr
     end
     if (b_load) begin
       axi_bid <= b_queue[b_read][ID_W+1:2];
-      axi_bresp <= b_queue[b_read][1:0];
     end
   end
 

@@ -130,7 +130,8 @@ module wcb_rd_order
   logic [1:0]                           flight_zero;
   logic [ID_W+2:0]                      landing_info;
   logic [2:0]                           in_flight;
-  logic [3:0][R_W-1:0]                  r_queue;
+  logic [3:0][R_W-4:0]                  r_queue;
+  logic [3:0][2:0]                      r_flags;
   logic [2:0]                           r_count;
   logic                                 r_pop;
   logic                                 land;
@@ -427,13 +428,29 @@ module wcb_rd_order
       end
     end
     if (land) begin
-      r_queue[r_count - 3'(r_pop)] <= {land_data, landing_info};
+      r_queue[r_count - 3'(r_pop)] <= {land_data, landing_info[ID_W+2:3]};
     end
   end
 
-  assign axi_rdata = r_queue[0][R_W-1 -: 128];
-  assign axi_rid = r_queue[0][ID_W+2:3];
-  assign axi_rresp = r_queue[0][2:1];
-  assign axi_rlast = r_queue[0][0];
+  // response and last are reset so that the port is never unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_flags <= '0;
+    end else begin
+      if (r_pop) begin
+        for (int index = 0; index < 3; index++) begin
+          r_flags[index] <= r_flags[index + 1];
+        end
+      end
+      if (land) begin
+        r_flags[2'(r_count - 3'(r_pop))] <= landing_info[2:0];
+      end
+    end
+  end
+
+  assign axi_rdata = r_queue[0][R_W-4 -: 128];
+  assign axi_rid = r_queue[0][ID_W-1:0];
+  assign axi_rresp = r_flags[0][2:1];
+  assign axi_rlast = r_flags[0][0];
 
 endmodule

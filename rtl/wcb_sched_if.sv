@@ -64,11 +64,12 @@ module wcb_sched_if
 );
 
   localparam int CMD_W = 1 + LINE_AW + TAG_W;
-  localparam int W_W = 128 + 16 + 1 + 1 + HZ_IDX_W;
+  localparam int W_W = 128 + 16 + 1 + HZ_IDX_W;
   localparam int JOBS = 4;
 
   // command queue, entry 0 drives the port
-  logic [1:0][CMD_W-1:0]       cmd_queue;
+  logic [1:0][CMD_W-2:0]       cmd_queue;
+  logic [1:0]                  cmd_write_queue;
   logic [1:0]                  cmd_count;
   logic                        cmd_push;
   logic                        cmd_pop;
@@ -114,6 +115,7 @@ module wcb_sched_if
 
   // write data queue, entry 0 drives the port
   logic [3:0][W_W-1:0]         w_queue;
+  logic [3:0]                  w_last_queue;
   logic [2:0]                  w_count;
   logic                        w_pop;
   logic [W_W-1:0]              w_new;
@@ -219,11 +221,26 @@ module wcb_sched_if
       cmd_queue[0] <= cmd_queue[1];
     end
     if (cmd_push) begin
-      cmd_queue[(cmd_count - 2'(cmd_pop)) == 2'd0 ? 0 : 1] <= cmd_next;
+      cmd_queue[(cmd_count - 2'(cmd_pop)) == 2'd0 ? 0 : 1] <= cmd_next[CMD_W-2:0];
     end
   end
 
-  assign {sch_cmd_write, sch_cmd_addr, sch_cmd_tag} = cmd_queue[0];
+  // the write flag is reset so that the port is never unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_write_queue <= '0;
+    end else begin
+      if (cmd_pop) begin
+        cmd_write_queue[0] <= cmd_write_queue[1];
+      end
+      if (cmd_push) begin
+        cmd_write_queue[(cmd_count - 2'(cmd_pop)) == 2'd0 ? 0 : 1] <= cmd_next[CMD_W-1];
+      end
+    end
+  end
+
+  assign sch_cmd_write = cmd_write_queue[0];
+  assign {sch_cmd_addr, sch_cmd_tag} = cmd_queue[0];
 
   // write jobs
   assign job_room = (job_count != 3'(JOBS));
@@ -234,7 +251,7 @@ module wcb_sched_if
 
   // a job starts once the scheduler has taken its command, and a beat is issued when the
   // queue will have room for it. the last beat of a data line also needs room for its check bytes
-  assign write_accepted = cmd_pop & cmd_queue[0][CMD_W-1];
+  assign write_accepted = cmd_pop & cmd_write_queue[0];
   assign in_flight = 3'(flight[0]) + 3'(flight[1]);
   assign checks_in_flight = {1'b0, flight[0] & ~flight_ecc[0] & (flight_beat[0] == 2'd3)} +
                             {1'b0, flight[1] & ~flight_ecc[1] & (flight_beat[1] == 2'd3)};
@@ -314,8 +331,8 @@ module wcb_sched_if
   assign check_hazard = land_hazard;
 
   // write data queue
-  assign w_new = land_ecc ? {wb_beat_data, wb_beat_mask, land_beat == 2'd3, 1'b1, land_hazard} :
-                            {data_rd_data, 16'hFFFF, land_beat == 2'd3, 1'b0, land_hazard};
+  assign w_new = land_ecc ? {wb_beat_data, wb_beat_mask, 1'b1, land_hazard} :
+                            {data_rd_data, 16'hFFFF, 1'b0, land_hazard};
   assign w_pop = sch_wvalid & sch_wready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -339,9 +356,25 @@ module wcb_sched_if
     end
   end
 
+  // the last flag is reset so that the port is never unknown
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_last_queue <= '0;
+    end else begin
+      if (w_pop) begin
+        for (int index = 0; index < 3; index++) begin
+          w_last_queue[index] <= w_last_queue[index + 1];
+        end
+      end
+      if (land) begin
+        w_last_queue[2'(w_count - 3'(w_pop))] <= (land_beat == 2'd3);
+      end
+    end
+  end
+
   assign sch_wdata = w_queue[0][W_W-1 -: 128];
-  assign sch_wmask = w_queue[0][HZ_IDX_W + 17 -: 16];
-  assign sch_wlast = w_queue[0][HZ_IDX_W + 1];
+  assign sch_wmask = w_queue[0][HZ_IDX_W + 16 -: 16];
+  assign sch_wlast = w_last_queue[0];
 
   // the handshake of a line's last beat is registered before it reaches the tables
   always_ff @(posedge clk or negedge rst_n) begin
