@@ -1,0 +1,1944 @@
+`timescale 1ns/1ps
+
+module pesaro_wcb_tb;
+  import wcb_tb_pkg::*;
+
+  // clocks and resets
+  logic         clk;
+  logic         clk_cfg;
+  logic         rst_n;
+  logic         rst_cfg_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // fabric AXI4
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [5:0]   axi_awid;
+  logic [31:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [5:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [5:0]   axi_arid;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [5:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  // scheduler
+  logic         sch_cmd_valid;
+  logic         sch_cmd_ready;
+  logic         sch_cmd_write;
+  logic [22:0]  sch_cmd_addr;
+  logic [6:0]   sch_cmd_tag;
+  logic         sch_wvalid;
+  logic         sch_wready;
+  logic [127:0] sch_wdata;
+  logic [15:0]  sch_wmask;
+  logic         sch_wlast;
+  logic         sch_rvalid;
+  logic [127:0] sch_rdata;
+  logic [6:0]   sch_rtag;
+  logic         sch_rlast;
+
+  // AXI4-Lite
+  logic         cfg_awvalid;
+  logic         cfg_awready;
+  logic [11:0]  cfg_awaddr;
+  logic         cfg_wvalid;
+  logic         cfg_wready;
+  logic [31:0]  cfg_wdata;
+  logic [3:0]   cfg_wstrb;
+  logic         cfg_bvalid;
+  logic         cfg_bready;
+  logic [1:0]   cfg_bresp;
+  logic         cfg_arvalid;
+  logic         cfg_arready;
+  logic [11:0]  cfg_araddr;
+  logic         cfg_rvalid;
+  logic         cfg_rready;
+  logic [31:0]  cfg_rdata;
+  logic [1:0]   cfg_rresp;
+  logic         cfg_irq;
+
+  pesaro_wcb dut (.*);
+
+  // inputs change 1 ns after the edge, because the block's clocks pass through its clock gate and mux cells
+  localparam realtime INPUT_DELAY = 1.0;
+
+  // run state
+  string    test_name;
+  int       seed;
+  real      period_ns;
+  longint   cycle;
+  longint   deadline;
+  int       mismatches;
+  bit       keep_going;
+  bit       trace_scheduler;
+  bit       finished;
+  bit       background_done;
+  int       core_resets;
+  int       cfg_resets;
+  wcb_model model;
+
+  initial begin
+    clk = 1'b0;
+    clk_cfg = 1'b0;
+    rst_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    deadline = 200000;
+    mismatches = 0;
+    keep_going = 1'b0;
+    trace_scheduler = 1'b0;
+    finished = 1'b0;
+    background_done = 1'b0;
+    core_resets = 0;
+    cfg_resets = 0;
+    model = new();
+  end
+
+  // the AXI4-Lite clock is divided from clk in the same statement, so both rise in one time step
+  initial begin
+    period_ns = 13.333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // mismatch reporting
+  task automatic fail(string message);
+    mismatches++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (!keep_going && !finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL");
+      $error("%s", message);
+      $finish;
+    end
+  endtask
+
+  function automatic bit [511:0] random512();
+    return {random128(), random128(), random128(), random128()};
+  endfunction
+
+  // fabric master, reset with rst_n
+
+  axi_burst aw_q[$];
+  axi_burst w_q[$];
+  axi_burst b_q[$];
+  axi_burst ar_q[$];
+  axi_burst rd_open[64][$];
+  axi_burst aw_cur;
+  axi_burst w_cur;
+  axi_burst ar_cur;
+  int       w_beat;
+  int       reads_open;
+  int       reads_pending;
+  int       writes_pending;
+  bit       r_active;
+  bit [5:0] r_active_id;
+
+  int  aw_gap_pct;
+  int  w_gap_pct;
+  int  ar_gap_pct;
+  int  b_ready_pct;
+  int  r_ready_pct;
+  bit  r_hold;
+  bit  ar_after_b;
+  longint writes_answered;
+  longint reads_answered;
+  int  max_latency;
+  bit  track_latency;
+
+  initial begin
+    aw_gap_pct = 0;
+    w_gap_pct = 0;
+    ar_gap_pct = 0;
+    b_ready_pct = 100;
+    r_ready_pct = 100;
+    r_hold = 1'b0;
+    ar_after_b = 1'b0;
+    aw_cur = null;
+    w_cur = null;
+    ar_cur = null;
+    w_beat = 0;
+    reads_open = 0;
+    reads_pending = 0;
+    writes_pending = 0;
+    r_active = 1'b0;
+    r_active_id = '0;
+    writes_answered = 0;
+    reads_answered = 0;
+    max_latency = 0;
+    track_latency = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_awid = '0;
+    axi_awaddr = '0;
+    axi_awlen = '0;
+    axi_awsize = '0;
+    axi_awburst = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_wlast = 1'b0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_arid = '0;
+    axi_araddr = '0;
+    axi_arlen = '0;
+    axi_arsize = '0;
+    axi_arburst = '0;
+    axi_rready = 1'b0;
+  end
+
+  function automatic bit [1:0] expected_bresp(axi_burst b);
+    if (b.is_error())
+      return b.error_resp();
+    if (b.bad_last)
+      return SLVERR;
+    return OKAY;
+  endfunction
+
+  bit b_now;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_awvalid <= #(INPUT_DELAY) 1'b0;
+      axi_wvalid <= #(INPUT_DELAY) 1'b0;
+      axi_arvalid <= #(INPUT_DELAY) 1'b0;
+      axi_bready <= #(INPUT_DELAY) 1'b0;
+      axi_rready <= #(INPUT_DELAY) 1'b0;
+    end else begin
+
+      // write address
+      if (axi_awvalid && axi_awready) begin
+        model.add_write(aw_cur);
+        b_q.push_back(aw_cur);
+        aw_cur = null;
+      end
+      if (aw_cur == null && aw_q.size() > 0 && $urandom_range(99) >= aw_gap_pct)
+        aw_cur = aw_q.pop_front();
+      if (aw_cur != null) begin
+        axi_awid <= #(INPUT_DELAY) aw_cur.id;
+        axi_awaddr <= #(INPUT_DELAY) aw_cur.addr;
+        axi_awlen <= #(INPUT_DELAY) aw_cur.len;
+        axi_awsize <= #(INPUT_DELAY) aw_cur.size;
+        axi_awburst <= #(INPUT_DELAY) aw_cur.burst;
+      end
+      axi_awvalid <= #(INPUT_DELAY) aw_cur != null;
+
+      // write data
+      if (axi_wvalid && axi_wready) begin
+        w_beat++;
+        if (w_beat > int'(w_cur.len)) begin
+          w_cur = null;
+          w_beat = 0;
+        end
+      end
+      if (w_cur == null && w_q.size() > 0)
+        w_cur = w_q.pop_front();
+      if (w_cur != null && (axi_wvalid && !axi_wready || $urandom_range(99) >= w_gap_pct)) begin
+        axi_wvalid <= #(INPUT_DELAY) 1'b1;
+        axi_wdata <= #(INPUT_DELAY) w_cur.data[w_beat];
+        axi_wstrb <= #(INPUT_DELAY) w_cur.strb[w_beat];
+        if (w_cur.bad_last)
+          axi_wlast <= #(INPUT_DELAY) w_cur.len == 0 ? 1'b0 : w_beat == 0;
+        else
+          axi_wlast <= #(INPUT_DELAY) w_beat == int'(w_cur.len);
+      end else begin
+        axi_wvalid <= #(INPUT_DELAY) 1'b0;
+      end
+
+      // write response
+      b_now = axi_bvalid && axi_bready;
+      if (axi_bvalid && axi_bready) begin
+        if (b_q.size() == 0) begin
+          fail($sformatf("B id=%0d with no write outstanding", axi_bid));
+        end else begin
+          axi_burst b;
+          b = b_q.pop_front();
+          if (axi_bid != b.id || axi_bresp != expected_bresp(b))
+            fail($sformatf("B id=%0d resp=%0d, expected id=%0d resp=%0d for %s", axi_bid, axi_bresp,
+                           b.id, expected_bresp(b), b.describe()));
+          model.write_done(b);
+          writes_answered++;
+          writes_pending--;
+        end
+      end
+      axi_bready <= #(INPUT_DELAY) $urandom_range(99) < b_ready_pct;
+
+      // read address
+      if (axi_arvalid && axi_arready) begin
+        model.read_started(ar_cur);
+        ar_cur.ar_cycle = cycle;
+        rd_open[ar_cur.id].push_back(ar_cur);
+        reads_open++;
+        ar_cur = null;
+      end
+      if (ar_cur == null && ar_q.size() > 0 && $urandom_range(99) >= ar_gap_pct && (!ar_after_b || b_now))
+        ar_cur = ar_q.pop_front();
+      if (ar_cur != null) begin
+        axi_arid <= #(INPUT_DELAY) ar_cur.id;
+        axi_araddr <= #(INPUT_DELAY) ar_cur.addr;
+        axi_arlen <= #(INPUT_DELAY) ar_cur.len;
+        axi_arsize <= #(INPUT_DELAY) ar_cur.size;
+        axi_arburst <= #(INPUT_DELAY) ar_cur.burst;
+      end
+      axi_arvalid <= #(INPUT_DELAY) ar_cur != null;
+
+      // read data
+      if (axi_rvalid && rd_open[axi_rid].size() > 0) begin
+        axi_burst head;
+        head = rd_open[axi_rid][0];
+        if (head.first_valid_cycle < 0)
+          head.first_valid_cycle = cycle;
+      end
+      if (axi_rvalid && axi_rready)
+        check_r_beat();
+      axi_rready <= #(INPUT_DELAY) !r_hold && $urandom_range(99) < r_ready_pct;
+    end
+  end
+
+  task automatic check_r_beat();
+    axi_burst b;
+    string message;
+    if (r_active && axi_rid != r_active_id) begin
+      fail($sformatf("R id=%0d interleaved into the burst of id=%0d", axi_rid, r_active_id));
+      return;
+    end
+    if (rd_open[axi_rid].size() == 0) begin
+      fail($sformatf("R id=%0d with no read outstanding", axi_rid));
+      return;
+    end
+    b = rd_open[axi_rid][0];
+    if (trace_scheduler)
+      $display("cycle %0d: R beat %0d resp %0d of %s", cycle, b.beat, axi_rresp, b.describe());
+    message = model.check_read_beat(b, b.beat, axi_rdata, axi_rresp);
+    if (message != "")
+      fail($sformatf("R beat %0d of %s (AR at cycle %0d): %s", b.beat, b.describe(), b.ar_cycle, message));
+    if (axi_rlast != (b.beat == int'(b.len)))
+      fail($sformatf("RLAST=%0d on beat %0d of %s", axi_rlast, b.beat, b.describe()));
+    if (b.beat == 0 && track_latency) begin
+      int latency;
+      latency = int'(b.first_valid_cycle - b.ar_cycle);
+      $display("cycle %0d: full hit %s took %0d cycles", cycle, b.describe(), latency);
+      if (latency > max_latency)
+        max_latency = latency;
+    end
+    b.beat++;
+    r_active = b.beat <= int'(b.len);
+    r_active_id = axi_rid;
+    if (b.beat > int'(b.len)) begin
+      void'(rd_open[axi_rid].pop_front());
+      model.read_done(b);
+      reads_open--;
+      reads_pending--;
+      reads_answered++;
+    end
+  endtask
+
+  task automatic master_reset();
+    aw_q.delete();
+    w_q.delete();
+    b_q.delete();
+    ar_q.delete();
+    foreach (rd_open[i])
+      rd_open[i].delete();
+    aw_cur = null;
+    w_cur = null;
+    ar_cur = null;
+    w_beat = 0;
+    reads_open = 0;
+    reads_pending = 0;
+    writes_pending = 0;
+    r_active = 1'b0;
+  endtask
+
+  function automatic bit writes_idle();
+    return writes_pending == 0;
+  endfunction
+
+  function automatic bit reads_idle();
+    return reads_pending == 0;
+  endfunction
+
+  // DRAM scheduler model, reset with rst_n
+
+  dram_model  dram_image;
+  sched_cmd   stray_q[$];
+  sched_cmd   ret_cur;
+  int         ret_beat;
+  bit         tag_open[128];
+  int         cmd_ready_pct;
+  int         sch_wready_pct;
+  int         lat_min;
+  int         lat_max;
+  bit         row_hit_first;
+  int         data_lat_min;
+  bit         cmd_hold;
+  longint     data_beats;
+  longint     ecc_beats;
+  longint     cmd_count;
+  longint     last_cmd_cycle[bit [22:0]];
+  longint     rmw_reads;
+  longint     ecc_fills;
+
+  initial begin
+    dram_image = new();
+    ret_cur = null;
+    ret_beat = 0;
+    foreach (tag_open[i])
+      tag_open[i] = 1'b0;
+    cmd_ready_pct = 100;
+    sch_wready_pct = 100;
+    lat_min = 4;
+    lat_max = 12;
+    row_hit_first = 1'b0;
+    data_lat_min = 200;
+    cmd_hold = 1'b0;
+    data_beats = 0;
+    ecc_beats = 0;
+    cmd_count = 0;
+    rmw_reads = 0;
+    ecc_fills = 0;
+    sch_cmd_ready = 1'b0;
+    sch_wready = 1'b0;
+    sch_rvalid = 1'b0;
+    sch_rdata = '0;
+    sch_rtag = '0;
+    sch_rlast = 1'b0;
+  end
+
+  task automatic scheduler_reset();
+    dram_image.reset();
+    stray_q.delete();
+    ret_cur = null;
+    ret_beat = 0;
+    foreach (tag_open[i])
+      tag_open[i] = 1'b0;
+  endtask
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sch_cmd_ready <= #(INPUT_DELAY) 1'b0;
+      sch_wready <= #(INPUT_DELAY) 1'b0;
+      sch_rvalid <= #(INPUT_DELAY) 1'b0;
+      sch_rlast <= #(INPUT_DELAY) 1'b0;
+    end else begin
+      scheduler_step();
+    end
+  end
+
+  task automatic scheduler_step();
+    sched_cmd candidates[$];
+
+    // write data, in command order, never before the command handshake
+    if (sch_wvalid && dram_image.wdata_q.size() == 0)
+      fail("scheduler write beat presented before its command handshake");
+    if (sch_wvalid && sch_wready && dram_image.wdata_q.size() > 0) begin
+      begin
+        sched_cmd c;
+        c = dram_image.wdata_q[0];
+        if (sch_wlast != (c.beats == 3))
+          fail($sformatf("sch_wlast=%0d on beat %0d of the write to line %06h", sch_wlast, c.beats, c.addr));
+        if (c.addr < ECC_LINE_BASE) begin
+          if (sch_wmask != 16'hFFFF)
+            fail($sformatf("data line %06h written with mask %04h", c.addr, sch_wmask));
+          data_beats++;
+        end else begin
+          if (sch_wmask[7:0] != 8'h00 && sch_wmask[7:0] != 8'hFF ||
+              sch_wmask[15:8] != 8'h00 && sch_wmask[15:8] != 8'hFF)
+            fail($sformatf("check-byte line %06h written with mask %04h", c.addr, sch_wmask));
+          ecc_beats++;
+        end
+        c.data[c.beats*128 +: 128] = sch_wdata;
+        c.mask[c.beats*16 +: 16] = sch_wmask;
+        c.beats++;
+        if (c.beats == 4)
+          void'(dram_image.wdata_q.pop_front());
+      end
+    end
+
+    // line ordering that the block guarantees
+    if (sch_cmd_valid && !sch_cmd_write && dram_image.write_open(sch_cmd_addr))
+      fail($sformatf("read of line %06h presented before the data of its write was taken", sch_cmd_addr));
+    if (sch_cmd_valid && sch_cmd_addr < ECC_LINE_BASE && (sch_cmd_write || sch_cmd_tag >= 64) &&
+        dram_image.data_read_open(sch_cmd_addr))
+      fail($sformatf("%s of line %06h presented while a data read of it is outstanding",
+                     sch_cmd_write ? "write" : "fill", sch_cmd_addr));
+
+    // command
+    if (trace_scheduler && sch_cmd_valid && sch_cmd_ready)
+      $display("cycle %0d: scheduler takes %s line %06h tag %0d", cycle, sch_cmd_write ? "write" : "read",
+               sch_cmd_addr, sch_cmd_tag);
+    if (trace_scheduler && sch_rvalid && sch_rlast)
+      $display("cycle %0d: return of tag %0d ends", cycle, sch_rtag);
+    if (sch_cmd_valid && sch_cmd_ready) begin
+      sched_cmd c;
+      bit ecc_region;
+      c = new();
+      c.write = sch_cmd_write;
+      c.addr = sch_cmd_addr;
+      c.tag = sch_cmd_tag;
+      ecc_region = sch_cmd_addr >= ECC_LINE_BASE;
+      cmd_count++;
+      last_cmd_cycle[sch_cmd_addr] = cycle;
+      if (c.write) begin
+        if (c.tag != 0)
+          fail($sformatf("write command to line %06h carries tag %0d", c.addr, c.tag));
+        dram_image.wdata_q.push_back(c);
+      end else begin
+        if (tag_open[c.tag])
+          fail($sformatf("read tag %0d issued again while outstanding (line %06h)", c.tag, c.addr));
+        if (c.tag > 80 || (c.tag == 80) != ecc_region)
+          fail($sformatf("read tag %0d for line %06h", c.tag, c.addr));
+        if (c.tag >= 64 && c.tag < 80)
+          rmw_reads++;
+        if (c.tag == 80)
+          ecc_fills++;
+        tag_open[c.tag] = 1'b1;
+        if (row_hit_first && !ecc_region)
+          c.due = cycle + data_lat_min + $urandom_range(lat_max - lat_min);
+        else
+          c.due = cycle + lat_min + $urandom_range(lat_max - lat_min);
+      end
+      dram_image.line_q[c.addr].push_back(c);
+    end
+
+    // complete writes in order on each line, and find reads that may return
+    dram_image.advance(cycle, ret_cur, candidates);
+
+    // read return, four beats back to back
+    if (ret_cur == null) begin
+      if (stray_q.size() > 0) begin
+        ret_cur = stray_q.pop_front();
+        ret_beat = 0;
+      end else if (candidates.size() > 0) begin
+        ret_cur = candidates[$urandom_range(candidates.size() - 1)];
+        ret_cur.data = dram_image.read(ret_cur.addr);
+        ret_beat = 0;
+      end
+    end
+    if (ret_cur != null) begin
+      sch_rvalid <= #(INPUT_DELAY) 1'b1;
+      sch_rdata <= #(INPUT_DELAY) ret_cur.data[ret_beat*128 +: 128];
+      sch_rtag <= #(INPUT_DELAY) ret_cur.tag;
+      sch_rlast <= #(INPUT_DELAY) ret_beat == 3;
+      ret_beat++;
+      if (ret_beat == 4) begin
+        if (!ret_cur.stray) begin
+          tag_open[ret_cur.tag] = 1'b0;
+          dram_image.retire(ret_cur);
+        end
+        ret_cur = null;
+      end
+    end else begin
+      sch_rvalid <= #(INPUT_DELAY) 1'b0;
+      sch_rlast <= #(INPUT_DELAY) 1'b0;
+    end
+
+    sch_cmd_ready <= #(INPUT_DELAY) !cmd_hold && $urandom_range(99) < cmd_ready_pct;
+    sch_wready <= #(INPUT_DELAY) $urandom_range(99) < sch_wready_pct;
+  endtask
+
+  task automatic send_stray(bit [6:0] tag);
+    sched_cmd c;
+    c = new();
+    c.stray = 1'b1;
+    c.tag = tag;
+    c.data = random512();
+    stray_q.push_back(c);
+  endtask
+
+  // stored errors, for lines that sit in DRAM alone
+  task automatic inject_data_flip(bit [22:0] line, int bit_index);
+    dram_image.flip(line, bit_index);
+    model.flip_data(line, bit_index);
+  endtask
+
+  task automatic inject_check_flip(bit [22:0] line, int word, int bit_index);
+    bit [22:0] ecc_line;
+    int offset;
+    ecc_line = ECC_LINE_BASE + line[22:3];
+    offset = (line[2:0] * 8 + word) * 8 + bit_index;
+    dram_image.flip(ecc_line, offset);
+    model.flip_check(line, word, bit_index);
+  endtask
+
+  // port rules
+
+  bit         core_low_q;
+  bit         cfg_low_q;
+  bit         b_hold_q;
+  bit [7:0]   b_last_q;
+  bit         r_wait_q;
+  bit [136:0] r_last_q;
+  bit         cmd_wait_q;
+  bit [30:0]  cmd_last_q;
+  bit         w_wait_q;
+  bit [144:0] w_last_q;
+  bit         cfg_b_wait_q;
+  bit [1:0]   cfg_b_last_q;
+  bit         cfg_r_wait_q;
+  bit [33:0]  cfg_r_last_q;
+
+  initial begin
+    core_low_q = 1'b0;
+    cfg_low_q = 1'b0;
+    b_hold_q = 1'b0;
+    r_wait_q = 1'b0;
+    cmd_wait_q = 1'b0;
+    w_wait_q = 1'b0;
+    cfg_b_wait_q = 1'b0;
+    cfg_r_wait_q = 1'b0;
+    b_last_q = '0;
+    r_last_q = '0;
+    cmd_last_q = '0;
+    w_last_q = '0;
+    cfg_b_last_q = '0;
+    cfg_r_last_q = '0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n && core_low_q) begin
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || sch_cmd_valid || sch_wvalid)
+        fail($sformatf("core port active in reset: awready=%0d wready=%0d arready=%0d bvalid=%0d rvalid=%0d cmd_valid=%0d wvalid=%0d",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, sch_cmd_valid, sch_wvalid));
+    end
+    if (rst_n && core_low_q == 1'b0) begin
+      if (b_hold_q && (!axi_bvalid || {axi_bid, axi_bresp} != b_last_q))
+        fail("B changed while BVALID waited for BREADY");
+      if (r_wait_q && (!axi_rvalid || {axi_rid, axi_rresp, axi_rlast, axi_rdata} != r_last_q))
+        fail("R changed while RVALID waited for RREADY");
+      if (cmd_wait_q && (!sch_cmd_valid || {sch_cmd_write, sch_cmd_addr, sch_cmd_tag} != cmd_last_q))
+        fail("scheduler command changed while it waited for sch_cmd_ready");
+      if (w_wait_q && (!sch_wvalid || {sch_wlast, sch_wmask, sch_wdata} != w_last_q))
+        fail("scheduler write beat changed while it waited for sch_wready");
+    end
+    core_low_q <= !rst_n;
+    b_hold_q <= rst_n && axi_bvalid && !axi_bready;
+    b_last_q <= {axi_bid, axi_bresp};
+    r_wait_q <= rst_n && axi_rvalid && !axi_rready;
+    r_last_q <= {axi_rid, axi_rresp, axi_rlast, axi_rdata};
+    cmd_wait_q <= rst_n && sch_cmd_valid && !sch_cmd_ready;
+    cmd_last_q <= {sch_cmd_write, sch_cmd_addr, sch_cmd_tag};
+    w_wait_q <= rst_n && sch_wvalid && !sch_wready;
+    w_last_q <= {sch_wlast, sch_wmask, sch_wdata};
+  end
+
+  always @(posedge clk_cfg) begin
+    if (trace_scheduler && (cfg_awvalid && cfg_awready || cfg_wvalid && cfg_wready || cfg_bvalid && cfg_bready ||
+                            cfg_arvalid && cfg_arready || cfg_rvalid && cfg_rready))
+      $display("cycle %0d: AXI4-Lite aw=%0d:%03h w=%0d:%08h/%h b=%0d:%0d ar=%0d:%03h r=%0d:%08h", cycle,
+               cfg_awvalid && cfg_awready, cfg_awaddr, cfg_wvalid && cfg_wready, cfg_wdata, cfg_wstrb,
+               cfg_bvalid && cfg_bready, cfg_bresp, cfg_arvalid && cfg_arready, cfg_araddr, cfg_rvalid && cfg_rready, cfg_rdata);
+    if (!rst_cfg_n && cfg_low_q) begin
+      if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid || cfg_irq)
+        fail("AXI4-Lite port active in reset");
+    end
+    if (rst_cfg_n && !cfg_low_q) begin
+      if (cfg_b_wait_q && (!cfg_bvalid || cfg_bresp != cfg_b_last_q))
+        fail("AXI4-Lite B changed while BVALID waited for BREADY");
+      if (cfg_r_wait_q && (!cfg_rvalid || {cfg_rresp, cfg_rdata} != cfg_r_last_q))
+        fail("AXI4-Lite R changed while RVALID waited for RREADY");
+    end
+    cfg_low_q <= !rst_cfg_n;
+    cfg_b_wait_q <= rst_cfg_n && cfg_bvalid && !cfg_bready;
+    cfg_b_last_q <= cfg_bresp;
+    cfg_r_wait_q <= rst_cfg_n && cfg_rvalid && !cfg_rready;
+    cfg_r_last_q <= {cfg_rresp, cfg_rdata};
+  end
+
+  // AXI4-Lite master, reset with rst_cfg_n
+
+  initial begin
+    cfg_awvalid = 1'b0;
+    cfg_awaddr = '0;
+    cfg_wvalid = 1'b0;
+    cfg_wdata = '0;
+    cfg_wstrb = '0;
+    cfg_bready = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_araddr = '0;
+    cfg_rready = 1'b0;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    cfg_awvalid <= #(INPUT_DELAY) 1'b0;
+    cfg_wvalid <= #(INPUT_DELAY) 1'b0;
+    cfg_bready <= #(INPUT_DELAY) 1'b0;
+    cfg_arvalid <= #(INPUT_DELAY) 1'b0;
+    cfg_rready <= #(INPUT_DELAY) 1'b0;
+  end
+
+  // one access at a time, served on clk_cfg
+  bit        csr_start;
+  bit        csr_done;
+  bit        csr_is_write;
+  bit [11:0] csr_addr;
+  bit [31:0] csr_data;
+  bit [3:0]  csr_strb;
+  int        csr_order;
+  bit [31:0] csr_result;
+  bit [1:0]  csr_resp;
+
+  initial begin
+    csr_start = 1'b0;
+    csr_done = 1'b0;
+    csr_is_write = 1'b0;
+    csr_addr = '0;
+    csr_data = '0;
+    csr_strb = '0;
+    csr_order = 0;
+    csr_result = '0;
+    csr_resp = '0;
+    forever begin
+      @(posedge clk_cfg);
+      if (csr_start) begin
+        csr_start = 1'b0;
+        csr_result = '0;
+        csr_resp = 2'bxx;
+        if (rst_cfg_n) begin
+          if (csr_is_write)
+            csr_write_cycle();
+          else
+            csr_read_cycle();
+        end
+        csr_done = 1'b1;
+      end
+    end
+  end
+
+  // order 0 sends AW and W together, 1 sends AW first, 2 sends W first
+  task automatic csr_write_cycle();
+    bit aw_pending;
+    bit w_pending;
+    int order;
+    int waited;
+    order = csr_order;
+    aw_pending = order != 2;
+    w_pending = order != 1;
+    cfg_awvalid <= #(INPUT_DELAY) aw_pending;
+    cfg_awaddr <= #(INPUT_DELAY) csr_addr;
+    cfg_wvalid <= #(INPUT_DELAY) w_pending;
+    cfg_wdata <= #(INPUT_DELAY) csr_data;
+    cfg_wstrb <= #(INPUT_DELAY) csr_strb;
+    waited = 0;
+    while (aw_pending || w_pending || order != 0) begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n)
+        return;
+      if (aw_pending && cfg_awready) begin
+        aw_pending = 1'b0;
+        cfg_awvalid <= #(INPUT_DELAY) 1'b0;
+      end
+      if (w_pending && cfg_wready) begin
+        w_pending = 1'b0;
+        cfg_wvalid <= #(INPUT_DELAY) 1'b0;
+      end
+      if (order == 1 && !aw_pending) begin
+        w_pending = 1'b1;
+        cfg_wvalid <= #(INPUT_DELAY) 1'b1;
+        order = 0;
+      end else if (order == 2 && !w_pending) begin
+        aw_pending = 1'b1;
+        cfg_awvalid <= #(INPUT_DELAY) 1'b1;
+        order = 0;
+      end
+      if (++waited > 200) begin
+        fail($sformatf("AXI4-Lite write of %03h not accepted", csr_addr));
+        return;
+      end
+    end
+    cfg_bready <= #(INPUT_DELAY) 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n)
+        return;
+      if (++waited > 200) begin
+        fail($sformatf("AXI4-Lite write of %03h got no response", csr_addr));
+        return;
+      end
+    end while (!cfg_bvalid);
+    csr_resp = cfg_bresp;
+    cfg_bready <= #(INPUT_DELAY) 1'b0;
+  endtask
+
+  task automatic csr_read_cycle();
+    int waited;
+    cfg_arvalid <= #(INPUT_DELAY) 1'b1;
+    cfg_araddr <= #(INPUT_DELAY) csr_addr;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n)
+        return;
+      if (++waited > 200) begin
+        fail($sformatf("AXI4-Lite read of %03h not accepted", csr_addr));
+        return;
+      end
+    end while (!cfg_arready);
+    cfg_arvalid <= #(INPUT_DELAY) 1'b0;
+    cfg_rready <= #(INPUT_DELAY) 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n)
+        return;
+      if (++waited > 200) begin
+        fail($sformatf("AXI4-Lite read of %03h got no data", csr_addr));
+        return;
+      end
+    end while (!cfg_rvalid);
+    csr_result = cfg_rdata;
+    csr_resp = cfg_rresp;
+    cfg_rready <= #(INPUT_DELAY) 1'b0;
+  endtask
+
+  task automatic csr_access();
+    csr_done = 1'b0;
+    csr_start = 1'b1;
+    while (!csr_done)
+      @(posedge clk);
+  endtask
+
+  task automatic csr_write(bit [11:0] addr, bit [31:0] data, output bit [1:0] resp,
+                           input bit [3:0] strb = 4'hF, input int order = 0);
+    csr_is_write = 1'b1;
+    csr_addr = addr;
+    csr_data = data;
+    csr_strb = strb;
+    csr_order = order;
+    csr_access();
+    resp = csr_resp;
+  endtask
+
+  task automatic csr_read(bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
+    csr_is_write = 1'b0;
+    csr_addr = addr;
+    csr_access();
+    data = csr_result;
+    resp = csr_resp;
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+    csr_is_write = 1'b1;
+    csr_addr = addr;
+    csr_data = data;
+    csr_strb = 4'hF;
+    csr_order = 0;
+    csr_access();
+    if (csr_resp != OKAY)
+      fail(report::register_text(1'b1, addr, data, csr_resp, 0, 0));
+    if (addr == REG_CTRL)
+      model.ecc_check = data[0];
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+    csr_is_write = 1'b0;
+    csr_addr = addr;
+    csr_access();
+    data = csr_result;
+    if (csr_resp != OKAY)
+      fail(report::register_text(1'b0, addr, csr_result, csr_resp, 0, 0));
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, bit [31:0] care = '1);
+    csr_is_write = 1'b0;
+    csr_addr = addr;
+    csr_access();
+    if (csr_resp != OKAY || (csr_result & care) != (expected & care))
+      fail(report::register_text(1'b0, addr, csr_result, csr_resp, expected, care));
+  endtask
+
+  // traffic
+
+  function automatic axi_burst make_burst(bit write, bit [31:0] addr, int len, int size = 4,
+                                          bit [1:0] burst = INCR, int id = 0);
+    return burst_maker::make(write, addr, len, size, burst, id);
+  endfunction
+
+  task automatic send(axi_burst b);
+    if (b.write) begin
+      aw_q.push_back(b);
+      w_q.push_back(b);
+      writes_pending++;
+    end else begin
+      ar_q.push_back(b);
+      reads_pending++;
+    end
+  endtask
+
+  task automatic write_line(bit [31:0] addr, int id = 0);
+    send(make_burst(1, {addr[31:6], 6'd0}, 3, 4, INCR, id));
+  endtask
+
+  task automatic read_line(bit [31:0] addr, int id = 0);
+    send(make_burst(0, {addr[31:6], 6'd0}, 3, 4, INCR, id));
+  endtask
+
+  task automatic random_traffic(int bursts, bit [31:0] base, int lines, int ids, int write_pct,
+                                bit odd_ones, int depth = 6);
+    for (int n = 0; n < bursts; n++) begin
+      while (aw_q.size() + ar_q.size() >= depth)
+        @(posedge clk);
+      send(burst_maker::pick($urandom_range(99) < write_pct, base, lines, ids, odd_ones));
+      if ($urandom_range(99) < 20)
+        repeat ($urandom_range(6)) @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_writes(int limit = 30000);
+    int n;
+    n = 0;
+    while (!writes_idle()) begin
+      @(posedge clk);
+      if (++n > limit) begin
+        fail($sformatf("writes still open after %0d cycles (%0d awaiting B)", limit, b_q.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reads(int limit = 30000);
+    int n;
+    n = 0;
+    while (!reads_idle()) begin
+      @(posedge clk);
+      if (++n > limit) begin
+        fail($sformatf("reads still open after %0d cycles (%0d bursts)", limit, reads_open));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 30000);
+    wait_writes(limit);
+    wait_reads(limit);
+  endtask
+
+  // a reset during the flush leaves its outcome open, so only a clean one counts
+  task automatic flush(int limit = 30000);
+    bit [31:0] status;
+    int unsigned request;
+    int resets;
+    longint start;
+    request = model.done_seq;
+    resets = core_resets + cfg_resets;
+    reg_write(REG_CTRL, {23'd0, 1'b1, 7'd0, model.ecc_check});
+    start = cycle;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (cycle - start > limit) begin
+        fail("FLUSH_BUSY did not clear");
+        return;
+      end
+    end while (status[0]);
+    if (resets == core_resets + cfg_resets)
+      model.flush_done(request);
+  endtask
+
+  task automatic check_dram();
+    string message;
+    int lines;
+    message = dram_image.compare(model, lines);
+    if (message != "")
+      fail({"after the flush ", message});
+    else
+      $display("cycle %0d: DRAM image matches the model on %0d lines", cycle, lines);
+  endtask
+
+  task automatic expect_counts(int ce, int ue, int poison, int stray);
+    bit [31:0] value;
+    repeat (48) @(posedge clk);
+    reg_expect(REG_CE_COUNT, ce);
+    reg_expect(REG_UE_COUNT, ue);
+    reg_expect(REG_POISON_COUNT, poison);
+    reg_expect(REG_STRAY_COUNT, stray);
+  endtask
+
+  task automatic read_count(bit [11:0] addr, output int count);
+    bit [31:0] value;
+    reg_read(addr, value);
+    count = value;
+  endtask
+
+  task automatic core_reset(int length = 16);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_resets++;
+    master_reset();
+    scheduler_reset();
+    model.core_reset();
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset(int length = 16);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1'b0;
+    cfg_resets++;
+    model.ecc_check = 1'b1;
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // after a reset input rises, the address readies are 1 by the fourth edge of their clock
+  task automatic check_core_ready();
+    bit aw_seen;
+    bit ar_seen;
+    aw_seen = 1'b0;
+    ar_seen = 1'b0;
+    repeat (4) begin
+      @(posedge clk);
+      aw_seen |= axi_awready;
+      ar_seen |= axi_arready;
+    end
+    if (!aw_seen || !ar_seen)
+      fail($sformatf("after rst_n rose, AWREADY seen %0d and ARREADY seen %0d by the fourth edge", aw_seen, ar_seen));
+  endtask
+
+  task automatic check_cfg_ready();
+    bit aw_seen;
+    bit w_seen;
+    bit ar_seen;
+    aw_seen = 1'b0;
+    w_seen = 1'b0;
+    ar_seen = 1'b0;
+    repeat (4) begin
+      @(posedge clk_cfg);
+      aw_seen |= cfg_awready;
+      w_seen |= cfg_wready;
+      ar_seen |= cfg_arready;
+    end
+    if (!aw_seen || !w_seen || !ar_seen)
+      fail($sformatf("after rst_cfg_n rose, readies seen AW %0d W %0d AR %0d by the fourth edge", aw_seen, w_seen, ar_seen));
+  endtask
+
+  task automatic end_checks(bit no_errors);
+    wait_idle();
+    flush();
+    check_dram();
+    if (no_errors) begin
+      expect_counts(0, 0, 0, 0);
+      reg_expect(REG_ERR_ADDR, 0, 32'h8000_0000);
+    end
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    longint beats_start;
+    int figure;
+    bit [31:0] base;
+    base = 32'h0010_0000;
+    for (int n = 0; n < 2400; n++)
+      write_line(base + n * 64, n % 4);
+    while (data_beats == 0)
+      @(posedge clk);
+
+    // steady window after a warm-up of 1,000 cycles
+    repeat (1000) @(posedge clk);
+    beats_start = data_beats;
+    repeat (9000) @(posedge clk);
+    figure = int'((data_beats - beats_start) * 1000 / 9000);
+    if (aw_q.size() == 0 && w_q.size() == 0)
+      fail("the write stream ran dry inside the measurement window");
+    $display("FIGURE write_beats_per_kcycle %0d", figure);
+    if (figure < 888)
+      fail($sformatf("full-line writes reached %0d data beats per 1,000 cycles, below 888", figure));
+
+    wait_writes();
+    for (int n = 0; n < 64; n++)
+      read_line(base + $urandom_range(2399) * 64, n % 8);
+    wait_reads();
+    end_checks(1);
+  endtask
+
+  task automatic measured_read(axi_burst b);
+    wait_idle();
+    track_latency = 1'b1;
+    send(b);
+    wait_reads();
+    track_latency = 1'b0;
+  endtask
+
+  task automatic test_read_hit();
+    bit [31:0] a;
+    axi_burst b;
+    a = 32'h0200_0000;
+
+    // open entries
+    send(make_burst(1, a, 0));
+    wait_writes();
+    measured_read(make_burst(0, a, 0, 4, INCR, 1));
+    measured_read(make_burst(0, a + 4, 0, 2, INCR, 2));
+    send(make_burst(1, a + 64, 1));
+    wait_writes();
+    measured_read(make_burst(0, a + 64, 1, 4, INCR, 3));
+    measured_read(make_burst(0, a + 80, 0, 4, INCR, 3));
+
+    // closed entries held by the scheduler
+    cmd_hold = 1'b1;
+    write_line(a + 128);
+    wait_writes();
+    measured_read(make_burst(0, a + 128, 3, 4, INCR, 4));
+    measured_read(make_burst(0, a + 160, 0, 4, INCR, 5));
+    measured_read(make_burst(0, a + 160, 3, 4, WRAP, 6));
+    cmd_hold = 1'b0;
+
+    // closed entries while their data goes out
+    sch_wready_pct = 0;
+    write_line(a + 192);
+    wait_writes();
+    measured_read(make_burst(0, a + 192, 3, 4, INCR, 7));
+    sch_wready_pct = 100;
+
+    // a read in the cycle after B
+    ar_after_b = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      track_latency = 1'b1;
+      write_line(a + 256 + n * 64, n);
+      read_line(a + 256 + n * 64, n);
+      wait_idle();
+      track_latency = 1'b0;
+    end
+    ar_after_b = 1'b0;
+    $display("FIGURE read_hit_latency_cycles %0d", max_latency);
+    if (max_latency > 6)
+      fail($sformatf("a full hit took %0d cycles to its first beat, more than 6", max_latency));
+
+    // full hits with RREADY low past the idle timeout and a flush
+    reg_write(REG_EVICT, {16'd16, 10'd0, 6'd8});
+    send(make_burst(1, a + 1024, 0));
+    write_line(a + 1088);
+    wait_writes();
+    r_hold = 1'b1;
+    send(make_burst(0, a + 1024, 0, 4, INCR, 9));
+    send(make_burst(0, a + 1088, 3, 4, INCR, 10));
+    repeat (200) @(posedge clk);
+    flush();
+    for (int n = 0; n < 80; n++) begin
+      b = make_burst(1, a + 4096 + n * 64 + 16 * $urandom_range(3), 0);
+      b.strb[0] = 16'h0FF0;
+      send(b);
+    end
+    send(make_burst(1, a + 1024, 0));
+    wait_writes();
+    flush();
+    repeat (100) @(posedge clk);
+    r_hold = 1'b0;
+    wait_reads();
+    reg_write(REG_EVICT, 32'h0040_0008);
+    end_checks(1);
+  endtask
+
+  task automatic test_partial_rmw();
+    bit [31:0] p;
+    bit [31:0] q;
+    bit [31:0] y;
+    axi_burst b;
+    p = 32'h0300_0000;
+    q = 32'h0308_0000;
+
+    // old data in DRAM, then partial writes into entries that held full lines
+    for (int n = 0; n < 72; n++)
+      write_line(p + n * 64, n % 4);
+    wait_writes();
+    flush();
+    for (int n = 0; n < 72; n++)
+      write_line(q + n * 64, n % 4);
+    wait_writes();
+    for (int n = 0; n < 72; n++) begin
+      b = make_burst(1, p + n * 64 + 16 * $urandom_range(3), 0, 4, INCR, n % 4);
+      b.strb[0] = 16'($urandom()) | 16'h0001;
+      b.strb[0][15] = 1'b0;
+      send(b);
+      if (n % 3 == 0)
+        read_line(p + n * 64, 5);
+    end
+    wait_idle();
+    flush();
+    check_dram();
+
+    // single-beat writes to rows r, s, r in consecutive cycles
+    for (int n = 0; n < 8; n++) begin
+      bit [31:0] x;
+      x = p + 32'h4000 + n * 64;
+      b = make_burst(1, x, 0);
+      b.strb[0] = 16'h00FF;
+      send(b);
+      b = make_burst(1, x + (n % 2 ? 16 : 0), 0);
+      b.strb[0] = 16'h0F0F;
+      send(b);
+      b = make_burst(1, x, 0);
+      b.strb[0] = 16'hFF00;
+      send(b);
+      b = make_burst(1, x + 48, 0);
+      b.strb[0] = 16'h8001;
+      send(b);
+      wait_writes();
+      read_line(x, 6);
+    end
+    wait_idle();
+    flush();
+    check_dram();
+
+    // double errors under a read-modify-write
+    y = 32'h0310_0000;
+    write_line(y);
+    wait_writes();
+    flush();
+    reg_write(REG_ERR_CLEAR, 1);
+    inject_data_flip(y[28:6], 2 * 64 + 3);
+    inject_data_flip(y[28:6], 2 * 64 + 40);
+    inject_data_flip(y[28:6], 5 * 64 + 1);
+    inject_data_flip(y[28:6], 5 * 64 + 60);
+    send(make_burst(1, y + 16, 0, 0));
+    send(make_burst(1, y + 40, 0, 3));
+    wait_writes();
+    flush();
+    expect_counts(0, 0, 1, 0);
+    reg_expect(REG_ERR_ADDR, {1'b1, 5'd0, 3'd2, y[28:6]}, 32'h83FF_FFFF);
+    reg_expect(REG_ERR_INFO, 32'h0000_0200, 32'h0000_0F00);
+    read_line(y, 11);
+    wait_reads();
+    expect_counts(0, 1, 1, 0);
+    send(make_burst(1, y + 17, 0, 0));
+    wait_writes();
+    flush();
+    read_line(y, 11);
+    wait_reads();
+    expect_counts(0, 2, 2, 0);
+    send(make_burst(1, y + 16, 0, 3));
+    wait_writes();
+    flush();
+    read_line(y, 11);
+    wait_reads();
+    expect_counts(0, 2, 2, 0);
+    reg_write(REG_ERR_CLEAR, 1);
+    end_checks(1);
+  endtask
+
+  task automatic test_evict_reads();
+    bit [31:0] e;
+    bit [31:0] g;
+    axi_burst b;
+    e = 32'h0400_0000;
+    cmd_ready_pct = 70;
+    sch_wready_pct = 80;
+    lat_min = 2;
+    lat_max = 40;
+    reg_write(REG_EVICT, {16'd24, 10'd0, 6'd8});
+
+    // reads at each distance from a write, with RREADY mostly low
+    for (int k = 0; k < 40; k++) begin
+      bit [31:0] line;
+      line = e + k * 64;
+      if (k % 3 == 0)
+        write_line(line, k % 4);
+      else
+        send(burst_maker::pick(1, line, 1, 4, 0));
+      r_ready_pct = k % 4 == 0 ? 10 : 60;
+      repeat (k % 12) @(posedge clk);
+      if (k % 2)
+        read_line(line, k % 4);
+      else
+        send(burst_maker::pick(0, line, 1, 4, 0));
+      if (k % 5 == 0) begin
+        cmd_hold = 1'b1;
+        repeat (30) @(posedge clk);
+        send(burst_maker::pick(0, line, 1, 4, 0));
+        repeat (30) @(posedge clk);
+        cmd_hold = 1'b0;
+      end
+    end
+    wait_idle();
+
+    // partial entry through timeout, held RMW, fill and write
+    for (int k = 0; k < 6; k++) begin
+      bit [31:0] line;
+      line = e + 32'h1000 + k * 64;
+      cmd_hold = 1'b1;
+      b = make_burst(1, line + 16, 0);
+      b.strb[0] = 16'h00F0;
+      send(b);
+      wait_writes();
+      read_line(line, 1);
+      repeat (10 + k * 8) @(posedge clk);
+      read_line(line, 1);
+      send(make_burst(1, line + 32, 0));
+      cmd_hold = 1'b0;
+      repeat (k * 5) @(posedge clk);
+      read_line(line, 2);
+      wait_idle();
+    end
+    r_ready_pct = 100;
+    flush();
+
+    // a slow read miss and a full-line write to the same line
+    row_hit_first = 1'b1;
+    data_lat_min = 150;
+    g = e + 32'h2000;
+    write_line(g);
+    wait_writes();
+    flush();
+    read_line(g, 3);
+    repeat (5) @(posedge clk);
+    write_line(g, 3);
+    read_line(g, 3);
+    wait_idle();
+
+    // 33 reads 512 bytes apart pin more check-byte lines than the cache holds
+    for (int n = 0; n < 33; n++)
+      write_line(e + 32'h10000 + n * 512);
+    wait_writes();
+    flush();
+    core_reset();
+    r_hold = 1'b1;
+    for (int n = 0; n < 33; n++)
+      read_line(e + 32'h10000 + n * 512, n % 8);
+    repeat (300) @(posedge clk);
+    r_hold = 1'b0;
+    wait_reads();
+    row_hit_first = 1'b0;
+
+    // same-ID reads against writes in flight
+    for (int n = 0; n < 24; n++) begin
+      send(burst_maker::pick(1, e + 32'h3000, 1, 4, 0));
+      read_line(e + 32'h3000, 7);
+      send(burst_maker::pick(0, e + 32'h3000, 1, 1, 0));
+    end
+    wait_idle();
+    cmd_ready_pct = 100;
+    sch_wready_pct = 100;
+    end_checks(1);
+  endtask
+
+  task automatic test_ecc_errors();
+    bit [31:0] c;
+    bit [22:0] l[8];
+    bit [31:0] value;
+    axi_burst b;
+    c = 32'h0500_0000;
+    for (int n = 0; n < 8; n++) begin
+      write_line(c + n * 64);
+      l[n] = (c + n * 64) >> 6;
+    end
+    for (int n = 1; n <= 8; n++)
+      write_line(c + n * 512);
+    wait_writes();
+    flush();
+
+    // the check-byte cache starts empty, so fills bring the flipped check bits in
+    core_reset();
+    reg_write(REG_ERR_CLEAR, 1);
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    inject_data_flip(l[0], 3 * 64 + 17);
+    inject_check_flip(l[1], 6, 2);
+    inject_data_flip(l[2], 1 * 64 + 4);
+    inject_data_flip(l[2], 1 * 64 + 50);
+    inject_data_flip(l[3], 7 * 64 + 9);
+    inject_check_flip(l[3], 7, 5);
+    inject_data_flip(l[4], 0 * 64 + 5);
+    inject_data_flip(l[4], 1 * 64 + 5);
+    inject_data_flip(l[5], 4 * 64 + 9);
+    inject_data_flip(l[6], 2 * 64 + 0);
+
+    read_line(c, 1);
+    wait_reads();
+    expect_counts(1, 0, 0, 0);
+    reg_expect(REG_ERR_ADDR, {1'b1, 5'd0, 3'd3, l[0]}, 32'h83FF_FFFF);
+    reg_read(REG_ERR_INFO, value);
+    if (value[11:8] != 0 || $countones(value[7:0]) % 2 != 1)
+      fail($sformatf("ERR_INFO %08h after a corrected data bit", value));
+    reg_expect(REG_IRQ_STATUS, 1);
+    if (cfg_irq !== 1'b1)
+      fail("cfg_irq low with CE pending and enabled");
+
+    read_line(c + 64, 1);
+    wait_reads();
+    expect_counts(2, 0, 0, 0);
+    read_line(c + 128, 1);
+    wait_reads();
+    expect_counts(2, 1, 0, 0);
+    read_line(c + 192, 1);
+    wait_reads();
+    expect_counts(2, 2, 0, 0);
+    read_line(c + 256, 1);
+    wait_reads();
+    expect_counts(4, 2, 0, 0);
+
+    // a corrected word under a read-modify-write
+    send(make_burst(1, c + 320, 0, 0));
+    wait_writes();
+    flush();
+    expect_counts(5, 2, 0, 0);
+    read_line(c + 320, 2);
+    wait_reads();
+    expect_counts(5, 2, 0, 0);
+
+    // raw data with checking off
+    reg_write(REG_CTRL, 0);
+    read_line(c + 384, 2);
+    wait_reads();
+    expect_counts(5, 2, 0, 0);
+    reg_write(REG_CTRL, 1);
+    read_line(c + 384, 2);
+    wait_reads();
+    expect_counts(6, 2, 0, 0);
+
+    // back-to-back check-byte fills
+    lat_min = 2;
+    lat_max = 2;
+    for (int n = 1; n <= 8; n++)
+      read_line(c + n * 512, n % 4);
+    wait_reads();
+    lat_max = 12;
+    lat_min = 4;
+    expect_counts(6, 2, 0, 0);
+    reg_expect(REG_IRQ_STATUS, 3);
+    reg_write(REG_IRQ_STATUS, 3);
+    reg_expect(REG_IRQ_STATUS, 0);
+    repeat (8) @(posedge clk);
+    if (cfg_irq !== 1'b0)
+      fail("cfg_irq high after IRQ_STATUS was cleared");
+    reg_write(REG_ERR_CLEAR, 1);
+    expect_counts(0, 0, 0, 0);
+    reg_expect(REG_ERR_ADDR, 0, 32'h8000_0000);
+    check_dram();
+    end_checks(1);
+  endtask
+
+  task automatic test_alloc();
+    bit [31:0] a;
+    axi_burst b;
+    a = 32'h0600_0000;
+
+    // single beats to new lines from an empty buffer
+    for (int n = 0; n < 40; n++)
+      send(make_burst(1, a + n * 64 + 16 * (n % 4), 0, 4, INCR, n % 4));
+    wait_writes();
+    for (int n = 0; n < 40; n++)
+      read_line(a + n * 64, n % 8);
+    wait_reads();
+    for (int n = 0; n < 40; n++) begin
+      b = make_burst(1, a + 32'h1000 + n * 64 + 16 * (n % 4), 0, 4, INCR, n % 4);
+      b.strb[0] = 16'($urandom()) | 16'h8000;
+      send(b);
+    end
+    wait_writes();
+
+    // more lines than entries while the scheduler holds its commands
+    cmd_hold = 1'b1;
+    for (int n = 0; n < 100; n++) begin
+      b = make_burst(1, a + 32'h2000 + n * 64, 0, 4, INCR, n % 4);
+      b.strb[0] = 16'h3C3C;
+      send(b);
+    end
+    repeat (300) @(posedge clk);
+    cmd_hold = 1'b0;
+    wait_writes();
+    for (int n = 0; n < 100; n += 7)
+      read_line(a + 32'h2000 + n * 64, 3);
+    wait_reads();
+
+    // writes and reads of the same rows
+    for (int n = 0; n < 150; n++) begin
+      b = make_burst(1, a + 32'h8000 + 16 * (n % 4), 0);
+      b.strb[0] = 16'($urandom()) | 16'h0100;
+      send(b);
+      send(make_burst(0, a + 32'h8000 + 16 * ((n + 1) % 4), $urandom_range(1), 4, INCR, n % 2));
+      if (n % 16 == 0)
+        write_line(a + 32'h8000, 2);
+      while (aw_q.size() + ar_q.size() > 6)
+        @(posedge clk);
+    end
+    wait_idle();
+    end_checks(1);
+  endtask
+
+  task automatic test_csr();
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit [31:0] t;
+    int evicted;
+
+    // reset values
+    reg_expect(REG_ID, 32'h5743_0100);
+    reg_expect(REG_CTRL, 32'h0000_0001);
+    reg_expect(REG_STATUS, 0);
+    reg_expect(REG_EVICT, 32'h0040_0008);
+    reg_expect(REG_IRQ_STATUS, 0);
+    reg_expect(REG_IRQ_ENABLE, 0);
+    reg_expect(REG_CE_COUNT, 0);
+    reg_expect(REG_UE_COUNT, 0);
+    reg_expect(REG_POISON_COUNT, 0);
+    reg_expect(REG_STRAY_COUNT, 0);
+    reg_expect(REG_ERR_ADDR, 0);
+    reg_expect(REG_ERR_INFO, 0);
+
+    // address bits, strobes and channel order
+    csr_read(REG_EVICT | 12'h3, value, resp);
+    if (value != 32'h0040_0008 || resp != OKAY)
+      fail($sformatf("EVICT at offset +3 reads %08h resp %0d", value, resp));
+    csr_write(REG_EVICT, 32'h0123_0010, resp, 4'b0001, 1);
+    reg_expect(REG_EVICT, 32'h0040_0010);
+    csr_write(REG_EVICT, 32'h0020_0000, resp, 4'b0100, 2);
+    reg_expect(REG_EVICT, 32'h0020_0010);
+    csr_write(REG_EVICT, 32'hFFFF_FFFF, resp, 4'b1111, 0);
+    reg_expect(REG_EVICT, 32'hFFFF_003F);
+    reg_write(REG_EVICT, 32'h0040_0008);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'hF);
+    reg_write(REG_IRQ_ENABLE, 0);
+    csr_read(12'h100, value, resp);
+    if (value != 0 || resp != SLVERR)
+      fail($sformatf("unmapped read gives %08h resp %0d", value, resp));
+    csr_write(12'h100, 32'h1234_5678, resp);
+    if (resp != SLVERR)
+      fail($sformatf("unmapped write answered %0d", resp));
+    csr_write(REG_ID, 0, resp);
+    if (resp != OKAY)
+      fail($sformatf("write to the read-only ID answered %0d", resp));
+    reg_expect(REG_ID, 32'h5743_0100);
+
+    // idle timeout off, then short
+    t = 32'h0700_0000;
+    reg_write(REG_EVICT, {16'd0, 10'd0, 6'd8});
+    send(make_burst(1, t, 0, 2));
+    wait_writes();
+    repeat (400) @(posedge clk);
+    if (last_cmd_cycle.exists(t[28:6]))
+      fail("an entry was closed with the idle timeout off and the buffer nearly empty");
+    reg_write(REG_EVICT, {16'd20, 10'd0, 6'd8});
+    repeat (100) @(posedge clk);
+    if (!last_cmd_cycle.exists(t[28:6]))
+      fail("an idle entry was not closed after IDLE_TIMEOUT");
+    begin
+      longint answered;
+      send(make_burst(1, t + 64, 0, 2));
+      wait_writes();
+      answered = cycle;
+      repeat (120) @(posedge clk);
+      if (!last_cmd_cycle.exists(t[28:6] + 1))
+        fail("an idle entry was not closed within 120 cycles of a 20-cycle IDLE_TIMEOUT");
+      else if (last_cmd_cycle[t[28:6] + 1] < answered + 20 - 8)
+        fail($sformatf("an entry was closed %0d cycles after its write with IDLE_TIMEOUT 20",
+                       last_cmd_cycle[t[28:6] + 1] - answered));
+    end
+
+    // low-water mark with the timeout off
+    reg_write(REG_EVICT, {16'd0, 10'd0, 6'(wcb_pkg::WB_LINES - 4)});
+    for (int n = 0; n < 10; n++)
+      send(make_burst(1, t + 32'h1000 + n * 64, 0, 1));
+    wait_writes();
+    repeat (300) @(posedge clk);
+    evicted = 0;
+    for (int n = 0; n < 10; n++)
+      if (last_cmd_cycle.exists(t[28:6] + 64 + n))
+        evicted++;
+    if (evicted < 6)
+      fail($sformatf("%0d of 10 open entries closed with LOW_WATER = entries - 4", evicted));
+
+    // flush stays busy while the scheduler holds commands
+    reg_write(REG_EVICT, {16'd0, 10'd0, 6'd0});
+    for (int n = 0; n < 4; n++)
+      send(make_burst(1, t + 32'h2000 + n * 64, 0, 0));
+    wait_writes();
+    cmd_hold = 1'b1;
+    begin
+      int unsigned request;
+      csr_write(REG_CTRL, 32'h0000_0101, resp, 4'b0001);
+      repeat (40) @(posedge clk);
+      reg_expect(REG_STATUS, 0);
+      request = model.done_seq;
+      reg_write(REG_CTRL, 32'h0000_0101);
+      repeat (40) @(posedge clk);
+      reg_expect(REG_STATUS, 1);
+      reg_expect(REG_CTRL, 1);
+      reg_write(REG_CTRL, 32'h0000_0101);
+      reg_expect(REG_STATUS, 1);
+      cmd_hold = 1'b0;
+      repeat (400) @(posedge clk);
+      reg_expect(REG_STATUS, 0);
+      model.flush_done(request);
+    end
+    check_dram();
+    reg_write(REG_EVICT, 32'h0040_0008);
+
+    // interrupt and error log
+    reg_write(REG_IRQ_ENABLE, 32'h8);
+    send_stray(7'd33);
+    expect_counts(0, 0, 0, 1);
+    reg_expect(REG_IRQ_STATUS, 32'h8);
+    reg_expect(REG_ERR_ADDR, 32'h8000_0000, 32'h8000_0000);
+    reg_expect(REG_ERR_INFO, {13'd0, 7'd33, 4'd3, 8'd0}, 32'h0007_FF00);
+    if (cfg_irq !== 1'b1)
+      fail("cfg_irq low with STRAY pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h8);
+    reg_expect(REG_IRQ_STATUS, 0);
+    if (cfg_irq !== 1'b0)
+      fail("cfg_irq high after its status bit was cleared");
+    send_stray(7'd80);
+    send_stray(7'd100);
+    expect_counts(0, 0, 0, 3);
+    reg_expect(REG_ERR_INFO, {13'd0, 7'd33, 4'd3, 8'd0}, 32'h0007_FF00);
+    reg_expect(REG_IRQ_STATUS, 32'h8);
+    if (cfg_irq !== 1'b1)
+      fail("cfg_irq low after a second STRAY");
+    reg_write(REG_IRQ_ENABLE, 0);
+    repeat (8) @(posedge clk);
+    if (cfg_irq !== 1'b0)
+      fail("cfg_irq high with every source disabled");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_ERR_CLEAR, 1);
+    expect_counts(0, 0, 0, 0);
+    reg_expect(REG_ERR_ADDR, 0, 32'h8000_0000);
+    end_checks(1);
+  endtask
+
+  task automatic traffic_batch(int bursts, bit [31:0] base, int lines);
+    for (int n = 0; n < bursts; n++)
+      send(burst_maker::pick($urandom_range(1), base, lines, 4, 0));
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] r;
+    bit [31:0] value;
+    int count_before;
+    int count_after;
+    r = 32'h0800_0000;
+    reg_write(REG_EVICT, {16'd40, 10'd0, 6'd6});
+
+    // mid-traffic, with and without a completed flush count_before
+    for (int it = 0; it < 6; it++) begin
+      if (it % 2 == 0) begin
+        traffic_batch(20, r, 16);
+        wait_idle();
+        flush();
+      end
+      traffic_batch(30, r, 16);
+      repeat ($urandom_range(20, 300)) @(posedge clk);
+      core_reset();
+      write_line(r + 64 * $urandom_range(15), 1);
+      read_line(r + 64 * $urandom_range(15), 2);
+      check_core_ready();
+      wait_idle();
+      read_line(r, 3);
+      wait_idle();
+    end
+
+    // a flush requested during rst_n changes nothing
+    fork
+      core_reset(40);
+      begin
+        bit [1:0] resp;
+        repeat (4) @(posedge clk);
+        csr_write(REG_CTRL, 32'h0000_0101, resp);
+        if (resp != OKAY)
+          fail($sformatf("FLUSH write during rst_n answered %0d", resp));
+        reg_expect(REG_STATUS, 0);
+      end
+    join
+    reg_expect(REG_EVICT, {16'd40, 10'd0, 6'd6});
+
+    // flushed data survives
+    for (int n = 0; n < 8; n++)
+      write_line(r + 32'h1000 + n * 64);
+    wait_writes();
+    flush();
+    core_reset();
+    for (int n = 0; n < 8; n++)
+      read_line(r + 32'h1000 + n * 64, n);
+    wait_reads();
+
+    // stray return after a reset
+    read_count(REG_STRAY_COUNT, count_before);
+    core_reset();
+    repeat (6) @(posedge clk);
+    send_stray(7'd12);
+    repeat (60) @(posedge clk);
+    read_count(REG_STRAY_COUNT, count_after);
+    if (count_after != count_before + 1)
+      fail($sformatf("STRAY_COUNT went from %0d to %0d over one stray return after reset", count_before, count_after));
+
+    // reset in each cycle of the error collection
+    for (int k = 0; k < 32; k++) begin
+      read_count(REG_STRAY_COUNT, count_before);
+      send_stray(7'(k));
+      repeat (1 + k) @(posedge clk);
+      core_reset();
+      send(make_burst(0, r + 64 * k, 0));
+      repeat (60) @(posedge clk);
+      read_count(REG_STRAY_COUNT, count_after);
+      if (count_after != count_before && count_after != count_before + 1)
+        fail($sformatf("STRAY_COUNT went from %0d to %0d with rst_n %0d cycles after one stray", count_before, count_after, k));
+      wait_idle();
+    end
+    read_count(REG_STRAY_COUNT, count_before);
+    send_stray(7'd90);
+    repeat (100) @(posedge clk);
+    core_reset();
+    repeat (40) @(posedge clk);
+    read_count(REG_STRAY_COUNT, count_after);
+    if (count_after != count_before + 1)
+      fail("a stray return collected before rst_n was lost");
+
+    // flush request and core reset together
+    for (int k = 0; k < 12; k++) begin
+      traffic_batch(6, r + 32'h2000, 8);
+      wait_idle();
+      fork
+        flush();
+        begin
+          repeat (k * 3) @(posedge clk);
+          core_reset();
+        end
+      join
+      wait_idle();
+      traffic_batch(4, r + 32'h2000, 8);
+      wait_idle();
+    end
+    end_checks(0);
+  endtask
+
+  task automatic test_reset_cfg();
+    bit [31:0] r;
+    bit [31:0] value;
+    bit [1:0] resp;
+    int count;
+    int seen_one;
+    int seen_zero;
+    r = 32'h0900_0000;
+    seen_one = 0;
+    seen_zero = 0;
+
+    // traffic keeps the core busy through every configuration reset
+    background_done = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < 12; n++) begin
+          traffic_batch(12, r, 12);
+          repeat (200) @(posedge clk);
+        end
+        background_done = 1'b1;
+      end
+    join_none
+
+    // reset in each cycle of the error collection
+    for (int k = 0; k < 40; k++) begin
+      send_stray(7'(k));
+      repeat (1 + k) @(posedge clk);
+      cfg_reset();
+      fork
+        check_cfg_ready();
+        begin
+          csr_read(REG_STRAY_COUNT, value, resp);
+          if (value > 1 || resp != OKAY)
+            fail($sformatf("STRAY_COUNT %0d resp %0d in the first access after rst_cfg_n", value, resp));
+        end
+      join
+      repeat (60) @(posedge clk);
+      read_count(REG_STRAY_COUNT, count);
+      reg_read(REG_ERR_ADDR, value);
+      if (count > 1)
+        fail($sformatf("STRAY_COUNT %0d after rst_cfg_n %0d cycles after one stray", count, k));
+      if (value[31] != (count == 1))
+        fail($sformatf("ERR_ADDR.VALID=%0d with STRAY_COUNT %0d", value[31], count));
+      if (count == 1)
+        reg_expect(REG_ERR_INFO, {13'd0, 7'(k), 4'd3, 8'd0}, 32'h0007_FF00);
+      if (k == 0 && count != 1)
+        fail("a stray return that reached the core during rst_cfg_n was not collected afterwards");
+      if (count == 1)
+        seen_one++;
+      else
+        seen_zero++;
+    end
+    if (seen_zero == 0)
+      fail("no stray return was collected before rst_cfg_n over the whole sweep");
+
+    // registers return to their reset values
+    reg_write(REG_EVICT, 32'h0011_0022);
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    cfg_reset();
+    reg_expect(REG_EVICT, 32'h0040_0008);
+    reg_expect(REG_IRQ_ENABLE, 0);
+    reg_expect(REG_CTRL, 1);
+
+    // flush request across the reset
+    while (!background_done)
+      @(posedge clk);
+    wait_idle();
+    for (int k = 0; k < 12; k++) begin
+      traffic_batch(4, r + 32'h1000, 4);
+      wait_writes();
+      reg_write(REG_CTRL, 32'h0000_0101);
+      repeat (k * 2) @(posedge clk);
+      cfg_reset();
+      repeat (30) @(posedge clk);
+      reg_expect(REG_STATUS, 0);
+      wait_idle();
+    end
+    reg_write(REG_ERR_CLEAR, 1);
+    end_checks(1);
+  endtask
+
+  task automatic test_reset_both();
+    bit [31:0] r;
+    bit [31:0] value;
+    r = 32'h0A00_0000;
+    for (int it = 0; it < 10; it++) begin
+      int mode;
+      int gap;
+      if (it % 3 == 0) begin
+        traffic_batch(16, r, 16);
+        wait_idle();
+        flush();
+      end
+      traffic_batch(30, r, 16);
+      send_stray(7'(it));
+      repeat ($urandom_range(10, 250)) @(posedge clk);
+      mode = it % 4;
+      gap = $urandom_range(1, 12);
+      fork
+        begin
+          if (mode == 2)
+            repeat (gap) @(posedge clk);
+          core_reset();
+        end
+        begin
+          if (mode == 1)
+            repeat (gap) @(posedge clk);
+          if (mode == 3)
+            repeat (gap) @(posedge clk);
+          cfg_reset(mode == 3 ? 16 + gap : 16);
+        end
+      join
+      write_line(r + 64 * $urandom_range(15), 1);
+      read_line(r + 64 * $urandom_range(15), 2);
+      reg_expect(REG_ID, 32'h5743_0100);
+      reg_expect(REG_EVICT, 32'h0040_0008);
+      wait_idle();
+    end
+    end_checks(0);
+  endtask
+
+  task automatic test_random();
+    bit [31:0] base;
+    base = 32'h0B00_0000 + seed * 32'h0010_0000;
+    for (int phase = 0; phase < 6; phase++) begin
+      aw_gap_pct = $urandom_range(30);
+      w_gap_pct = $urandom_range(30);
+      ar_gap_pct = $urandom_range(30);
+      b_ready_pct = $urandom_range(50, 100);
+      r_ready_pct = $urandom_range(30, 100);
+      cmd_ready_pct = $urandom_range(40, 100);
+      sch_wready_pct = $urandom_range(50, 100);
+      lat_min = $urandom_range(2, 10);
+      lat_max = lat_min + $urandom_range(50);
+      reg_write(REG_EVICT, {16'($urandom_range(8, 128)), 10'd0, 6'($urandom_range(1, 16))});
+      fork
+        random_traffic(70, base, 20, 4, 50, 1, 8);
+        begin
+          if (phase % 2) begin
+            repeat ($urandom_range(50, 400)) @(posedge clk);
+            flush();
+          end
+        end
+      join
+    end
+    aw_gap_pct = 0;
+    w_gap_pct = 0;
+    ar_gap_pct = 0;
+    b_ready_pct = 100;
+    r_ready_pct = 100;
+    cmd_ready_pct = 100;
+    sch_wready_pct = 100;
+    end_checks(1);
+  endtask
+
+  // watchdog
+  always @(posedge clk)
+    if (cycle >= deadline && !finished)
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, deadline));
+
+  initial begin
+    keep_going = $test$plusargs("keep_going");
+    trace_scheduler = $test$plusargs("trace_scheduler");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    // both resets from the start, released together
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    case (test_name)
+      "workload":    test_workload();
+      "read_hit":    test_read_hit();
+      "partial_rmw": test_partial_rmw();
+      "evict_reads": test_evict_reads();
+      "ecc_errors":  test_ecc_errors();
+      "alloc":       test_alloc();
+      "csr":         test_csr();
+      "reset_core":  test_reset_core();
+      "reset_cfg":   test_reset_cfg();
+      "reset_both":  test_reset_both();
+      "random":      test_random();
+      default:       fail($sformatf("no run named %s", test_name));
+    endcase
+
+    $display("cycle %0d: %0d writes and %0d reads answered", cycle, writes_answered, reads_answered);
+    finished = 1'b1;
+    if (mismatches == 0 && model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", mismatches + model.errors);
+    end
+    $finish;
+  end
+
+endmodule
