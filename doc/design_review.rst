@@ -51,8 +51,10 @@ specification and interface. Coverage marked planned does not exist yet.
        reads to lines 512 B apart replace an ECC line whose read is still
        outstanding.
      - serious
-     - No entry is closed while a DRAM read of its line is outstanding. ECC
-       lines are pinned from the read command to its return.
+     - No entry is closed while its ECC line has a read pin, which covers a
+       DRAM read of its own line. ECC lines are pinned from R3 until the
+       return has merged, and by a read-modify-write until its check bytes
+       are stored.
      - bench run test=evict_reads (read miss with a full-line write to the
        line, 33 reads with a row-hit-first scheduler), Murphi line model,
        planned
@@ -115,8 +117,8 @@ specification and interface. Coverage marked planned does not exist yet.
      - With scan flops, padding and taps the cells come to 45.5% of the
        plan's core, not 44%.
      - minor
-     - The core is sized from the measured area (3,039.68 x 1,898.56 um,
-       44.0% before synthesis).
+     - The core is sized from the first synthesis's measured area with scan
+       flops and taps (3,202.52 x 2,001.92 um, 44.0%).
      - floorplan target script (starting utilization), planned
    * - DR-13
      - The read port's address pins sit partly on the far edges of each
@@ -163,8 +165,8 @@ specification and interface. Coverage marked planned does not exist yet.
        when the younger full hit reads the buffer before the older partial
        hit merges after a later write.
      - serious
-     - A full hit is held before it reads the buffer while an older partial
-       hit with the same ID on that entry has not merged.
+     - Every read is held at R2 while an older burst with the same ID has a
+       partial hit on any line that has not merged.
      - bench run test=evict_reads, planned
    * - SR-6
      - A buffer row is read and written in the same cycle, which the SRAM

@@ -2,7 +2,7 @@
 Pesaro-WCB integration notes
 ==============================
 
-Pesaro-WCB is a hard block of 3,059.68 x 1,918.56 um that joins the SoC
+Pesaro-WCB is a hard block of 3,222.76 x 2,023.68 um that joins the SoC
 fabric (AXI4, west edge) to the DRAM scheduler of the DDR3L controller (east
 edge), with its AXI4-Lite configuration port, error interrupt, clocks, resets
 and test pins on the south edge. These notes give what the chip must provide

@@ -50,9 +50,8 @@ Port          Dir Width Function
 ============= === ===== ==========================================================
 
 In functional operation ``test_mode`` and ``scan_en`` must be held at 0. The
-scan chains are stitched during layout, so in the RTL ``scan_in`` is not read
-and ``scan_out`` is tied to 0. Outside scan shift the value of ``scan_out`` is
-not defined.
+scan chains are stitched during layout, and ``scan_out`` is defined only in
+scan shift.
 
 Fabric AXI4 slave
 =================
@@ -186,19 +185,27 @@ Beat                                                                  RRESP
 ===================================================================== ==========
 beat of an unsupported burst                                          as above
 a requested byte lies in a 64-bit word with an uncorrectable error    SLVERR
-(double-bit error or poisoned check bytes), and the requested bytes
-of that word are not all supplied by the write buffer
+(double-bit error or poisoned check bytes), and the write buffer
+does not hold all eight bytes of that word
 every other beat                                                      OKAY
 ===================================================================== ==========
 
-The data of a word reported with SLVERR is not defined. With
-``CTRL.ECC_CHECK`` at 0 the DRAM data is returned as read and every supported
-beat is OKAY.
+The response is judged for each 64-bit word that the beat's address and size
+select. A word with an uncorrectable error keeps its error unless the write
+buffer holds all eight of its bytes, so a narrow read of only the buffered
+bytes of a partly buffered bad word is answered SLVERR. The data of a word
+reported with SLVERR is not defined. With ``CTRL.ECC_CHECK`` at 0 the DRAM
+data is returned as read and every supported beat is OKAY.
 
 Bursts with the same ID are returned in the order of their AR handshakes.
 Bursts with different IDs can be returned in any order, but once a burst's
 first beat has been sent, every beat up to its RLAST is sent before a beat of
 any other burst. The block does not interleave read data.
+
+A read of any class is held before its lookup while an older burst with the
+same ID has a partial hit, on any line, whose DRAM data has not yet been
+merged with the buffered bytes. Lookups take place in AR handshake order, so
+the reads behind it wait as well, whatever their ID.
 
 Full-hit latency
 ----------------
@@ -208,20 +215,28 @@ in cycle 6 at the latest, when its AR handshake is cycle 0, RREADY is high
 and no other read is outstanding at the AR handshake. Write traffic and
 evictions do not delay it.
 
-The bound holds for open entries and for closed entries that are being
-written to DRAM. A closed entry serves full hits only until the scheduler
-accepts the last data beat of its line write (the ``sch_wlast`` handshake). A
-read whose AR handshake is three or more cycles before that handshake is
-served from the entry. A read whose AR handshake is in the same cycle or later
-waits until the line has been written and then reads it from DRAM. For a read
-whose AR handshake is one or two cycles earlier, either outcome is allowed.
+The bound holds for open entries and for closed entries whose line is being
+written to DRAM. A closed entry serves full hits until its line is sent, which
+is marked in the cycle after the scheduler accepts the last data beat of the
+line write (the ``sch_wlast`` handshake). Under the conditions of the bound, a
+read whose AR handshake comes before the cycle of that handshake is served
+from the entry. A read whose AR handshake is in the same cycle or later waits
+until the entry has been released and is then classified again, which finds
+the line in DRAM unless a later write has opened a new entry for it. A read
+that is held before its lookup (by an older read, a full read buffer or
+RREADY low) is decided when the lookup takes place, and it is then served
+from the entry only if the line has not yet been sent.
 
-When a line is completed by the last beat of a burst, the block presents the
-last beat of the line's write no earlier than the fourth cycle after the
-burst's B response is first presented. With BREADY high, a full hit on that
-line whose AR handshake comes in the cycle after the B handshake is therefore
-always served from the entry. Lines completed earlier in a longer burst have
-no such guarantee.
+Consider a line completed by the last beat of a burst. When no older B
+response is waiting at that beat's W handshake and BREADY is high from then
+on, the B handshake takes place in the cycle in which B is first presented,
+and the scheduler accepts the line's last data beat in the eleventh cycle
+after it at the earliest. Under the conditions of the bound, a full hit on
+that line whose AR handshake is at most ten cycles after the B handshake is
+therefore served from the entry. When B is
+delayed behind older responses held by BREADY low, the line can be sent before
+its B is presented, and a read that follows the B can wait. Lines completed
+earlier in a longer burst have no such guarantee.
 
 Throughput
 ----------
@@ -272,8 +287,9 @@ Commands and write data
 
 Each command moves one whole line. A write command is followed by exactly four
 data beats on ``sch_w*``, beat 0 first, with ``sch_wlast`` on the fourth. The
-block presents the first beat of a write no earlier than the cycle after its
-command handshake, and the beats of successive writes follow in command order.
+block reads a write's data from its buffers only after the command handshake,
+so the first beat is presented in the fourth cycle after that handshake at the
+earliest. The beats of successive writes follow in command order.
 The scheduler may accept further commands before it has taken the data of
 earlier writes.
 
@@ -306,8 +322,10 @@ There is no ready, and the block takes every beat. Reads of different lines can
 return in any order.
 
 A return whose tag is not outstanding is dropped and counted once as STRAY
-(see Error counters and log). Its beats change nothing else. A return that
-breaks the four-beat rule gives undefined results.
+(see Error counters and log). Its beats change nothing else. STRAY is counted
+at the ``sch_rlast`` beat that ends four beats taken by the block, so a return
+whose first beat was not taken (during ``rst_n``) is dropped and not counted.
+A return that breaks the four-beat rule gives undefined results.
 
 Obligations on the scheduler
 ----------------------------
@@ -418,12 +436,25 @@ EVICT
   ====== ============ ====== ===== ============================================
   Bits   Field        Access Reset Function
   ====== ============ ====== ===== ============================================
-  5:0    LOW_WATER    RW     8     the oldest open entry is closed while fewer
-                                   than LOW_WATER entries are free. 0 disables
+  5:0    LOW_WATER    RW     8     open entries are closed while fewer than
+                                   LOW_WATER entries are free. 0 disables
                                    this.
-  31:16  IDLE_TIMEOUT RW     64    an open entry not written for this many
-                                   ``clk`` cycles is closed. 0 disables this.
+  31:16  IDLE_TIMEOUT RW     64    an open entry not written for
+                                   IDLE_TIMEOUT to 1.5 x IDLE_TIMEOUT ``clk``
+                                   cycles is closed. 0 disables this.
   ====== ============ ====== ===== ============================================
+
+  The write buffer has 40 entries. Below the low-water mark the open entries
+  that have been idle longest, counted in idle ticks, are closed first, which
+  is not strictly the oldest. LOW_WATER values of 40 and above close every
+  open entry as soon as it can be closed.
+
+  The idle time is counted in ticks every IDLE_TIMEOUT / 2 cycles, rounded
+  down, so a value of 1 acts as 2. The ticks run whatever the traffic, and an
+  entry is closed after three ticks without a write. The time from the merge
+  of its last write to the close is therefore at least IDLE_TIMEOUT cycles and
+  at most 1.5 x IDLE_TIMEOUT plus three cycles, when the eviction is not busy
+  with another entry.
 
 IRQ_STATUS and IRQ_ENABLE
   ===== ====== ============================================================
@@ -514,10 +545,16 @@ Flush
 
 Writing 1 to ``CTRL.FLUSH`` starts a flush and sets ``STATUS.FLUSH_BUSY``. The
 flush closes every write-buffer entry and keeps closing entries allocated
-while it runs, then writes back every dirty ECC line. FLUSH_BUSY clears when,
-after the request, the write buffer is empty, no ECC line is dirty, no
-write-back is pending and the scheduler has accepted every write command and
-data beat. When a read of STATUS whose AR handshake follows the B handshake of
+while it runs. Once the write buffer is empty it writes back every dirty ECC
+line. FLUSH_BUSY clears when, after the request, all of these hold together:
+
+* the write buffer is empty,
+* no ECC line is dirty or being loaded for a write-back,
+* no check bytes wait to be stored in the ECC cache,
+* no write command or data beat is queued in the block or presented and not
+  yet accepted.
+
+When a read of STATUS whose AR handshake follows the B handshake of
 the FLUSH write returns FLUSH_BUSY at 0, every write whose B handshake came
 before the FLUSH write has been accepted by the scheduler, together with its
 check bytes.
@@ -552,18 +589,18 @@ outcome.
      - The read returns the write's data, or the data of a later write.
    * - Two reads with the same ID
      - They return in AR order. The later read never returns an older value
-       of a byte than the earlier read returned. A full hit is held while an
-       older partial hit with the same ID on that entry has not merged its
-       buffered bytes.
+       of a byte than the earlier read returned. The later read, of any
+       class, is held before its lookup while the earlier one has a partial
+       hit on any line whose buffered bytes have not been merged.
    * - Two reads with different IDs
      - They return in any order, each burst unbroken. Each byte of each read
        takes a value allowed by the rows above, independently of the other
        read.
    * - Read of a line under eviction (entry closed)
-     - A full hit is served from the closed entry without waiting, within the
-       window given under Full-hit latency. Any other read of the line waits
-       until the eviction has finished and then reads DRAM, which holds the
-       evicted data.
+     - A full hit is served from the closed entry without waiting until the
+       line is sent, as given under Full-hit latency. Any other read of the
+       line waits until the entry is released and then reads DRAM, which
+       holds the evicted data.
    * - Write to a line under eviction
      - The write waits until the eviction has finished and then takes a new
        entry. WREADY or AWREADY can stay low meanwhile.
@@ -573,12 +610,15 @@ outcome.
        write to DRAM goes on meanwhile.
    * - RREADY held low
      - RVALID and the beat stay stable. Writes, evictions, timeouts and
-       flushes go on. New reads stall once the read buffer is full.
-   * - Partial write that needs read-modify-write while a read of the line is
-       waiting for DRAM
-     - The entry is not closed until that read's data has returned, so the
-       read-modify-write fill and the line write come after the read's
-       return.
+       flushes go on. New reads stall once the read buffer is full, and a
+       read that waits only for a read-buffer line does not hold back the
+       close of its line.
+   * - Entry to be closed while a DRAM read is in progress on its line, or on
+       another of the eight data lines that share its ECC line
+     - The entry is not closed until that read's data has returned and been
+       merged, so the read-modify-write fill and the line write come after
+       the read's return. A read-modify-write of one of those lines holds
+       back the close in the same way until its check bytes are stored.
    * - ECC line fill and write-back of the same ECC line
      - The fill is presented only after the write-back's command and all four
        beats have been accepted.
@@ -655,9 +695,16 @@ Effect of each reset
 Because the scheduler and the fabric master cannot resume a line write or a
 burst cut in half, both must be reset together with ``rst_n`` and held at
 least as long. For the same reason the AXI4-Lite master must be reset with
-``rst_cfg_n`` or have no transfer in progress when it is asserted. After ``rst_n`` without a completed flush, the DRAM contents of
-every line written since the last completed flush are undefined until the
-line is fully rewritten, because its check bytes may not have been written.
+``rst_cfg_n`` or have no transfer in progress when it is asserted. After
+``rst_n`` without a completed flush, the DRAM contents of every line written
+since the last completed flush are undefined until the line is fully
+rewritten, because its check bytes may not have been written.
+
+Every control output has a known value from the assertion of its domain's
+reset: the valid and ready outputs, ``cfg_irq``, ``axi_bresp``,
+``axi_rresp``, ``axi_rlast``, ``sch_cmd_write``, ``sch_wlast``, ``cfg_bresp``
+and ``cfg_rresp``. IDs, addresses, tags, masks and data are not defined while
+their valid is low.
 
 The two resets may be asserted in any order, overlapping or not, at any time.
 When both are in reset the outcome is the same as for both together, and

@@ -8,7 +8,7 @@ SEC-DED check bytes kept in a reserved eighth of DRAM, and hands line commands
 to the DRAM scheduler. Reads are answered from the write buffer when every
 requested byte is there, and otherwise from DRAM after correction, in ID order
 through a read buffer. The block is one hard macro (top module
-``pesaro_wcb``) in sky130hd with about 37,000 standard cells and ten SRAM
+``pesaro_wcb``) in sky130hd with about 65,000 standard cells and ten SRAM
 macros, closed at 75 MHz.
 
 The behaviour at the ports and registers, including every case where requests
@@ -53,14 +53,17 @@ Parameter       Value Meaning
 ``TAG_W``       7     scheduler read tag bits
 =============== ===== =============================================
 
-``WB_LINES`` is the sizing parameter. It is set after the first synthesis to
-the value that comes nearest to 37,000 cells. Throughput does not depend on
-it. The first synthesis gave 69,971 cells (14,615 registers) at 64 entries and
-65,316 cells (13,751 registers) at 40, so ``WB_LINES`` is 40. Even at 40 the
-block is about 1.8 times the 37,000-cell estimate of the requirements. The
-tag CAM, the ECC cache with its two 512-bit line registers, the 64 read-buffer
-line records and the 64 read contexts of the return path hold most of the
-cells.
+``WB_LINES`` is the sizing parameter. The requirements allow 40 to 64 and
+ask for the value nearest to their estimate of 37,000 cells, and throughput
+does not depend on it. The first synthesis gave 69,971 cells (14,615
+registers) at 64 entries and 65,316 cells (13,751 registers) at 40, so
+``WB_LINES`` is 40. The block is still about 1.8 times the estimate. At 64
+entries the cells sat mainly in four units: the tag CAM (about 16,000), the
+ECC cache with its two 512-bit line registers and 32 tags (14,600),
+``wcb_rd_order`` with its 64 read-buffer line records and burst table
+(12,400) and ``wcb_rd_fill`` with its 64 read contexts (7,200). Only the tag
+CAM, among the large units, scales with ``WB_LINES``, so the smaller buffer
+saves little.
 
 Address map
 ===========
@@ -75,7 +78,7 @@ Pesaro-WCB interface, Line addresses.
 
 The ECC cache is fully associative. Each of its lines has a 20-bit tag (the
 ECC line address less its fixed upper bits), eight sub-blocks with a valid and
-a dirty bit each, and a pin count.
+a dirty bit each, and its pin state.
 
 Units
 =====
@@ -83,29 +86,36 @@ Units
 =================== ===================================================== ===========================
 Unit                Function                                              State
 =================== ===================================================== ===========================
-``wcb_axi_wr``      AW and W skid buffers, split of INCR, WRAP and        AW queue, B queue
-                    narrow bursts into line beats, B responses in order
-``wcb_merge``       write beat pipeline: hazard check, tag lookup with    pipeline registers
-                    allocate or update, data and byte-enable writes
+``wcb_axi_wr``      AW and W skid buffers, split of INCR, WRAP and        two-entry AW queue and W
+                    narrow bursts into line beats, unsupported bursts     skid, B queue of 8
+                    consumed, WLAST check, B responses in AW order
+``wcb_merge``       write beat pipeline W1 to W4: hazard check, tag       pipeline registers, two
+                    lookup with allocate or update, data and              forwarding registers
+                    byte-enable writes
 ``wcb_tag_cam``     per entry: line address, state, beat-written and      flops, one clock gate
-                    beat-full bits, pin count, age                        per entry
-``wcb_hazard``      one entry per line under eviction, matched against    flops
-                    every new request in one cycle
-``wcb_evict``       victim choice, full-line writes, read-modify-write,   small
-                    check-byte generation
+                    beat-full bits, idle ticks, sent mark. W2 and R2      per entry
+                    compare banks, free-entry choice
+``wcb_hazard``      one entry per line under eviction, matched against    16 entries, one state
+                    every new write in one cycle                          machine each
+``wcb_evict``       victim choice, close, read-modify-write fill          small
+                    requests, release, idle tick, flush
 ``wcb_ecc_enc``     Hsiao (72,64) encoder                                 none
 ``wcb_ecc_dec``     Hsiao (72,64) decoder and corrector                   none
-``wcb_ecc_cache``   32-line check-byte cache, fills and write-backs       tags and two 512-bit line
-                    through two line registers                            registers in flops, data
+``wcb_ecc_cache``   32-line check-byte cache, fills and write-backs       tags, valid, dirty and pin
+                    through two line registers, queue of check bytes      state and two 512-bit line
+                    waiting for the store                                 registers in flops, data
                                                                           in ``u_ecc_store``
-``wcb_axi_rd``      AR skid buffer, burst split, hazard check, lookup,    AR queue
-                    full-hit and partial-hit decision
-``wcb_rd_fill``     scheduler read return, correction, merge of buffered  pipeline registers
-                    bytes, read-buffer writes
-``wcb_rd_order``    read-buffer line allocation, same-ID order, R channel 64 line records
-``wcb_sched_if``    command arbitration between data writes, ECC          small
-                    write-backs, reads, ECC fills and read-modify-write
-                    reads, write data multiplexer
+``wcb_axi_rd``      AR skid buffer, R1 line visits, R2 decision, R3 ECC   R1 to R3 registers
+                    pin, full-hit copy into the read buffer
+``wcb_rd_fill``     scheduler read return S0 to S5, correction, merge of  64 read contexts
+                    buffered bytes, read-buffer and read-modify-write
+                    writes, error events
+``wcb_rd_order``    read-buffer line allocation, same-ID order, R beat    16-entry burst table, 64
+                    generator                                             line records, R queue of 4
+``wcb_sched_if``    command arbitration between data writes, ECC          command queue of 2, write
+                    write-backs, reads, ECC fills and read-modify-write   job queue of 4, W queue
+                    reads, write data engine with check-byte encoding     of 4
+                    and poisoning
 ``wcb_err_collect`` saturating counts of uncollected errors and the       flops, ``clk``
                     first error's log fields
 ``wcb_csr``         AXI4-Lite slave, configuration, counters, log,        flops, ``clk_cfg``
@@ -134,8 +144,8 @@ Instance           Macro                              Contents                  
 ``u_ecc_store``    sky130_sram_2kbyte_1rw1r_32x512_8  check bytes, 32 lines of 64 bytes     line x 16 + word
 ================== ================================== ===================================== ===================
 
-With ``WB_LINES`` below 64 the write-buffer rows from ``WB_LINES`` x 4 up are
-not used. In ``u_ecc_store``, sub-block k of a line is words 2k and 2k+1.
+With ``WB_LINES`` at 40 the write-buffer macros use rows 0 to 159, and rows
+160 to 255 are not used. In ``u_ecc_store``, sub-block k of a line is words 2k and 2k+1.
 
 The wrapper presents the port 1 address to the macro, which samples it on a
 rising edge. The macro drives its read data after the following falling edge,
@@ -153,13 +163,18 @@ Byte enables
 
 The data macros merge bytes under their write mask, so a write beat needs no
 read of old data. The byte enables are merged by read, OR and write on
-``u_wb_be``. The row is known at the end of W2, the old enables are registered
-at the end of W3, and the merged row is written at the end of W4. Two
-forwarding registers cover the two merges still in flight, so beats to rows
-r, s and r in consecutive cycles see each other. Each entry has a beat-written
-flop for each beat, cleared on allocation, and a beat whose flop is clear
-reads its old enables as zero, because the row still holds the enables of the
-entry's previous line.
+``u_wb_be``. The row is read at W2, unless the beat is full or the same row is
+being written at W4, and the merged row is written at W4. Two forwarding
+registers hold the merges written in the last two cycles, so beats to rows r,
+s and r in consecutive cycles see each other.
+
+Each entry has a beat-written bit for each beat, cleared on allocation and set
+when a beat of the entry passes W2. A beat whose bit was clear at W2 takes its
+old enables as zero, because the row still holds the enables of the entry's
+previous line. Between W2 and W4 such a row is stale while its bit is already
+set. Only a partial-hit merge or a read-modify-write fill reads enables by the
+bit, and both read the buffer only while W1 has been held long enough for W2
+to W4 to be empty (see Read pipeline), so the stale row is never read.
 
 Write pipeline
 ==============
@@ -169,83 +184,138 @@ One line beat enters per cycle.
 ===== ====================================================================
 Stage Work
 ===== ====================================================================
-W1    The beat is registered with its line address, and its line is
-      checked against the hazard table.
-W2    The line address is compared with every tag. A hit updates the
+W1    The beat is registered with its line address and checked against the
+      16 hazard entries and the close attempted in that cycle. It waits on
+      a match, while a merging read return owns the buffer ports, or when
+      no free entry will be lined up for the next cycle.
+W2    The line address is compared with every open tag. A hit updates the
       entry. A miss allocates the free entry chosen in the cycle before.
-      The beat-written and beat-full bits are updated.
+      The beat-written bit is set and the byte-enable row is read. The
+      last beat of a burst releases its B response, which is presented
+      two cycles later when no older response waits.
 W3    The data is written on port 0 of ``u_wb_data0..3`` under the
-      strobes, and the old enables are read from ``u_wb_be``.
-W4    The merged enables are written to ``u_wb_be``.
+      strobes.
+W4    The merged enables are written to ``u_wb_be``. The old enables come
+      from the newer matching forwarding register, else from the row read
+      at W2, else zero when the beat had not been written. A merge with
+      every enable set sets the beat-full bit.
 ===== ====================================================================
 
 The next free entry is chosen from the free vector with the current choice
 masked out, so two allocations in consecutive cycles never take one entry.
-The tag lookup with allocate or update is one cycle, so back-to-back beats to
-one line merge. The hazard check is also one cycle, and it sees entries
-inserted in the same cycle. A burst's B response is queued once its last beat
-has passed W2.
+The search starts after the current choice, so entries are taken in turn and a
+stream of lines fills them in line order. The tag lookup with allocate or
+update is one cycle, so back-to-back beats to one line merge. The hazard check
+is also one cycle, and it sees a close attempted in the same cycle. A beat
+without a set strobe passes W1 without these checks and writes nothing.
 
 Eviction
 ========
 
-A victim is one of the following:
+An open entry becomes a victim in these cases:
 
-* a full entry, at once,
-* the oldest open entry while fewer than ``EVICT.LOW_WATER`` entries are free,
-* an open entry not written for ``EVICT.IDLE_TIMEOUT`` cycles,
-* every entry, during a flush.
+* it is full,
+* fewer than ``EVICT.LOW_WATER`` entries are free. The entries with the most
+  idle ticks go first (two or more, else one, else any open entry),
+* it has seen three idle ticks without a write. A tick comes every
+  ``IDLE_TIMEOUT`` / 2 cycles, at least every cycle, so the entry has been
+  idle for ``IDLE_TIMEOUT`` to 1.5 x ``IDLE_TIMEOUT`` cycles,
+* a flush is running.
 
-Closing an entry and inserting its line into the hazard table happen in the
-same cycle. An entry is not closed while its line is in W1 to W4, R1 or R2,
-or while a DRAM read of its line is outstanding.
+``wcb_evict`` makes one close attempt at a time. It picks a victim, searching
+from the entry after the last one tried, reads the entry's line and beat-full
+bits in the next cycle and attempts the close in the third. The round-robin
+search makes a stream of lines close in the order in which it filled them,
+which the write throughput needs, and keeps a blocked entry from holding up
+the others.
 
-A full entry is read out on port 1 in four cycles. Each beat's two words are
-encoded, the line goes to the scheduler as one write command and four beats,
-and its eight check bytes are written into its sub-block of the ECC cache,
+The close attempt takes the line into the W1 hazard check for its cycle, so a
+beat of the line in W1 waits. The attempt fails, and is made again later, when
+the line is in W2, W3 or W4, in R3, or in R2 with a read-buffer line
+available. A read in R2 that waits only for a read-buffer line does not block
+it, so closes and flushes go on while RREADY is low. The attempt also fails
+while the line's ECC line has any read pin (see ECC). This is a coarse form of
+the rule that no entry is closed while a DRAM read of its line is
+outstanding: it also holds partial-hit entries open while their reads are in
+flight, so the tag CAM needs no pin count. A successful close inserts the
+line into the hazard table in the same cycle.
+
+Hazard entries are taken in turn, and closed full lines are sent in turn, so
+a stream of lines reaches the scheduler in line order.
+
+A full entry is read out on port 1 in four cycles once its write command has
+been accepted. Each beat's two words are encoded, the line goes to the
+scheduler as four beats, and its eight check bytes enter the check-byte queue
+of the ECC cache, from which they are written into the line's sub-block,
 which becomes valid and dirty.
 
 A partial entry is first read from DRAM (tag 64 plus its hazard entry). The
-returned words are corrected and placed under the inverse of the entry's byte
-enables, so buffered bytes win. The line is then encoded and written like a
-full entry. A word with an uncorrectable error that the buffered bytes do not
-fully cover keeps its error. It is written with poisoned check bytes (the
-good check bytes with bits 0 and 1 inverted, which decodes as a double error),
-and it is logged as POISON.
+returned words are corrected and written into the entry under the inverse of
+its byte enables, so buffered bytes win. The line is then encoded and written
+like a full entry. A word with an uncorrectable error that the buffered bytes
+do not fully cover keeps its error. It is written with poisoned check bytes
+(the good check bytes with bits 0 and 1 inverted, which decodes as a double
+error), and it is logged as POISON.
 
-A closed entry serves full hits until the scheduler accepts the last beat of
-its line write. When the last beat of a burst completes the line, the line
-write's last beat is not presented before the fourth cycle after the burst's B
-response is first presented, so a master that reads the line back at once
-after B still gets a full hit. From then on, new reads of the line wait for the hazard entry
-instead of pinning the buffer entry. The buffer entry is freed and its hazard
-entry released in the same cycle, once the last beat has been accepted, the
-check bytes are in the ECC cache and no pin remains. A write waiting on the
-hazard entry therefore never finds its line still held by a closed entry at
-W2.
+Sent and release
+----------------
+
+A closed entry serves full hits until it is sent. The hazard entry and the
+buffer entry are marked sent in the cycle after the ``sch_wlast`` handshake
+of the line write, and R2 sees the mark from the cycle after that. A read
+whose AR handshake is in the cycle before the handshake or earlier reaches R2
+before the mark and, when uncontended, is a full hit. A read whose AR
+handshake is in the cycle of the handshake or later finds the entry sent and
+waits at R2 until the entry is free.
+
+The hazard entry and the buffer entry are released in the same cycle, once
+the line is sent, its check bytes are stored and no full-hit copy is in
+progress on the entry. A write waiting on the hazard entry therefore never
+finds its line still held by a closed entry at W2.
+
+A line completed by the last beat of a burst closes, when the eviction is
+free, in the fourth cycle after that beat's W2 at the earliest. Its command is
+then presented two cycles later, its data is read from the cycle after the
+command handshake, and its last beat is presented no earlier than eleven
+cycles after the burst's B response, which is presented in the second cycle
+after W2 when no older response waits. The interface states the resulting
+guarantee for a master that reads the line back after B.
 
 ECC
 ===
 
 The code is Hsiao (72,64) SEC-DED over each 64-bit word, with word j of a line
-at bytes 8j to 8j+7. ``CTRL.ECC_CHECK`` turns checking off for debug. Check
-bytes are written in both settings.
+at bytes 8j to 8j+7. ``CTRL.ECC_CHECK`` turns checking off for debug. With it
+at 0 no word is corrected or poisoned and no CE, UE or POISON event is
+counted. Check bytes are written in both settings.
 
 The ECC line store ``u_ecc_store`` moves 32 bits a cycle on each port, while
 an ECC line crosses the scheduler interface as four 128-bit beats. A 512-bit
 fill register takes a returning ECC line in four cycles and writes it into the
 store in sixteen, skipping sub-blocks that are already valid. Only one fill is
-in flight, with tag 80. A 512-bit write-back register is loaded by sixteen
-port 1 reads while data lines go out, and then sends its four beats back to
-back with the mask set on the dirty sub-blocks. A line that becomes fully
-dirty is written back at once. A fill of an ECC line is not offered until any
-pending write-back of that line has been fully accepted, so a fill cannot
+in flight, with tag 80. The check bytes of each data line written wait in a
+two-entry queue for a port 0 slot of the store.
+
+A 512-bit write-back register is loaded by sixteen port 1 reads and sends
+four beats with the mask set on the dirty sub-blocks. A write-back starts in
+these cases:
+
+* an ECC line becomes fully dirty,
+* a dirty line is chosen as the victim of a replacement,
+* a flush has emptied the write buffer, for every dirty line in turn.
+
+The write-back command is requested at the start of the sixteen-cycle load,
+and each beat waits until its four rows are in the register, so the load
+overlaps the command. A fill of the same ECC line is not offered until the
+write-back's command and all four beats have been accepted, so a fill cannot
 overtake the write-back.
 
-A read that needs DRAM pins its ECC line from its read command until its data
-has returned, filling the sub-block first if it is not valid. A pinned ECC
-line is never replaced, and the replacement writes a dirty victim back before
-the line is reused.
+A pin keeps an ECC line from being replaced. A miss or partial-hit read pins
+its ECC line from R3, where the line is filled first if its sub-block is not
+valid, until its return has passed S5. A read-modify-write pins the ECC line
+of its data line from the close until its check bytes are stored. Replacement
+takes an empty slot, else a clean unpinned line after a rotating pointer, and
+a dirty line is written back before its slot is reused.
 
 Write throughput
 ----------------
@@ -261,7 +331,10 @@ beats in 36 cycles:
 The margin is 0.1%, so the write data channel must not idle for a single
 cycle in steady state. The sixteen port 1 reads that load the write-back
 register and the sixteen port 0 writes of check bytes fit in the same 36
-cycles.
+cycles. A simulation of a 1,200-line stream at ``WB_LINES`` 40 and 64 gave 888
+data beats per 1,000 cycles on ``sch_w*`` (444 data and 56 ECC beats in each
+500 cycles, with the channel never idle), which the testbench's workload run
+checks.
 
 Read pipeline
 =============
@@ -269,90 +342,123 @@ Read pipeline
 ===== ====================================================================
 Stage Work
 ===== ====================================================================
-R1    The line request of the burst is registered, and its line is checked
-      against the hazard table.
+R1    The burst is registered from the AR port or its skid buffer, takes a
+      burst-table entry, and produces one line visit a cycle (the line and
+      the beats requested from it). R1 hands a visit only to an empty R2.
 R2    The line address is compared with every tag, closed entries
       included, and the line is classified as a full hit, a partial hit or
-      a miss. A full hit drives the port 1 address of ``u_wb_data0..3``.
+      a miss. The visit commits when a read-buffer line is free and no
+      hold applies, and takes that line.
+R3    A partial hit or a miss pins its ECC line, filling the sub-block
+      first if needed, sets its read context and requests its DRAM read.
 ===== ====================================================================
 
-Every line of a burst takes one read-buffer line, which also gives the tag of
-its DRAM read. A read waits for a free read-buffer line before R1, so a read
-held up by RREADY never holds a line in R1 or R2.
+A closed entry stops serving full hits once it is sent (see Sent and
+release). Any other read of a line whose entry is closed waits at R2 until
+the entry is released.
+Every read waits at R2 while an older burst with its ID has a partial hit, on
+any line, whose DRAM data has not been merged. This is stronger than holding
+only reads of the same line, and it keeps same-ID reads from seeing a new
+value and then an old one when a write lands between the two lookups.
 
-A full hit reads its beats from the write buffer and copies them into its
-read-buffer line, and its first beat also goes straight to the R channel. It
-takes port 1 of ``u_wb_data0..3`` ahead of an eviction's read-out, so the
-latency bound holds while entries are written to DRAM. The entry is pinned
-until the beats have been copied, and no pin waits on RREADY. A full hit is
-held before it reads the buffer while an older partial hit with the
-same ID on that entry has not merged its buffered bytes, so that same-ID
-reads never see a new value and then an old one. The first beat meets the
-six-cycle limit as follows.
+A full hit is copied beat by beat from port 1 of ``u_wb_data0..3`` into its
+read-buffer line, and its first beat also goes straight to the R queue. The
+copy takes port 1 ahead of an eviction's read-out, so the latency bound holds
+while entries are written to DRAM. It never reads a row that W3 writes in the
+same cycle. Its entry is not released while the copy is in progress, and the
+copy never waits on RREADY. A second full hit commits only as the copy in
+progress issues its last beat. The first beat meets the six-cycle limit as
+follows.
 
 ===== =================================================================
 Cycle Full hit, uncontended
 ===== =================================================================
-0     AR handshake into the skid buffer
-1     R1
-2     R2, port 1 address to ``u_wb_data0..3``
-3     macro read, data after the falling edge
-4     wrapper capture register
-5     R output register, RVALID high
-6     spare
+0     AR handshake, the burst is loaded into R1
+1     R1 produces the line visit
+2     R2 looks up open and closed tags and commits, read-buffer line
+      allocated
+3     the copy drives the port 1 address of ``u_wb_data0..3``, the R
+      generator picks the burst
+4     macro read, data after the falling edge
+5     wrapper capture register, data pushed to the R queue and copied into
+      the read-buffer line
+6     RVALID high
 ===== =================================================================
 
-A partial hit pins its entry and reads the line from DRAM. The returned data
-is corrected with check bytes from the ECC cache, the entry's buffered bytes
-are read on port 1 and placed over it under their byte enables, and the
-result is written into the read-buffer line. A miss reads DRAM and is
-corrected in the same way without the merge. A read that needs DRAM while its
-line is under eviction waits until the hazard entry is released.
+The macro read address comes from a register of the copy rather than from
+R2, which keeps the tag compare off the path to the macro pins and costs the
+cycle that the first budget kept in hand. Simulation of the RTL measured 6
+cycles for open entries, for closed entries still being written and for a
+read issued in the cycle after B, at both ``WB_LINES`` values.
+
+A partial hit or a miss goes to DRAM. Its return enters the input register
+at S0, where the ECC row is read, and is decoded at S2. S3 counts errors and,
+for a partial hit or a read-modify-write, reads the entry's data and enables
+on port 1. S5 merges the buffered bytes over the corrected data and writes
+the read-buffer row, or for a read-modify-write writes the entry's row under
+the inverse enables. A merging return holds W1 for seven cycles, from the
+first beat at S0 until the last beat's buffer read at S3, so the buffer reads
+see whole beats and never meet a write of the same row.
 
 ``wcb_rd_order`` keeps a record for each read-buffer line and returns bursts
-in AR order within each ID. A burst is sent from its first beat to its RLAST
-without a beat of another burst in between.
+oldest first within each ID, in any order across IDs. A burst is sent from
+its first beat to its RLAST without a beat of another burst in between.
 
-A read return whose tag is not outstanding is dropped and logged as STRAY.
+RRESP is judged for each 64-bit word that a beat's lanes touch. S5 records
+for each word of the read-buffer line whether it holds an uncorrectable error
+that the buffered bytes do not fully cover. A word whose eight bytes are all
+buffered loses its error, and any other bad word answers SLVERR, also for a
+narrow read of only its buffered bytes.
+
+A read return whose tag is not outstanding is dropped and counted as STRAY at
+the ``sch_rlast`` beat that closes four beats taken.
 
 Ordering rules
 ==============
 
 These rules keep data and check bytes consistent. The line protocol and the
-W2 and R2 pipeline are checked by two Murphi models (``make model``) at 2
-buffer entries, 2 hazard entries and 2 lines. No model result is recorded in
-this document yet.
+W2 and R2 pipeline were checked by two Murphi models at 2 buffer entries, 2
+hazard entries and 2 lines (see the Model checking document). Rules
+2, 4 and 8 are kept in a form that differs from the models, as noted.
 
-1. A write that passed the hazard check never finds its line closed at W2.
-2. A later write to a line under eviction, or a read of it that needs DRAM,
-   waits until its hazard entry is released. A full hit on a closed entry
-   does not wait, until the last beat of the line write has been accepted.
-3. A pinned entry is not freed or reused, and a pin never waits on RREADY. The
-   buffer entry is freed and the hazard entry released in the same cycle.
-4. An entry is not closed while a DRAM read of its line is outstanding, so
-   returned data always matches the check bytes in the ECC cache. A pinned
-   ECC line is never replaced.
-5. A fill of an ECC line is not offered while a write-back of that line has
-   a command or beat not yet accepted.
-6. The scheduler completes commands to one line in acceptance order, and its
+1. The free entry for the next allocation is chosen with the entry allocated
+   in the current cycle masked out.
+2. Beat-written bits are cleared on allocation and set at W2. The models set
+   them at W4. W2 is safe because every buffer read that uses the bits waits
+   for W2 to W4 to drain under the seven-cycle W1 hold.
+3. A write that passed the hazard check never finds its line closed at W2.
+4. No entry is closed while its line is in W2 to W4, in R3, or in R2 with a
+   read-buffer line available, or while its ECC line has any read pin. The
+   models instead block the close on a read of the same line, and on a pin
+   of the entry itself.
+5. A later write to a closed line waits in W1 until its hazard entry is
+   released. A full hit on a closed entry does not wait, until the entry is
+   sent, and any other read of the line waits at R2 until the release.
+6. The hazard entry and the buffer entry are released in the same cycle,
+   once the line is sent, its check bytes are stored and no full-hit copy is
+   in progress on the entry. A copy never waits on RREADY.
+7. A pinned ECC line is never replaced. A fill of an ECC line is not offered
+   while a write-back of that line has a command or beat not yet accepted.
+8. Every read waits at R2 while an older burst with its ID has an unmerged
+   partial hit on any line. The models hold only reads of the same line.
+9. The scheduler completes commands to one line in acceptance order, and its
    read data includes every write that it accepted earlier. Commands to
    different lines may complete in any order.
-7. A write's B response is sent once all its beats have merged, so a read
-   issued after the response sees the write.
-8. A full hit waits while an older partial hit with the same ID on that entry
-   has not merged.
-9. Port 0 and port 1 of a macro never address one row in the same cycle.
+10. A write's B response is released once all its beats have passed W2, so a
+    read issued after the response sees the write.
+11. Port 0 and port 1 of a macro never address one row in the same cycle.
 
 Flush
 =====
 
-A flush closes every entry, keeps closing entries allocated while it runs,
-and then writes back every dirty ECC line. It completes when the write buffer
-is empty, no ECC line is dirty or being written back, and the scheduler has
-accepted every write command and beat. The request and its completion cross
-between the clocks as a toggle pair, and ``STATUS.FLUSH_BUSY`` is set while
-they differ. A flush is what makes DRAM consistent before ``rst_n``, because
-dirty check bytes of lines already written are lost in a core reset.
+A flush closes every entry and keeps closing entries allocated while it runs.
+Once the write buffer is empty it writes back every dirty ECC line. It
+completes when the buffer is empty, no ECC line is dirty or loading, the
+check-byte queue is empty, and no write command or beat is queued or waiting
+for acceptance. The request and its completion cross between the clocks as a
+toggle pair, and ``STATUS.FLUSH_BUSY`` is set while they differ. A flush is
+what makes DRAM consistent before ``rst_n``, because dirty check bytes of
+lines already written are lost in a core reset.
 
 Clocks, resets and modes
 ========================
@@ -398,8 +504,9 @@ Modes and scan
 
 The modes are ``func`` and ``shift``. Every flop is a mux-D scan flop. Eight
 chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, balanced by location and
-stitched after global placement. With about 10,500 flops a chain holds about
-1,313 flops, and one load at 20 MHz takes 1,313 x 50 ns = 66 us. ``scan_en``
+stitched after global placement. With the 13,751 flops of the first synthesis
+a chain holds about 1,719 flops, and one load at 20 MHz takes 1,719 x 50 ns =
+86 us. ``scan_en``
 drives the test enable of the clock gates, so gated entries shift. ``test_mode``
 selects ``clk`` for the ``clk_cfg`` domain through ``wcb_clock_mux``, so every
 chain shifts on one clock, and it bypasses the reset synchronizers so that
@@ -412,8 +519,9 @@ Floorplan
 Outline
 -------
 
-The outline follows from the macro area, the cell area and the 44% starting
-utilization, counted over every instance including the macros.
+The outline follows from the macro area, the cell area of the first synthesis
+at ``WB_LINES`` 40 and the 44% starting utilization, counted over every
+instance including the macros. It is frozen at RTL freeze.
 
 ============================================ ==========================================
 Item                                         Value
@@ -421,71 +529,92 @@ Item                                         Value
 sky130_sram_1kbyte_1rw1r_32x256_8            479.78 x 397.5 um = 190,713 um2, 9 used
 sky130_sram_2kbyte_1rw1r_32x512_8            683.1 x 416.54 um = 284,538 um2, 1 used
 macros                                       2.001 mm2
-cells and taps (estimate before synthesis)   0.54 mm2
-total                                        2.541 mm2
-core at 44%                                  2.541 / 0.44 = 5.775 mm2
-core at 1.6:1                                sqrt(5.775 x 1.6) = 3.040 mm by 1.900 mm
-core snapped to 6,608 sites and 698 rows     3,039.68 x 1,898.56 um = 5.771 mm2
-utilization of the snapped core              44.0%
-die, 10 um margin on each side               3,059.68 x 1,918.56 um = 5.870 mm2
-die aspect ratio                             1.595
+synthesized cells                            0.630 mm2 (2.631 mm2 with the macros)
+scan flop swap                               13,751 x 6.26 um2 = 0.086 mm2
+tap cells                                    about 0.10 mm2
+cells and taps                               0.630 + 0.086 + 0.10 = 0.82 mm2
+total                                        2.001 + 0.82 = 2.821 mm2
+core at 44%                                  2.821 / 0.44 = 6.41 mm2
+core at 1.6:1                                sqrt(6.41 x 1.6) = 3.202 mm by 2.001 mm
+core snapped to 6,962 sites and 736 rows     3,202.52 x 2,001.92 um = 6.411 mm2
+utilization of the snapped core              2.821 / 6.411 = 44.0%
+core margin                                  10 um, rounded up to whole sites and
+                                             rows: 10.12 um east and west, 10.88 um
+                                             north and south
+die                                          3,222.76 x 2,023.68 um = 6.522 mm2
+die aspect ratio                             1.593
 ============================================ ==========================================
 
-The cell figure assumes scan flops of 26 to 31 um2, one tap cell per 28 um of
-row and the padding rule. The outline is set again from the first synthesis's
-measured area and frozen at RTL freeze.
+The scan swap replaces each of the 13,751 flops by a mux-D scan flop, about
+6.26 um2 larger. One tapvpwrvgnd_1 cell (1.25 um2) is placed every 14 um in a
+checkerboard, which is one every 28 um along each row, so the full rows would
+hold 736 x 3,202.52 / 28 = 84,200 taps (0.105 mm2). Rows cut at the macros
+hold fewer. The padding rule adds spacing but no instance, so it does not
+count in the utilization.
+
+Before synthesis the cells and taps were estimated at 0.54 mm2 from the
+requirements' 37,000 instances. The measured count is about 1.8 times that
+(see Parameters), the cells and taps take 0.82 mm2, and the core is 11%
+larger than the 5.771 mm2 derived from the estimate.
 
 Macro placement
 ---------------
 
 The macros stand in two rows with a central channel between them, where the
-logic sits, and a strip between each row and the die edge. Each macro is
-placed where the gap between its east ring sides (``vccd1`` and ``vssd1``)
-falls on a reserved met4 track, skipping tracks whose neighbouring gaps hold a
-core strap, so that both ring sides lie between reserved tracks and a strap
-pair reaches them in line. The search starts at the row's west end and, for
-each next macro, 60 um east of the previous one, so the gaps grow to 62 to 73
-um. The coordinates below follow from that rule and the ring positions in the
-macro LEF. They are the lower left corners in die coordinates, in um.
+logic sits, and a strip of 150 um between each row and the core edge. Each
+macro is placed where the gap between its east ring sides (``vccd1`` and
+``vssd1``) falls on a reserved met4 track, skipping tracks whose neighbouring
+gaps hold a core strap, so that both ring sides lie between reserved tracks
+and a strap pair reaches them in line. The search starts 140 um (north) and
+100 um (south) east of the core edge and, for each next macro, 60 um east of
+the previous one, so the gaps grow to 62 to 73 um. The rows keep the west
+positions that they had in the first floorplan, and the wider core adds its
+room at the east end, beside the scheduler pins. The coordinates below follow
+from that rule and the ring positions in the macro LEF. They are the lower
+left corners in die coordinates, in um.
 
 ================= ========= ========= ======= ======
 Instance          x         y         Orient  Row
 ================= ========= ========= ======= ======
-``u_wb_be``       154.81    1361.06   MX      north
-``u_wb_data0``    706.81    1361.06   MX      north
-``u_wb_data1``    1258.81   1361.06   MX      north
-``u_wb_data2``    1810.81   1361.06   MX      north
-``u_wb_data3``    2362.81   1361.06   MX      north
-``u_rb_data0``    113.41    160.00    R0      south
-``u_rb_data1``    660.81    160.00    R0      south
-``u_rb_data2``    1212.81   160.00    R0      south
-``u_rb_data3``    1764.81   160.00    R0      south
-``u_ecc_store``   2306.69   160.00    R0      south
+``u_wb_be``       154.81    1465.30   MX      north
+``u_wb_data0``    706.81    1465.30   MX      north
+``u_wb_data1``    1258.81   1465.30   MX      north
+``u_wb_data2``    1810.81   1465.30   MX      north
+``u_wb_data3``    2362.81   1465.30   MX      north
+``u_rb_data0``    113.41    160.88    R0      south
+``u_rb_data1``    660.81    160.88    R0      south
+``u_rb_data2``    1212.81   160.88    R0      south
+``u_rb_data3``    1764.81   160.88    R0      south
+``u_ecc_store``   2306.69   160.88    R0      south
 ================= ========= ========= ======= ======
 
 ================================ ===========================================
 Figure                           Derivation
 ================================ ===========================================
-north row span                   154.81 to 2,842.59 (5 x 479.78 plus gaps
-                                 of 72.22)
-south row span                   113.41 to 2,989.79 (4 x 479.78 + 683.10
-                                 plus gaps of 62.10 to 72.22)
+core                             x from 10.12 to 3,212.64, y from 10.88 to
+                                 2,012.80
+north row                        y = 2,012.80 - 150 - 397.50 = 1,465.30,
+                                 x from 154.81 to 2,842.59 (5 x 479.78 plus
+                                 gaps of 72.22)
+south row                        y = 10.88 + 150 = 160.88, x from 113.41 to
+                                 2,989.79 (4 x 479.78 + 683.10 plus gaps of
+                                 67.62, 72.22, 72.22 and 62.10)
 north strip, south strip         150 um each inside the core
-channel                          1,898.56 - 2 x 150 - 397.50 - 416.54
-                                 = 784.52 um (803.56 um over the read buffer)
-west strip                       144.81 um north, 103.41 um south, to the
-                                 core edge
-east strip                       207.09 um north, 59.89 um south, to the
-                                 core edge
+channel                          2,001.92 - 2 x 150 - 397.50 - 416.54
+                                 = 887.88 um (906.92 um over the read buffer)
+west strip                       154.81 - 10.12 = 144.69 um north,
+                                 113.41 - 10.12 = 103.29 um south
+east strip                       3,212.64 - 2,842.59 = 370.05 um north,
+                                 3,212.64 - 2,989.79 = 222.85 um south
 keep-out                         150 x 150 um at the northeast die corner,
-                                 x above 2,909.68 and y above 1,768.56
+                                 x above 3,072.76 and y above 1,873.68
 clearance to the keep-out        north row ends at x = 2,842.59 and y =
-                                 1,758.56, 67.09 um and 10 um clear
+                                 1,862.80, 230.17 um and 10.88 um clear
 ================================ ===========================================
 
 A halo of 32 um each side of a macro across the rows, and 10 um along them,
 keeps cells out of the macro gaps, which are left to the buses that pass
-them. Tap cells are placed every 14 um in alternate rows.
+them.
 
 The north row (``u_wb_be``, then ``u_wb_data0..3`` from west to east) is
 mirrored so that its read ports face the channel. Its write ports face the
@@ -552,15 +681,17 @@ Clocking
 ========
 
 ``clk`` enters on the south edge at the centre of the gap between
-``u_rb_data2`` and ``u_rb_data3``, at die x = 1,728.9 um, 199 um east of the
-edge's middle. The
-trunk rises through the gap into the channel without detour, because the
-middle itself lies under ``u_rb_data2``. The farthest sinks are the west ends
-of the north strip, about 3.5 mm of Manhattan distance from the pin. The tree
-is built to a skew of 0.6 ns and an insertion delay of 3.5 ns at most, both
-measured over every register and every macro clock pin by the project's
-script. A first estimate of insertion across a die this size is 3.4 to 3.9 ns,
-so insertion is a risk until the first clock tree is measured. The
+``u_rb_data2`` and ``u_rb_data3``, at die x = 1,728.9 um, 117.5 um east of the
+edge's middle (1,611.38 um). The trunk rises through the gap into the channel
+without detour, because the middle itself lies under ``u_rb_data2``. The
+farthest sinks are the west ends of the north strip, about 3.7 mm of
+Manhattan distance from the pin (1,718.8 um west and 2,012.8 um north). The
+tree is built to a skew of 0.6 ns and an insertion delay of 3.5 ns at most,
+both measured over every register and every macro clock pin by the project's
+script. Insertion across the first outline, about 3.5 mm from pin to the
+farthest sink, was estimated at 3.4 to 3.9 ns, and the outline from synthesis
+is about 5% larger each way, so insertion is a risk until the first clock
+tree is measured. The
 ``clk_cfg`` tree is balanced to the same insertion as ``clk`` so that the
 paths between the two domains keep the 0.6 ns skew.
 
@@ -592,16 +723,17 @@ SRAM read capture (estimate)    The data leaves the macro 0.34 to 0.48 ns after 
                                 capture register, its setup and the skew between them. The
                                 register sits at the macro.
 SRAM address setup (estimate)   0.103 ns in the typical model.
-R2 to port 1 (estimate)         tag compare, classification and about 450 um of wire
-                                through a macro gap to the address pins, which sit partly
-                                on the far edges of each macro, within 13.333 - 0.4 = 12.93 ns
-                                less register and macro setup.
+copy to port 1 (estimate)       from the full-hit copy register through about 450 um of
+                                wire in a macro gap to the address pins, which sit partly
+                                on the far edges of each macro, within 13.333 - 0.4 =
+                                12.93 ns less macro setup. The tag compare and
+                                classification end at the R2 commit, a cycle earlier.
 tag lookup loop                 6.5 ns of logic from the address register through the
                                 compare of every tag to the update of the entry, within
                                 12.93 ns. The address register is copied four ways, each
                                 copy driving a quarter of the entries.
-hazard check                    one cycle from the W1 or R1 register to the stall decision,
-                                against 16 entries and the entry inserted in that cycle.
+hazard check                    one cycle from the W1 register to the stall decision,
+                                against 16 entries and the close attempted in that cycle.
 clk to clk_cfg and back         13.333 ns, single cycle.
 =============================== ===========================================================
 
@@ -613,27 +745,27 @@ SRAM model is an estimate until a slow-corner model exists.
 Sizes and margins
 =================
 
-Every figure below is derived before synthesis. Measured values are kept in
-the run records.
+Derived figures come from this document. Measured figures come from the first
+synthesis, from simulation of the RTL, or from the run records where a run is
+named.
 
 ====================================== ======================= ============================
 Figure                                 Value                   Margin
 ====================================== ======================= ============================
-cells                                  about 37,000, of which  ``WB_LINES`` 40 to 64
-                                       about 10,500 flops
-                                       (2,300 in the tag CAM,
-                                       1,000 in the ECC line
-                                       registers)
-starting utilization                   44.0%                   set from first synthesis
-met3 tracks in the channel             1,153 for about 550     52% free
+cells                                  65,316, of which 13,751 about 1.8 times the
+                                       flops (first synthesis, requirements' estimate of
+                                       ``WB_LINES`` 40)        37,000
+starting utilization                   44.0% of the snapped    set from first synthesis
+                                       core
+met3 tracks in the channel             1,305 for about 550     58% free
                                        bus bits
 met3 tracks in a strip                 220 for about 175       about 20% free, the
                                        signals at the west     tightest routing figure
                                        end of the north strip  (estimate)
 full-line write throughput             888.9 beats per 1000    0.1%, no idle cycle allowed
-                                       cycles
-full-hit latency                       5 cycles (budget)       1 cycle
-scan load                              1,313 flops, 66 us      not a limit
+                                       cycles, 888 measured
+full-hit latency                       6 cycles, 6 measured    none
+scan load                              1,719 flops, 86 us      not a limit
 SRAM read capture                      5.74 ns for wire and    estimate, typical model
                                        setup
 ====================================== ======================= ============================
