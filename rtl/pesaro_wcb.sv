@@ -319,6 +319,7 @@ module pesaro_wcb
   logic [ROW_W-1:0]              copy_row;
   logic                          merge_stall;
   logic                          merge_rd_en;
+  logic                          merge_data_rd_en;
   logic [WB_IDX_W-1:0]           merge_entry;
   logic [3:0]                    merge_written;
   logic [ROW_W-1:0]              merge_rd_row;
@@ -911,6 +912,7 @@ module pesaro_wcb
     .read_unpin_slot  (read_unpin_slot),
     .merge_stall      (merge_stall),
     .merge_rd_en      (merge_rd_en),
+    .merge_data_rd_en (merge_data_rd_en),
     .merge_rd_row     (merge_rd_row),
     .merge_entry      (merge_entry),
     .merge_written    (merge_written),
@@ -938,10 +940,10 @@ module pesaro_wcb
   );
 
   // write-buffer ports: merges of returning reads come first, then full-hit copies, then line writes
-  assign copy_rd_grant = ~merge_rd_en;
-  assign data_rd_grant = ~merge_rd_en & ~copy_rd_request;
-  assign wb_port1_en = merge_rd_en | copy_issue | (data_rd_request & data_rd_grant);
-  assign wb_port1_row = merge_rd_en ? merge_rd_row : (copy_rd_request ? copy_rd_row : data_rd_row);
+  assign copy_rd_grant = ~merge_data_rd_en;
+  assign data_rd_grant = ~merge_data_rd_en & ~copy_rd_request;
+  assign wb_port1_en = merge_data_rd_en | copy_issue | (data_rd_request & data_rd_grant);
+  assign wb_port1_row = merge_data_rd_en ? merge_rd_row : (copy_rd_request ? copy_rd_row : data_rd_row);
   assign wb_port0_en = data_wr_en | rmw_wr_en;
   assign wb_port0_row = rmw_wr_en ? rmw_wr_row : data_wr_row;
   assign wb_port0_mask = rmw_wr_en ? rmw_wr_mask : data_wr_mask;
@@ -1077,5 +1079,11 @@ module pesaro_wcb
   wb_port0_users: assert property (@(posedge clk) disable iff (!core_rst_sync_n) !(data_wr_en & rmw_wr_en));
   be_port1_users: assert property (@(posedge clk) disable iff (!core_rst_sync_n) !(be_rd_en & merge_rd_en));
   rb_port0_users: assert property (@(posedge clk) disable iff (!core_rst_sync_n) !(fill_wr_en & copy_ready));
+
+  // a read-buffer line is never handed out while a copy or fill still lands in it
+  rb_copy_owner: assert property (@(posedge clk) disable iff (!core_rst_sync_n)
+    !(line_alloc & copy_ready & (copy_row[ROW_W-1:2] == line_index)));
+  rb_fill_owner: assert property (@(posedge clk) disable iff (!core_rst_sync_n)
+    !(line_alloc & fill_wr_en & (fill_wr_row[ROW_W-1:2] == line_index)));
 
 endmodule

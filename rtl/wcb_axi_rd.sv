@@ -111,6 +111,7 @@ module wcb_axi_rd
   // R2
   logic                  r2_valid;
   logic [3:0]            r2_rows;
+  logic [1:0]            r2_start;
   logic                  r2_first;
   logic                  full_hit;
   logic                  partial_hit;
@@ -128,6 +129,7 @@ module wcb_axi_rd
   // copy
   logic [RB_IDX_W-1:0]   hit_line;
   logic [3:0]            hit_rows;
+  logic [1:0]            hit_start;
   logic [1:0]            hit_beat;
   logic [1:0]            copy_flight;
   logic [1:0][ROW_W-1:0] copy_flight_row;
@@ -240,6 +242,7 @@ module wcb_axi_rd
         r2_line[copy] <= {r1_high[16:0], r1_addr[11:6]};
       end
       r2_rows <= visit_rows;
+      r2_start <= r1_addr[5:4];
       r2_first <= r1_first;
       r2_burst <= r1_burst;
     end
@@ -295,12 +298,13 @@ module wcb_axi_rd
   assign context_burst = r3_burst;
 
   // copy of a full hit, beat by beat, never onto a row being written and never when the
-  // read-buffer port is taken two cycles later
+  // read-buffer port is taken two cycles later. the copy starts at the burst's own first row,
+  // so a wrapping burst that starts inside the line gets its first beat without waiting
   always_comb begin
-    hit_beat = 2'd3;
-    for (int row = 3; row >= 0; row--) begin
-      if (hit_rows[row]) begin
-        hit_beat = 2'(row);
+    hit_beat = hit_start;
+    for (int step = 3; step >= 0; step--) begin
+      if (hit_rows[2'(hit_start + 2'(step))]) begin
+        hit_beat = 2'(hit_start + 2'(step));
       end
     end
   end
@@ -331,6 +335,7 @@ module wcb_axi_rd
     if (commit & full_hit) begin
       hit_entry <= r2_entry;
       hit_line <= line_index;
+      hit_start <= r2_start;
     end
     copy_flight_row <= {copy_flight_row[0], copy_issue_row};
   end

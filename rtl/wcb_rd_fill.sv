@@ -50,6 +50,7 @@ module wcb_rd_fill
   // buffered bytes
   output logic                                merge_stall,
   output logic                                merge_rd_en,
+  output logic                                merge_data_rd_en,
   output logic [ROW_W-1:0]                    merge_rd_row,
   output logic [WB_IDX_W-1:0]                 merge_entry,
   input  logic [3:0]                          merge_written,
@@ -121,6 +122,8 @@ module wcb_rd_fill
   logic                  s0_data_beat;
   logic [HZ_IDX_W-1:0]   rmw_index;
   logic                  rmw_tag;
+  logic                  return_end;
+  logic [HZ_ENTRIES-1:0] rmw_returned;
 
   logic [5:1]            stage_valid;
   beat_info_t [5:1]      stage_info;
@@ -186,8 +189,8 @@ module wcb_rd_fill
       if (read_grant) begin
         state[read_tag] <= ISSUED;
       end
-      if (stage_valid[5] & (stage_info[5].kind == KIND_READ) & (stage_info[5].beat == 2'd3)) begin
-        state[stage_info[5].tag[RB_IDX_W-1:0]] <= IDLE;
+      if (return_end & (s0_info.kind == KIND_READ)) begin
+        state[in_tag[RB_IDX_W-1:0]] <= IDLE;
       end
     end
   end
@@ -224,7 +227,7 @@ module wcb_rd_fill
   always_comb begin
     if ((in_tag < TAG_W'(RB_LINES)) & (state[in_tag[RB_IDX_W-1:0]] == ISSUED)) begin
       first_kind = KIND_READ;
-    end else if (rmw_tag & rmw_wait[rmw_index]) begin
+    end else if (rmw_tag & rmw_wait[rmw_index] & ~rmw_returned[rmw_index]) begin
       first_kind = KIND_RMW;
     end else if ((in_tag == TAG_ECC_FILL) & fill_outstanding) begin
       first_kind = KIND_FILL;
@@ -258,6 +261,24 @@ module wcb_rd_fill
       beat_count <= in_last ? 2'd0 : beat_count + 2'd1;
       if (beat_count == 2'd0) begin
         return_kind <= first_kind;
+      end
+    end
+  end
+
+  // a tag stops being outstanding with the last beat of its return, although that beat is still
+  // in the pipeline for four more cycles, so a return right behind it on the same tag is stray
+  assign return_end = in_valid & (beat_count == 2'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rmw_returned <= '0;
+    end else begin
+      for (int index = 0; index < HZ_ENTRIES; index++) begin
+        if (return_end & (s0_info.kind == KIND_RMW) & (rmw_index == HZ_IDX_W'(index))) begin
+          rmw_returned[index] <= 1'b1;
+        end else if (rmw_done & (rmw_done_index == HZ_IDX_W'(index))) begin
+          rmw_returned[index] <= 1'b0;
+        end
       end
     end
   end
@@ -327,6 +348,9 @@ module wcb_rd_fill
   assign s3_word = ~(stage_single[3][0] | (s3_data_beat & stage_double[3][0]));
 
   assign merge_rd_en = stage_valid[3] & stage_info[3].merge;
+
+  // a read-modify-write fill needs only the enables, which leaves the data port to full-hit copies
+  assign merge_data_rd_en = merge_rd_en & (stage_info[3].kind == KIND_READ);
   assign merge_rd_row = {stage_info[3].entry, stage_info[3].beat};
   assign merge_entry = stage_info[3].entry;
   assign rb_write_soon = s3_data_beat;

@@ -122,6 +122,8 @@ module wcb_rd_order
   logic [RD_IDX_W-1:0]                  finished_burst;
   logic                                 free_passed;
   logic                                 free_last;
+  logic                                 free_held;
+  logic [RB_IDX_W-1:0]                  free_held_line;
   logic [3:0]                           same_id_waits;
 
   // landing pipeline and R queue
@@ -265,8 +267,8 @@ module wcb_rd_order
       if (free_passed) begin
         line_valid[beat_line] <= 1'b0;
       end
-      if (free_last) begin
-        line_valid[use_line] <= 1'b0;
+      if (free_held) begin
+        line_valid[free_held_line] <= 1'b0;
       end
       if (line_alloc) begin
         line_valid[choice] <= 1'b1;
@@ -350,6 +352,20 @@ module wcb_rd_order
   end
   assign free_passed = issue & streaming & line_done & ~use_error;
   assign free_last = issue & ~use_error & last_beat;
+
+  // the last line of a burst is freed a cycle late, because a beat taken straight from a full-hit
+  // copy is still written into its line two cycles after the issue, and a new owner must not see it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_held <= 1'b0;
+    end else begin
+      free_held <= free_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_held_line <= use_line;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
