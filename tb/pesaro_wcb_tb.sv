@@ -80,10 +80,105 @@ module pesaro_wcb_tb;
   logic [1:0]   cfg_rresp;
   logic         cfg_irq;
 
-  pesaro_wcb dut (.*);
+  // outputs as driven
+  logic          dut_axi_awready;
+  logic          dut_axi_wready;
+  logic          dut_axi_bvalid;
+  logic [5:0]    dut_axi_bid;
+  logic [1:0]    dut_axi_bresp;
+  logic          dut_axi_arready;
+  logic          dut_axi_rvalid;
+  logic [5:0]    dut_axi_rid;
+  logic [127:0]  dut_axi_rdata;
+  logic [1:0]    dut_axi_rresp;
+  logic          dut_axi_rlast;
+  logic          dut_sch_cmd_valid;
+  logic          dut_sch_cmd_write;
+  logic [22:0]   dut_sch_cmd_addr;
+  logic [6:0]    dut_sch_cmd_tag;
+  logic          dut_sch_wvalid;
+  logic [127:0]  dut_sch_wdata;
+  logic [15:0]   dut_sch_wmask;
+  logic          dut_sch_wlast;
+  logic          dut_cfg_awready;
+  logic          dut_cfg_wready;
+  logic          dut_cfg_bvalid;
+  logic [1:0]    dut_cfg_bresp;
+  logic          dut_cfg_arready;
+  logic          dut_cfg_rvalid;
+  logic [31:0]   dut_cfg_rdata;
+  logic [1:0]    dut_cfg_rresp;
+  logic          dut_cfg_irq;
+
+  pesaro_wcb dut (
+    .axi_awready   (dut_axi_awready),
+    .axi_wready    (dut_axi_wready),
+    .axi_bvalid    (dut_axi_bvalid),
+    .axi_bid       (dut_axi_bid),
+    .axi_bresp     (dut_axi_bresp),
+    .axi_arready   (dut_axi_arready),
+    .axi_rvalid    (dut_axi_rvalid),
+    .axi_rid       (dut_axi_rid),
+    .axi_rdata     (dut_axi_rdata),
+    .axi_rresp     (dut_axi_rresp),
+    .axi_rlast     (dut_axi_rlast),
+    .sch_cmd_valid (dut_sch_cmd_valid),
+    .sch_cmd_write (dut_sch_cmd_write),
+    .sch_cmd_addr  (dut_sch_cmd_addr),
+    .sch_cmd_tag   (dut_sch_cmd_tag),
+    .sch_wvalid    (dut_sch_wvalid),
+    .sch_wdata     (dut_sch_wdata),
+    .sch_wmask     (dut_sch_wmask),
+    .sch_wlast     (dut_sch_wlast),
+    .cfg_awready   (dut_cfg_awready),
+    .cfg_wready    (dut_cfg_wready),
+    .cfg_bvalid    (dut_cfg_bvalid),
+    .cfg_bresp     (dut_cfg_bresp),
+    .cfg_arready   (dut_cfg_arready),
+    .cfg_rvalid    (dut_cfg_rvalid),
+    .cfg_rdata     (dut_cfg_rdata),
+    .cfg_rresp     (dut_cfg_rresp),
+    .cfg_irq       (dut_cfg_irq),
+    .*
+  );
 
   // inputs change 1 ns after the edge, because the block's clocks pass through its clock gate and mux cells
   localparam realtime INPUT_DELAY = 1.0;
+
+  // Outputs are sampled 1 ns before each rising edge. In a netlist the flops behind them are clocked
+  // through buffers and the clock mux, so at the edge itself they may already show the next cycle.
+  localparam realtime SAMPLE_LEAD = 1.0;
+
+  task automatic sample_outputs();
+    axi_awready = dut_axi_awready;
+    axi_wready = dut_axi_wready;
+    axi_bvalid = dut_axi_bvalid;
+    axi_bid = dut_axi_bid;
+    axi_bresp = dut_axi_bresp;
+    axi_arready = dut_axi_arready;
+    axi_rvalid = dut_axi_rvalid;
+    axi_rid = dut_axi_rid;
+    axi_rdata = dut_axi_rdata;
+    axi_rresp = dut_axi_rresp;
+    axi_rlast = dut_axi_rlast;
+    sch_cmd_valid = dut_sch_cmd_valid;
+    sch_cmd_write = dut_sch_cmd_write;
+    sch_cmd_addr = dut_sch_cmd_addr;
+    sch_cmd_tag = dut_sch_cmd_tag;
+    sch_wvalid = dut_sch_wvalid;
+    sch_wdata = dut_sch_wdata;
+    sch_wmask = dut_sch_wmask;
+    sch_wlast = dut_sch_wlast;
+    cfg_awready = dut_cfg_awready;
+    cfg_wready = dut_cfg_wready;
+    cfg_bvalid = dut_cfg_bvalid;
+    cfg_bresp = dut_cfg_bresp;
+    cfg_arready = dut_cfg_arready;
+    cfg_rvalid = dut_cfg_rvalid;
+    cfg_rdata = dut_cfg_rdata;
+    cfg_rresp = dut_cfg_rresp;
+    cfg_irq = dut_cfg_irq;
+  endtask
 
   // run state
   string    test_name;
@@ -125,7 +220,9 @@ module pesaro_wcb_tb;
     period_ns = 13.333;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0);
+      #(period_ns / 2.0 - SAMPLE_LEAD);
+      sample_outputs();
+      #(SAMPLE_LEAD);
       clk = 1'b1;
       clk_cfg = ~clk_cfg;
       #(period_ns / 2.0);
@@ -244,6 +341,8 @@ module pesaro_wcb_tb;
       // write address
       if (axi_awvalid && axi_awready) begin
         model.add_write(aw_cur);
+        if (trace_scheduler)
+          $display("cycle %0d: AW of %s", cycle, aw_cur.describe());
         b_q.push_back(aw_cur);
         aw_cur = null;
       end
@@ -260,6 +359,8 @@ module pesaro_wcb_tb;
 
       // write data
       if (axi_wvalid && axi_wready) begin
+        if (trace_scheduler)
+          $display("cycle %0d: W beat %0d strb %04h data %032h of write %0d", cycle, w_beat, axi_wstrb, axi_wdata, w_cur.seq);
         w_beat++;
         if (w_beat > int'(w_cur.len)) begin
           w_cur = null;
@@ -291,6 +392,8 @@ module pesaro_wcb_tb;
           if (axi_bid != b.id || axi_bresp != expected_bresp(b))
             fail($sformatf("B id=%0d resp=%0d, expected id=%0d resp=%0d for %s", axi_bid, axi_bresp,
                            b.id, expected_bresp(b), b.describe()));
+          if (trace_scheduler)
+            $display("cycle %0d: B of %s", cycle, b.describe());
           model.write_done(b);
           writes_answered++;
           writes_pending--;
@@ -302,6 +405,8 @@ module pesaro_wcb_tb;
       if (axi_arvalid && axi_arready) begin
         model.read_started(ar_cur);
         ar_cur.ar_cycle = cycle;
+        if (trace_scheduler)
+          $display("cycle %0d: AR of %s after write %0d", cycle, ar_cur.describe(), ar_cur.ar_nb - 1);
         rd_open[ar_cur.id].push_back(ar_cur);
         reads_open++;
         ar_cur = null;
@@ -343,7 +448,7 @@ module pesaro_wcb_tb;
     end
     b = rd_open[axi_rid][0];
     if (trace_scheduler)
-      $display("cycle %0d: R beat %0d resp %0d of %s", cycle, b.beat, axi_rresp, b.describe());
+      $display("cycle %0d: R beat %0d resp %0d data %032h of %s", cycle, b.beat, axi_rresp, axi_rdata, b.describe());
     message = model.check_read_beat(b, b.beat, axi_rdata, axi_rresp);
     if (message != "")
       fail($sformatf("R beat %0d of %s (AR at cycle %0d): %s", b.beat, b.describe(), b.ar_cycle, message));
@@ -544,6 +649,8 @@ module pesaro_wcb_tb;
       if (stray_q.size() > 0) begin
         ret_cur = stray_q.pop_front();
         ret_beat = 0;
+        if (tag_open[ret_cur.tag])
+          fail($sformatf("testbench sends a stray return on tag %0d, which is outstanding", ret_cur.tag));
       end else if (candidates.size() > 0) begin
         ret_cur = candidates[$urandom_range(candidates.size() - 1)];
         ret_cur.data = dram_image.read(ret_cur.addr);
@@ -1061,6 +1168,125 @@ module pesaro_wcb_tb;
     end
   endtask
 
+  // counterexamples of the protocol models, in their order of events
+
+  task automatic single_write(bit [31:0] addr, bit [15:0] strb, int id = 0);
+    axi_burst b;
+    b = make_burst(1, addr, 0, 4, INCR, id);
+    b.strb[0] = strb;
+    send(b);
+  endtask
+
+  task automatic old_data(bit [31:0] x, bit [31:0] y);
+    write_line(x);
+    write_line(y);
+    wait_writes();
+    flush();
+  endtask
+
+  task automatic case_line_close(bit [31:0] x);
+    axi_burst b;
+    old_data(x, x + 512);
+    single_write(x, 16'h00FF);
+    wait_writes();
+
+    // the data read of x is kept outstanding while the rest of the line arrives
+    row_hit_first = 1'b1;
+    data_lat_min = 80;
+    read_line(x, 2);
+    while (!dram_image.data_read_open(x[28:6]))
+      @(posedge clk);
+    b = make_burst(1, x, 3);
+    b.strb[0] = 16'hFF00;
+    send(b);
+    wait_idle();
+    row_hit_first = 1'b0;
+    flush();
+  endtask
+
+  task automatic case_pipe_order(bit [31:0] x);
+    old_data(x, x + 512);
+    single_write(x + 16, 16'hFF00);
+    repeat (4) @(posedge clk);
+    send(make_burst(0, x, 1, 4, INCR, 3));
+    @(posedge clk);
+    single_write(x, 16'hFF00);
+    send(make_burst(0, x, 0, 4, INCR, 3));
+    wait_idle();
+  endtask
+
+  task automatic case_pipe_order_full(bit [31:0] x);
+    old_data(x, x + 512);
+    single_write(x, 16'h00FF);
+    repeat (3) @(posedge clk);
+    send(make_burst(0, x, 1, 4, INCR, 5));
+    @(posedge clk);
+    single_write(x + 16, 16'hFFFF);
+    send(make_burst(0, x + 16, 0, 4, INCR, 5));
+    wait_idle();
+  endtask
+
+  task automatic case_pipe_choice(bit [31:0] x);
+    single_write(x, 16'h00FF);
+    single_write(x + 512, 16'hFFFF);
+    wait_writes();
+    send(make_burst(0, x, 0, 4, INCR, 1));
+    send(make_burst(0, x + 512, 0, 4, INCR, 2));
+    wait_reads();
+  endtask
+
+  task automatic case_pipe_clear(bit [31:0] x);
+    old_data(x, x + 512);
+    single_write(x, 16'h00FF);
+    wait_writes();
+    flush();
+    single_write(x, 16'hFFFF);
+    single_write(x + 512, 16'hFF00);
+    send(make_burst(0, x + 512, 0, 4, INCR, 7));
+    wait_idle();
+    flush();
+    check_dram();
+  endtask
+
+  task automatic case_pipe_forward(bit [31:0] x);
+    old_data(x, x + 512);
+    single_write(x, 16'hFF00);
+    single_write(x, 16'h00FF);
+    while (aw_q.size() > 0)
+      @(posedge clk);
+    repeat (2) @(posedge clk);
+    single_write(x, 16'hFF00);
+    wait_writes();
+    fork
+      flush();
+      begin
+        repeat (2) @(posedge clk);
+        send(make_burst(0, x, 0, 4, INCR, 7));
+      end
+    join
+    wait_reads();
+    check_dram();
+  endtask
+
+  // the read of y returns two cycles after its command, with the last write to y in flight
+  task automatic case_pipe_written(bit [31:0] x);
+    old_data(x, x + 512);
+    single_write(x, 16'h00FF);
+    single_write(x + 512, 16'hFFFF);
+    wait_writes();
+    flush();
+    lat_min = 2;
+    lat_max = 2;
+    send(make_burst(0, x + 512, 0, 4, INCR, 7));
+    repeat (2) @(posedge clk);
+    single_write(x + 512, 16'hFF00);
+    wait_idle();
+    lat_min = 4;
+    lat_max = 12;
+    flush();
+    check_dram();
+  endtask
+
   // runs
 
   task automatic test_workload();
@@ -1253,6 +1479,11 @@ module pesaro_wcb_tb;
     wait_reads();
     expect_counts(0, 2, 2, 0);
     reg_write(REG_ERR_CLEAR, 1);
+
+    // model counterexamples
+    case_pipe_clear(32'h0320_0000);
+    case_pipe_forward(32'h0321_0000);
+    case_pipe_written(32'h0322_0000);
     end_checks(1);
   endtask
 
@@ -1348,6 +1579,11 @@ module pesaro_wcb_tb;
     wait_idle();
     cmd_ready_pct = 100;
     sch_wready_pct = 100;
+
+    // model counterexamples
+    case_line_close(32'h0420_0000);
+    case_pipe_order(32'h0421_0000);
+    case_pipe_order_full(32'h0422_0000);
     end_checks(1);
   endtask
 
@@ -1491,6 +1727,9 @@ module pesaro_wcb_tb;
         @(posedge clk);
     end
     wait_idle();
+
+    // model counterexamples
+    case_pipe_choice(32'h0620_0000);
     end_checks(1);
   endtask
 
@@ -1631,6 +1870,26 @@ module pesaro_wcb_tb;
     reg_write(REG_ERR_CLEAR, 1);
     expect_counts(0, 0, 0, 0);
     reg_expect(REG_ERR_ADDR, 0, 32'h8000_0000);
+
+    // stray on a data tag right after that tag's own return
+    begin
+      int waited;
+      read_line(t + 32'h2000, 4);
+      waited = 0;
+      while (ret_cur == null || ret_cur.stray || ret_cur.tag >= 64) begin
+        @(posedge clk);
+        if (++waited > 200) begin
+          fail("no data read return came for the stray test");
+          break;
+        end
+      end
+      if (ret_cur != null)
+        send_stray(ret_cur.tag);
+      wait_reads();
+      expect_counts(0, 0, 0, 1);
+      reg_expect(REG_ERR_INFO, {13'd0, 7'd0, 4'd3, 8'd0}, 32'h0000_0F00);
+      reg_write(REG_ERR_CLEAR, 1);
+    end
     end_checks(1);
   endtask
 
@@ -1764,7 +2023,9 @@ module pesaro_wcb_tb;
 
     // reset in each cycle of the error collection
     for (int k = 0; k < 40; k++) begin
-      send_stray(7'(k));
+
+      // tags from 81 up are never issued, so the return stays stray under the background reads
+      send_stray(7'(81 + k));
       repeat (1 + k) @(posedge clk);
       cfg_reset();
       fork
@@ -1783,7 +2044,7 @@ module pesaro_wcb_tb;
       if (value[31] != (count == 1))
         fail($sformatf("ERR_ADDR.VALID=%0d with STRAY_COUNT %0d", value[31], count));
       if (count == 1)
-        reg_expect(REG_ERR_INFO, {13'd0, 7'(k), 4'd3, 8'd0}, 32'h0007_FF00);
+        reg_expect(REG_ERR_INFO, {13'd0, 7'(81 + k), 4'd3, 8'd0}, 32'h0007_FF00);
       if (k == 0 && count != 1)
         fail("a stray return that reached the core during rst_cfg_n was not collected afterwards");
       if (count == 1)
@@ -1833,7 +2094,7 @@ module pesaro_wcb_tb;
         flush();
       end
       traffic_batch(30, r, 16);
-      send_stray(7'(it));
+      send_stray(7'(81 + it));
       repeat ($urandom_range(10, 250)) @(posedge clk);
       mode = it % 4;
       gap = $urandom_range(1, 12);
