@@ -1,0 +1,2 @@
+check_run power_grid
+source flow/run_floorplan.tcl

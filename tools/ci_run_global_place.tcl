@@ -1,0 +1,2 @@
+check_run {clocked timed}
+source flow/run_global_place.tcl

@@ -1,0 +1,151 @@
+DESIGN := pesaro_wcb
+comma := ,
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+
+include flow/settings.mk
+
+export THREADS
+export VIEWS_DIR := $(BUILD)/views
+export SDC_FILE := $(FUNC_SDC)
+
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
+GLOBAL_DB = $(BUILD)/place/global.odb
+PLACED_DB = $(BUILD)/place/placed.odb
+CTS_DB = $(BUILD)/cts/cts.odb
+VIEWS := $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# a stand-in netlist can be given in place of the synthesized one, as NETLIST=path
+NETLIST ?= $(SYNTH_NETLIST)
+export NETLIST
+
+# in CI the layout runs start from hooks that name the checks by which each run ends
+LAYOUT_HOOK_DIR ?= flow/
+
+.PHONY: synth views floorplan global-place place cts ci-flow ci-equivalence equivalence equivalence-full check-floorplan
+
+synth: $(SYNTH_NETLIST)
+views: $(VIEWS)
+floorplan: $(FLOORPLAN_DB)
+global-place: $(GLOBAL_DB)
+place: $(PLACED_DB)
+cts: $(CTS_DB)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.mk
+	mkdir -p $(BUILD)/synth
+	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" \
+	  gatesyn tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|^cells|worst slack|total negative" $(BUILD)/synth/synth.log
+
+$(VIEWS): flow/macro_views.py
+	python3 flow/macro_views.py $(VIEWS_DIR)
+
+$(FLOORPLAN_DB): $(NETLIST) $(VIEWS) $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
+		flow/reserved_tracks.tcl flow/scan_swap.tcl flow/run_floorplan.tcl flow/settings.mk
+	mkdir -p $(BUILD)/floorplan
+	STAGE_DIR=$(BUILD)/floorplan laypnr $(LAYOUT_CHECKS) -exit $(LAYOUT_HOOK_DIR)run_floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
+	  || (tail -20 $(BUILD)/floorplan/floorplan.log; exit 1)
+
+$(GLOBAL_DB): $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/run_global_place.tcl flow/reports.tcl flow/checks.tcl
+	mkdir -p $(BUILD)/place
+	STAGE_DIR=$(BUILD)/place LOAD_DB=$(FLOORPLAN_DB) laypnr $(LAYOUT_CHECKS) -exit $(LAYOUT_HOOK_DIR)run_global_place.tcl \
+	  > $(BUILD)/place/global.log 2>&1 || (tail -20 $(BUILD)/place/global.log; exit 1)
+	cat $(BUILD)/place/reports/global/wns.rpt $(BUILD)/place/reports/global/tns.rpt
+
+$(PLACED_DB): $(GLOBAL_DB) flow/repair.tcl flow/run_place.tcl
+	STAGE_DIR=$(BUILD)/place LOAD_DB=$(GLOBAL_DB) laypnr -exit flow/run_place.tcl > $(BUILD)/place/place.log 2>&1 \
+	  || (tail -20 $(BUILD)/place/place.log; exit 1)
+	cat $(BUILD)/place/reports/placed/wns.rpt $(BUILD)/place/reports/placed/tns.rpt
+
+$(CTS_DB): CORNERS = slow fast
+$(CTS_DB): $(PLACED_DB) flow/cts.tcl flow/run_cts.tcl
+	mkdir -p $(BUILD)/cts
+	CORNERS="$(CORNERS)" STAGE_DIR=$(BUILD)/cts LOAD_DB=$(PLACED_DB) laypnr -exit flow/run_cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
+	  || (tail -20 $(BUILD)/cts/cts.log; exit 1)
+	cat $(BUILD)/cts/reports/wns.rpt
+
+# CI: the flow through global placement, which stops at a constraint that matches nothing; these messages
+# are expected and let pass (the grid is judged by check_power_grid after the macro rings are joined)
+LAYOUT_ALLOW ?= STA-9790
+ci-flow:
+	rm -f $(FLOORPLAN_DB) $(GLOBAL_DB)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) global-place LAYOUT_HOOK_DIR=tools/ci_ LAYOUT_CHECKS="--no-guess --allow $(subst $(eval) ,$(comma),$(strip $(LAYOUT_ALLOW)))"
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/global.def --start $(BUILD)/floorplan/floorplan.def \
+	  --lef $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# equivalence
+# each layout netlist is proved against the word-level reading of the RTL that synthesis writes, register by
+# register, since synthesis and layout keep every register's name; the full proof against the RTL without
+# that pairing runs outside CI. The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below. Scan outputs are left out of every side
+# and scan_en is held at 0.
+EQ_DIR = $(BUILD)/eqcheck
+CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+MACRO_LIBS = $(VIEWS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(VIEWS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+EQ_LIBS = [$(subst $(eval) ,$(comma) ,$(addprefix 'in/,$(addsuffix ',$(notdir $(CELL_LIB) $(MACRO_LIBS)))))]
+EQ_NETLIST ?= $(BUILD)/place/placed.v
+
+equivalence: $(SYNTH_NETLIST) $(VIEWS)
+	rm -rf $(EQ_DIR)/paired && mkdir -p $(EQ_DIR)/paired/in
+	python3 flow/netlist_without_port.py $(BUILD)/synth/words.v $(EQ_DIR)/paired/in/words.v scan_out
+	python3 flow/netlist_without_port.py $(EQ_NETLIST) $(EQ_DIR)/paired/in/netlist.v scan_out
+	cp $(CELL_LIB) $(MACRO_LIBS) $(EQ_DIR)/paired/in/
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/words.v']" \
+	  "  - ['in/netlist.v']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: $(EQ_LIBS)" \
+	  "coarse_cells: words" \
+	  "registers: paired" \
+	  "clock: ['clk', 'clk_cfg']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 900" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQ_DIR)/paired/job.yaml
+	cd $$(realpath $(EQ_DIR)/paired) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+
+ci-equivalence:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(BUILD)/place/global.v
+
+# the synthesized netlist against the RTL with free registers, guided by the stages of synthesis; x in the
+# RTL may take any value, and the registers are compared after both resets, held for the shortest reset
+# that the specification allows
+equivalence-full: $(SYNTH_NETLIST) $(VIEWS)
+	rm -rf $(EQ_DIR)/full && mkdir -p $(EQ_DIR)/full/in
+	gatesyn ref --top $(DESIGN) --lib $(CELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/full/in/findings.txt -o $(EQ_DIR)/full/in/reference.v $(RTL_FILES) \
+	  > $(EQ_DIR)/full/reference.log 2>&1 || (tail -20 $(EQ_DIR)/full/reference.log; exit 1)
+	python3 flow/netlist_without_port.py $(SYNTH_NETLIST) $(EQ_DIR)/full/in/netlist.v scan_out
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/full/in/stages
+	cp $(CELL_LIB) $(MACRO_LIBS) $(EQ_DIR)/full/in/
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: $(EQ_LIBS)" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'clk_cfg']" \
+	  "reset: {rst_n: 0, rst_cfg_n: 0}" \
+	  "reset_cycles: 16" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 7200" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQ_DIR)/full/job.yaml
+	cd $$(realpath $(EQ_DIR)/full) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
