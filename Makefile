@@ -1,0 +1,41 @@
+# Pesaro-WCB build. Tool-specific recipes live in tools/*.mk.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+TOP     := pesaro_wcb
+CONFIG  := signoff/$(TOP).toml
+BUILD   := build/$(TOP)
+
+include tools/flow.mk
+include tools/sim.mk
+include tools/dft.mk
+include mk/model.mk
+
+.PHONY: help check mutants coverage early signoff ci
+
+help:
+	@echo "bench      run every testbench run on the RTL"
+	@echo "model      check the protocol models (outside CI)"
+	@echo "synth      synthesize the block"
+	@echo "ci-flow    synthesis, floorplan and global placement with checks"
+	@echo "place      full placement with timing repair"
+	@echo "check      sign-off of design and bench"
+	@echo "ci         what CI runs"
+	@echo "signoff    rebuild everything to GDS and run the whole sign-off"
+
+# sign-off groups used while working
+check:
+	signoff run $(CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage
+
+early: $(BUILD)/place/placed.def
+	signoff run $(CONFIG) --early $(BUILD)/place/placed.def
+
+ci:
+	bash scripts/ci_steps.sh

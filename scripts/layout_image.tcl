@@ -1,0 +1,18 @@
+# picture of a placed or routed layout for the README
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set views $::env(VIEWS_DIR)
+
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+  read_lef $views/$macro.lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# the reserved-track blockages would cover the whole picture, so this copy drops them
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+
+save_image -resolution 4 $::env(LAYOUT_IMAGE)
