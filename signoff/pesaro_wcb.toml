@@ -20,21 +20,18 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
-against = "mean"
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
-against = "mean"
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 13.3]
 output_ns = [0.0, 13.3]
-against = "mean"
 
 [[timing.port]]
 name = "clk*"
