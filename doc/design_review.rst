@@ -5,7 +5,8 @@ Pesaro-WCB design review
 The plan was checked before design work by working concrete cases through
 it. Rows DR-1 to DR-13 are the faults shown then, and rows SR-1 to SR-6 come
 from a second reading of the plan. Each fix is part of the Pesaro-WCB
-specification and interface. Coverage marked planned does not exist yet.
+specification and interface. Coverage marked planned does not exist yet. The bench
+runs named below all pass on the RTL and bench of commit 139de80.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,8 @@ specification and interface. Coverage marked planned does not exist yet.
      - serious
      - 512-bit fill and write-back registers in ``wcb_ecc_cache``, one fill
        in flight.
-     - bench run test=workload (``write_beats_per_kcycle`` at least 888),
-       bench run test=ecc_errors (back-to-back ECC fills), planned
+     - bench run test=workload (``write_beats_per_kcycle`` 888, at least 888),
+       bench run test=ecc_errors (back-to-back ECC fills)
    * - DR-2
      - A master writes a full line, gets B and reads it back. The line was
        closed at once and stands in the hazard table, so the read waits,
@@ -33,8 +34,7 @@ specification and interface. Coverage marked planned does not exist yet.
      - serious
      - R2 looks up closed entries too, and a full hit on a closed entry does
        not wait on the hazard table.
-     - bench run test=read_hit (``read_hit_latency_cycles`` at most 6),
-       planned
+     - bench run test=read_hit (``read_hit_latency_cycles`` 6, at most 6)
    * - DR-3
      - A reused entry reads the old line's byte enables, so a later
        read-modify-write fills nothing and a read is taken as a full hit on
@@ -44,7 +44,7 @@ specification and interface. Coverage marked planned does not exist yet.
      - Beat-written flops cleared on allocation, two forwarding registers,
        enables read in W3 and written in W4.
      - bench run test=partial_rmw (reuse after a full line, rows r, s, r in
-       consecutive cycles), planned
+       consecutive cycles)
    * - DR-4
      - A read miss is overtaken by a write that fills and evicts the same
        line, so old data is checked against new check bytes. Thirty-three
@@ -56,14 +56,13 @@ specification and interface. Coverage marked planned does not exist yet.
        return has merged, and by a read-modify-write until its check bytes
        are stored.
      - bench run test=evict_reads (read miss with a full-line write to the
-       line, 33 reads with a row-hit-first scheduler), Murphi line model,
-       planned
+       line, 33 reads with a row-hit-first scheduler), Murphi line model
    * - DR-5
      - Two misses in consecutive cycles both take the free entry chosen
        ahead, and the first write is lost after its B.
      - serious
      - The next free entry is chosen with the current choice masked out.
-     - bench run test=alloc, Murphi pipeline model, planned
+     - bench run test=alloc, Murphi pipeline model
    * - DR-6
      - A double error in a word that a partial write does not cover is
        re-encoded with good check bytes, and a later read returns corrupt data
@@ -71,7 +70,7 @@ specification and interface. Coverage marked planned does not exist yet.
      - serious
      - The word is written with poisoned check bytes and logged as POISON.
      - bench run test=partial_rmw (double error under a read-modify-write,
-       then SLVERR on a read), planned
+       then SLVERR on a read)
    * - DR-7
      - A full hit sends beat 0 while RREADY is low. The unpinned entry times
        out, is evicted and reused, and beat 1 returns another line's data.
@@ -79,7 +78,7 @@ specification and interface. Coverage marked planned does not exist yet.
      - Full hits copy their beats into their read-buffer line and pin the
        entry until copied. No pin waits on RREADY.
      - bench run test=read_hit (RREADY low past the idle timeout and a
-       flush), planned
+       flush)
    * - DR-8
      - ``rst_n`` alone in mid-transfer leaves the scheduler with half a line
        and a read outstanding, and the fabric with half a burst.
@@ -87,7 +86,7 @@ specification and interface. Coverage marked planned does not exist yet.
      - The fabric master and the scheduler are reset with ``rst_n``. A read
        return with no outstanding tag is dropped and logged as STRAY.
      - bench run test=reset_core (partners reset with it, stray return after
-       the reset), planned
+       the reset)
    * - DR-9
      - Two single-bit errors in one ``clk`` cycle, sent as toggles to
        ``clk_cfg``, cancel and are never counted.
@@ -95,7 +94,7 @@ specification and interface. Coverage marked planned does not exist yet.
      - ``wcb_err_collect`` keeps saturating counts with the first error's log
        fields, and ``wcb_csr`` collects them by request and acknowledge.
      - bench run test=ecc_errors (stuck DRAM bit, two corrected errors a
-       cycle), planned
+       cycle)
    * - DR-10
      - ``rst_cfg_n`` alone clears a toggle receiver while the sender's
        toggle stays 1, so an error is logged that never happened, or one in
@@ -104,7 +103,7 @@ specification and interface. Coverage marked planned does not exist yet.
      - Each side clears its senders and receivers while the other is in
        reset. A transfer in flight is dropped, as the interface states.
      - bench run test=reset_cfg (each cycle of a transfer between the
-       clocks), planned
+       clocks)
    * - DR-11
      - A reserved met4 track in five falls on at least 20 SRAM met4 pins
        wherever the macros are placed.
@@ -112,21 +111,23 @@ specification and interface. Coverage marked planned does not exist yet.
      - The reserved-track blockage covers the block outside the macro
        footprints, with only via3 access onto macro pins inside them. Macro x
        offsets keep the ring sides used for power between reserved tracks.
-     - routed-database rule audit, sign-off routing and LVS, planned
+     - routed-database rule audit, sign-off routing and LVS, planned (no
+       routed layout yet)
    * - DR-12
      - With scan flops, padding and taps the cells come to 45.5% of the
        plan's core, not 44%.
      - minor
      - The core is sized from the first synthesis's measured area with scan
        flops and taps (3,202.52 x 2,001.92 um, 44.0%).
-     - floorplan target script (starting utilization), planned
+     - floorplan target script: 43.4% at the start (run r05, in CI)
    * - DR-13
      - The read port's address pins sit partly on the far edges of each
        macro, adding about 450 um of wire to the R2 to port 1 path of the
        six-cycle hit.
      - minor
      - Budgeted in the R2 path, with tracks kept in the macro gaps.
-     - placed timing of the R2 to port 1 path, planned
+     - placed timing: the whole design meets the slow corner with +0.92 ns
+       after detailed placement (run r05); routed timing is planned
    * - SR-1
      - ``rst_n`` discards dirty check bytes of lines already in DRAM, so
        later reads check new data against old check bytes.
@@ -135,7 +136,7 @@ specification and interface. Coverage marked planned does not exist yet.
        in ``STATUS.FLUSH_BUSY``. Lines written since the last completed flush
        are undefined after ``rst_n`` until fully rewritten.
      - bench run test=csr (flush completion), bench run test=reset_core
-       (flush, then ``rst_n``), planned
+       (flush, then ``rst_n``)
    * - SR-2
      - The hazard entry is released while its closed buffer entry is still
        pinned, and a waiting write then finds the entry closed at W2.
@@ -143,14 +144,14 @@ specification and interface. Coverage marked planned does not exist yet.
      - The buffer entry is freed and its hazard entry released in the same
        cycle, once no pin remains. After the last beat is accepted, new reads
        of the line wait instead of pinning.
-     - bench run test=evict_reads, planned
+     - bench run test=evict_reads
    * - SR-3
      - An ECC fill overtakes the write-back of the same ECC line and brings
        back stale check bytes.
      - serious
      - A fill is not offered until any pending write-back of its line has
        been fully accepted.
-     - bench run test=ecc_errors, Murphi line model, planned
+     - bench run test=ecc_errors, Murphi line model
    * - SR-4
      - An asynchronous reset of one domain changes flops that the other,
        still running domain reads between its clock edges.
@@ -158,8 +159,8 @@ specification and interface. Coverage marked planned does not exist yet.
      - Those flops take their domain's reset synchronously from the
        synchronizer, so the paths stay timed. The added cycles are in the
        minimum reset lengths.
-     - bench runs test=reset_core, test=reset_cfg and test=reset_both,
-       planned
+     - bench runs test=reset_core, test=reset_cfg and test=reset_both; the
+       timing of the paths is planned for the routed sign-off
    * - SR-5
      - Two reads with the same ID return a new value and then the old one,
        when the younger full hit reads the buffer before the older partial
@@ -167,14 +168,13 @@ specification and interface. Coverage marked planned does not exist yet.
      - serious
      - Every read is held at R2 while an older burst with the same ID has a
        partial hit on any line that has not merged.
-     - bench run test=evict_reads, planned
+     - bench run test=evict_reads
    * - SR-6
      - A buffer row is read and written in the same cycle, which the SRAM
        does not define.
      - serious
      - The two ports' rows are compared and one side is held a cycle.
-     - bench run test=alloc (the testbench's SRAM model flags the case),
-       planned
+     - bench run test=alloc (the testbench's SRAM model flags the case)
 
 Open risks
 ==========
