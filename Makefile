@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/dft.mk
 include mk/model.mk
 
-.PHONY: help check mutants coverage early signoff ci
+.PHONY: help check mutants coverage early ci
 
 help:
 	@echo "bench      run every testbench run on the RTL"
@@ -22,7 +22,8 @@ help:
 	@echo "place      full placement with timing repair"
 	@echo "check      sign-off of design and bench"
 	@echo "ci         what CI runs"
-	@echo "signoff    rebuild everything to GDS and run the whole sign-off"
+	@echo "scan-shift scan shift through every chain of NETLIST"
+	@echo "xcheck     four-state check after reset of NETLIST"
 
 # sign-off groups used while working
 check:
