@@ -9,10 +9,19 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 }
 read_def $::env(LAYOUT_DEF)
 
-# the reserved-track blockages would cover the whole picture, so this copy drops them
+# the reserved-track blockages would cover the whole picture, so this copy of the layout drops them
 set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
+}
+
+# so do the supply straps and rails, which hide the cells
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
 }
 
 save_image -resolution 4 $::env(LAYOUT_IMAGE)
