@@ -2,9 +2,11 @@ Model checking
 ==============
 
 The line protocol and the write and read pipelines are model-checked in Murphi
-with Rumur before the RTL of ``wcb_merge``, ``wcb_hazard``, ``wcb_evict`` and
-``wcb_ecc_cache``. Two models are kept in ``model/``. ``make model`` builds and
-runs them (see `Running the models`_). It is not part of CI.
+with Rumur. The models were written before the RTL of ``wcb_merge``,
+``wcb_hazard``, ``wcb_evict`` and ``wcb_ecc_cache`` and were later changed to
+follow the rules that the RTL took (see `Changes to follow the RTL`_). Two
+models are kept in ``model/``. ``make model`` builds and runs them (see
+`Running the models`_). It is not part of CI.
 
 Line model
 ----------
@@ -38,79 +40,99 @@ Pipeline model
 
 ``model/wcb_pipe.m`` advances W1 to W4, R1, R2, the read buffer, the eviction
 engine and the scheduler by one clock cycle per rule firing. The inputs of a
-cycle (a write beat, a read, the entry to close, the scheduler's acceptance of
-a line and one DRAM read return) are chosen freely within the rules below. It
-contains the tag CAM with beat-written and beat-full bits and pin counts, the
-data and byte-enable macros, the two forwarding registers, the free entry
-chosen one cycle ahead, the hazard table, the full-hit copy into the read
-buffer and the partial-hit merge at read return.
+cycle (a write beat, a read, the entry to close, whether a read-buffer line is
+free for R2, the scheduler's acceptance of a line and one DRAM read return) are
+chosen freely within the rules below. It contains the tag CAM with beat-written
+and beat-full bits, the data and byte-enable macros, the two forwarding
+registers, the free entry lined up one cycle ahead, the hazard table with its
+sent mark, the full-hit copy into the read buffer with the pin that keeps the
+entry from being freed, the ECC line pins of reads, and the return pipeline of
+a partial hit, whose buffer reads come three cycles after the return (S3).
 
 The only stalls are these:
 
-- W1 waits while its line has a hazard entry;
-- W2 waits on a miss when no free entry is chosen;
-- R2 waits while its line has a hazard entry and the read is not a full hit,
-  while the full hit is on a line whose last beat has been accepted, and while
-  an older read of the same ID has an unmerged partial hit on the line.
+- W1 waits while its line has a hazard entry or a close of its line is
+  attempted in that cycle, while a partial-hit return is between its return
+  and its buffer reads, and when no free entry will be lined up in the next
+  cycle;
+- R2 waits while no read-buffer line is free, while its line has a hazard
+  entry and the read is not a full hit, while the full hit is on a line that
+  is marked sent, and while an older read of the same ID has an unmerged
+  partial hit on any line.
+
+W2 never waits. A close succeeds only when its line is not in W2 to W4, not in
+R2 with a read-buffer line free, and no read pins the line's ECC line. A read
+pins the ECC line from its R2 decision until its data has merged, and both data
+lines of the model share one ECC line, so a read of either line blocks the
+close of the other. A full-hit copy does not block a close. The line is marked
+sent one cycle after the scheduler accepts it, and the hazard entry is released
+and the buffer entry freed together in the first cycle after that in which no
+copy is running on the entry.
 
 The eviction's write is masked by the buffered enables and stands in for the
 RMW. This is exact when the RMW fill returns the line's DRAM contents, which
-the line model checks.
+the line model checks. In the line model a close waits while a data read pins
+the ECC line of the entry's line. Each data line has its own ECC line there, so
+this is the same as waiting for the reads of the line itself.
 
 Sizes
 -----
 
+The design has 64 write-buffer entries (40 in the chosen build), 16 hazard
+entries, 2^23 data lines of four beats of sixteen byte groups, 2^20 ECC lines
+and a 32-line ECC cache. The models run at the sizes below.
+
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Design
-     - Line model
-     - Pipeline, ``pipe_write``
-     - Pipeline, ``pipe_read``
-   * - write-buffer entries
-     - 64
-     - 2
-     - 2
-     - 2
-   * - hazard entries
-     - 16
-     - 2
-     - 2
-     - 2
-   * - data lines
-     - 2^23
-     - 2
-     - 2
-     - 1
-   * - beats a line, byte groups a beat
-     - 4, 16
+   * - Run
+     - Entries, hazard entries
+     - Lines
+     - Beats a line, byte groups a beat
+     - Writes, reads
+     - Other
+   * - ``line``
+     - 2, 2
+     - 2 data, 2 ECC, 1 cache line
      - 2 halves
+     - 2, 2
+     - scheduler queue of 2 commands
+   * - ``pipe_write``
+     - 2, 2
+     - 2
+     - 1, 2
+     - 3, 1
+     - 
+   * - ``pipe_read``
+     - 2, 2
+     - 1
+     - 2, 2
+     - 2, 2
+     - three read masks
+   * - ``pipe_lines``
+     - 2, 2
+     - 2
      - 1, 2
      - 2, 2
-   * - ECC lines, cache lines
-     - 2^20, 32
-     - 2, 1
-     - none
-     - none
-   * - writes, reads in a run
-     - unbounded
+     - 
+   * - ``pipe_merge``
+     - 2, 2
+     - 2
      - 2, 2
      - 3, 1
-     - 2, 2
-   * - scheduler queue
-     - scheduler's own
-     - 2 commands
-     - 1 line write, reads
-     - 1 line write, reads
+     - three read masks, writes of the low byte only
 
 Data line n is covered by ECC line n in the line model, so the two lines
 compete for the one cache line and replacement happens. The pipeline model
-runs in two configurations because a single one of 2 lines of 2 beats, with 3
+runs in four configurations because a single one of 2 lines of 2 beats, with 3
 writes and 2 reads, did not finish in five minutes. ``pipe_write`` keeps two
-lines for allocation, reuse and merge distance, and ``pipe_read`` keeps two
-beats and two reads for the same-ID order. The line model with 3 writes or a
-queue of 3 commands also ran past five minutes.
+lines for allocation, reuse and merge distance, ``pipe_read`` keeps two beats
+and two reads for the same-ID order, ``pipe_lines`` has two reads on two lines
+for the same-ID hold across lines and the ECC line pin, and ``pipe_merge`` has
+two lines of two beats, which an entry reused by another line needs before a
+partial-hit merge can meet a beat that is not yet written. ``pipe_merge`` with
+all three strobes was stopped after five minutes and four million states. The
+line model with 3 writes or a queue of 3 commands also ran past five minutes.
 
 Properties
 ----------
@@ -149,7 +171,8 @@ Properties
 Results
 -------
 
-Figures are from the ``model`` make target with four threads.
+Figures are from one run of the ``model`` make target with four threads, which
+took 10 min 23 s for all runs.
 
 .. list-table::
    :header-rows: 1
@@ -162,22 +185,32 @@ Figures are from the ``model`` make target with four threads.
    * - ``line``
      - 1,981,291
      - 7,895,760
-     - 34 s
+     - 33 s
      - no error
    * - ``pipe_write``
-     - 485,380
-     - 1,249,826
-     - 24 s
+     - 1,012,850
+     - 2,788,088
+     - 123 s
      - no error
    * - ``pipe_read``
-     - 170,284
-     - 432,769
-     - 18 s
+     - 446,218
+     - 1,396,076
+     - 120 s
+     - no error
+   * - ``pipe_lines``
+     - 329,979
+     - 1,038,883
+     - 63 s
+     - no error
+   * - ``pipe_merge``
+     - 655,374
+     - 1,985,312
+     - 143 s
      - no error
 
-Each rule of `Rules for the RTL`_ is also taken out again in a run of its own,
-which must end in the counterexample listed below. These runs find their first
-error within a second. Rumur searches with four threads, so the trace it prints
+Rules 1 to 8 and 10 of `Rules for the RTL`_ are also taken out again, each in
+a run of its own, which must end in the counterexample listed below. These runs find their first
+error within a few seconds (``pipe_written`` within 11 s). Rumur searches with four threads, so the trace it prints
 can differ from run to run. The recipes in the test cases file are taken from
 one such trace each.
 
@@ -216,8 +249,17 @@ Counterexamples
      - free and release together
      - write finds its line closed at W2
    * - ``pipe_written``
-     - beat-written set by the merge
-     - data check
+     - W1 held by a merging return
+     - read returns bytes never written there
+   * - ``pipe_close_w1``
+     - W1 held by a close attempt on its line
+     - write finds its line closed at W2
+   * - ``pipe_close_r2``
+     - no close while the line is in R2 with a read-buffer line free
+     - partial hit lost its entry
+   * - ``pipe_close_pin``
+     - no close while a read pins the ECC line
+     - partial hit lost its entry
    * - ``pipe_order``
      - same-ID hold
      - same-ID reads go back in time
@@ -253,46 +295,114 @@ the new value and then the old one. Holding only full hits behind the partial
 hit (``pipe_order_full``) does not help, because read 2 can also be a miss: the
 write's beat is not yet written when read 2 passes R2.
 
-Stale enables (``pipe_written``). This is a timing window in the DR-3 fix. An
-entry is reused by a new line whose first beat marks the beat written at W2,
-while the enables row still holds the old line's value until W4. A partial hit
-whose data returns in between merges the old line's bytes.
+Stale enables (``pipe_written``). Beat-written bits are set at W2, while the
+enables row of the beat is written at W4. An entry is reused by line X after
+line Y, whose beat 0 it still holds in its enables row. A read of X beats 0 and
+1 is a partial hit on beat 1. In the cycle of its return a write of X beat 0
+enters W1 and reaches W2 two cycles later. The merge's buffer reads in the
+third cycle find beat 0 written, with Y's enables and data still in the rows,
+and the read returns Y's byte in X. Holding W1 from the return until the last
+buffer read closes the window, because every write that passed W2 before the
+return has written its enables by then.
+
+Write overtaken by a close (``pipe_close_w1``). A write of X waits in W1 while
+the close of X is attempted. Without the hold the write moves to W2 in the same
+cycle as the close and finds the entry closed.
+
+Close at the R2 decision (``pipe_close_r2``, ``pipe_close_pin``). A read of X
+is a partial hit at R2. If X is closed in the cycle of that decision, or later
+while the read is outstanding, the line is sent and released and the entry
+freed before the read's data returns and merges. The merge then finds the entry
+gone.
 
 Rules for the RTL
 -----------------
 
-The models pass with these rules, which the specification must carry:
+The models pass with these rules, which the specification must carry. They are
+the rules of the RTL.
 
 1. The free entry for the next allocation is chosen from the free vector with
-   the entry allocated in the current cycle masked out.
-2. The beat-written bits of an entry are cleared on allocation. A beat's bit
-   is set when its first merge is written at the end of W4, not at W2. The
-   W4 merge takes its old enables from the newer of the two forwarding
-   registers that matches the row, else zero when the beat was not written at
-   W2, else the row read at W2. Partial-hit merges and the eviction use only
-   beats whose bit is set.
+   the entry allocated in the current cycle masked out. A write waits at W1
+   unless an entry will be lined up in the next cycle, so W2 never waits.
+2. The beat-written bits of an entry are cleared on allocation and a beat's bit
+   is set at W2. The W4 merge takes its old enables from the newer of the two
+   forwarding registers that matches the row, else zero when the beat was not
+   written at W2, else the row read at W2. Partial-hit merges and the eviction
+   use only beats whose bit is set.
 3. Two forwarding registers hold the merges written at the end of the last two
    cycles.
-4. An entry is not closed while its line is in W1 to W4, R1 or R2, while it is
-   pinned, or while a DRAM read of its line is outstanding. The close and the
-   insertion of its hazard entry happen in the same cycle.
-5. A pinned ECC line is never replaced. A data read, a partial-hit read and an
-   RMW read pin the ECC line from the command to the return.
-6. An ECC fill is not offered while the write-back of the same ECC line is in
+4. A returning partial hit or RMW fill holds W1 from its first beat until its
+   last buffer read (seven cycles for four beats), so that its reads find every
+   written beat with its enables.
+5. A close attempt holds W1 in that cycle if the write there is to the same
+   line. The close fails while its line is in W2 to W4 or R3, or in R2 with a
+   read-buffer line free, and while any read pins the ECC line of the entry's
+   line. A read in R2 that waits only for a read-buffer line does not block it,
+   and neither does a full-hit copy. The close and the insertion of its hazard
+   entry happen in the same cycle.
+6. A pinned ECC line is never replaced. A data read and a partial-hit read pin
+   the ECC line from R3 until the read has merged, and an RMW pins it from the
+   close until its check bytes are stored.
+7. An ECC fill is not offered while the write-back of the same ECC line is in
    the write-back register or has beats not yet accepted.
-7. When the scheduler has accepted the last beat of an evicted line and its
-   check bytes are in the ECC cache, the line's hazard entry is marked sent.
-   The entry is freed and the hazard entry released in the same cycle, once no
-   pin remains. A read of a sent line waits at R2 instead of pinning, then
-   misses after the release.
-8. A full hit on a closed line that is not yet sent does not wait on the hazard
-   table. It copies its beats into its read buffer line and holds its pin until
-   the last beat has been read from the write buffer, whatever RREADY does.
-9. A read is held at R2 while an older read with the same ID has a partial hit
-   on the same line whose DRAM data has not yet returned and merged. This holds
-   full hits, partial hits and misses alike.
-10. The scheduler completes commands to one address in acceptance order. No
+8. The line is marked sent one cycle after the scheduler accepts its last beat.
+   The hazard entry is released and the buffer entry freed in the same cycle,
+   once the line is sent, its check bytes are stored and no full-hit copy runs
+   on the entry. A read of a sent line waits at R2, then misses after the
+   release.
+9. A full hit on a closed line that is not yet sent does not wait on the hazard
+   table. It copies its beats into its read buffer line, and the entry is not
+   freed until the last beat has been read from the write buffer, whatever
+   RREADY does.
+10. A read is held at R2 while an older read with the same ID has a partial hit
+    on any line whose DRAM data has not yet returned and merged. This holds
+    full hits, partial hits and misses alike.
+11. The scheduler completes commands to one address in acceptance order. No
     other order is assumed.
+
+No rule of the RTL gave a counterexample, and the models show no change that
+the RTL must make.
+
+Changes to follow the RTL
+-------------------------
+
+The RTL took these rules where the models had others. Each is now in the
+pipeline model, and the old rule is no longer checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule first modelled
+     - RTL rule, now modelled
+     - Run that takes it out
+   * - beat-written bit
+     - set at the end of W4
+     - set at W2, with W1 held by a merging return (rules 2 and 4)
+     - ``pipe_written``
+   * - close against the pipeline
+     - no close while the line is in W1 to W4, R1 or R2, or the entry is
+       pinned
+     - W1 held by the attempt, R1 and a copy do not block, R2 blocks only with
+       a read-buffer line free (rule 5)
+     - ``pipe_close_w1``, ``pipe_close_r2``
+   * - outstanding reads
+     - no close while a DRAM read of the line is outstanding
+     - no close while any read pins the ECC line (rule 5)
+     - ``pipe_close_pin``, ``line_close``
+   * - sent mark
+     - at the acceptance of the last beat, with the check bytes stored
+     - one cycle after the acceptance, release once the check bytes are stored
+       and no copy runs (rule 8)
+     - ``pipe_release``
+   * - same-ID hold
+     - older partial hit on the same line
+     - older partial hit on any line (rule 10)
+     - ``pipe_order``, ``pipe_order_full``
+   * - free entry
+     - W2 waits on a miss with no entry lined up
+     - W1 waits unless an entry will be lined up (rule 1)
+     - ``pipe_choice``
 
 Decisions
 ---------
@@ -300,20 +410,33 @@ Decisions
 The following choices were made in writing the models. Where the RTL makes
 another choice, the model must be changed to match and run again.
 
-- Rule 9 replaces the hold of full hits alone, which the model showed to be
+- Rule 10 replaces the hold of full hits alone, which the model showed to be
   insufficient. Capturing the buffered bytes of a partial hit at R2 would also
   keep the order, but it needs the captured mask stored for each read buffer
   line, and it was not modelled.
-- Rule 7 releases the hazard entry only when the entry is freed. The other
+- Rule 8 releases the hazard entry only when the entry is freed. The other
   order, release first, is the counterexample ``pipe_release``.
 - A read that waits at R2 holds R1. Reads of other lines behind it wait too.
-- W2 waits on a miss with no free entry. The architecture does not state this
-  stall, but a write cannot proceed otherwise.
+- The model lines up the lowest free entry and recomputes it every cycle. The
+  RTL searches round-robin from its current choice and masks that choice,
+  which makes its choice alternate between free entries. Both keep the entry
+  allocated in a cycle out of the next choice, and the model also lets W1 pass
+  in cycles where the RTL holds it every other cycle with one free entry.
 - Only one write and one read enter per cycle, all reads have one ID, and all
   writes are single-beat bursts whose B follows W2.
 - The full-hit copy reads one beat a cycle and keeps its pin one cycle after
-  the last beat for the read port's latency.
-- A DRAM read returns the line as it is at the return. Rule 4 keeps any write
+  the last beat for the read port's latency. Several copies can run at once,
+  where the RTL has one copier and one R3 register.
+- A close is attempted only when it succeeds. A failed attempt in the RTL
+  holds W1 for one cycle more, which does not change what can be observed.
+- The release is taken in the first cycle that rule 8 allows. The check bytes
+  are taken as stored by then, because a later store only delays the release.
+- A partial hit merges in the third cycle after its return and W1 is held from
+  the return until then. The RTL holds W1 until the last beat's buffer read,
+  three cycles later, which only adds stall cycles.
+- A read unpins its ECC line when it merges (a partial hit) or returns (a
+  miss), not at S5. The earlier unpin allows more closes than the RTL does.
+- A DRAM read returns the line as it is at the return. Rule 5 keeps any write
   to the line out of that window.
 
 Limits
@@ -322,7 +445,9 @@ Limits
 The models leave out the following, which the testbench must cover:
 
 - read-port arbitration between full-hit copies, eviction read-out and the
-  write-back register load, and the same-row read and write rule of the macros;
+  write-back register load, the same-row read and write rule of the macros,
+  and the one-cycle W1 hold of a write to the beat that a read hands from R1
+  to R2, which serves that arbitration;
 - the four-beat scheduler handshakes, write data ahead of or behind its
   command, and the sixteen-cycle fill and write-back transfers of the ECC
   cache;
@@ -332,9 +457,18 @@ The models leave out the following, which the testbench must cover:
 - resets and the ``clk_cfg`` domain;
 - starvation. The liveness check shows that every state can drain, not that
   every request is served while others keep arriving;
+- the RMW fill and its W1 hold, which the masked line write stands in for, and
+  the RMW's pin of the ECC line;
+- the ECC slot that a close acquires and holds until the check bytes are
+  stored, in both models, and the check-byte store as a step of its own;
+- the pipeline of close attempts (pick, fetch and try) and the idle, low-water
+  and flush choice of victims, which the free choice of the closed entry
+  covers;
 - a single pipeline configuration of two lines of two beats with three writes
-  and two reads, and the line model with three writes, which ran past five
-  minutes.
+  and two reads, ``pipe_merge`` with all three strobes, and the line model with
+  three writes, which ran past five minutes. The merge hold is therefore
+  checked only with writes of one byte group, and the same-ID hold across
+  lines only with one beat a line.
 
 Running the models
 ------------------

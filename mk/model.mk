@@ -4,7 +4,7 @@ MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
 # checked models: name, source and the constants set for that run
-model_pass := line pipe_write pipe_read
+model_pass := line pipe_write pipe_read pipe_lines pipe_merge
 
 line_src := model/wcb_line.m
 line_set :=
@@ -12,9 +12,14 @@ pipe_write_src := model/wcb_pipe.m
 pipe_write_set :=
 pipe_read_src := model/wcb_pipe.m
 pipe_read_set := LINES=1 BEATS=2 READ_MASKS=3 WRITES=2 READS=2
+pipe_lines_src := model/wcb_pipe.m
+pipe_lines_set := WRITES=2 READS=2
+pipe_merge_src := model/wcb_pipe.m
+pipe_merge_set := BEATS=2 READ_MASKS=3 STROBES=1
 
 # each rule taken out again must give its counterexample
-model_fail := line_close line_pin line_fill pipe_choice pipe_clear pipe_forward pipe_release pipe_written pipe_order pipe_order_full
+model_fail := line_close line_pin line_fill pipe_choice pipe_clear pipe_forward pipe_release pipe_written \
+  pipe_close_w1 pipe_close_r2 pipe_close_pin pipe_order pipe_order_full
 
 line_close_src := model/wcb_line.m
 line_close_set := CLOSE_AFTER_READS=false
@@ -38,8 +43,17 @@ pipe_release_src := model/wcb_pipe.m
 pipe_release_set := FREE_AFTER_PINS=false
 pipe_release_expect := write finds its line closed at W2
 pipe_written_src := model/wcb_pipe.m
-pipe_written_set := WRITTEN_AT_MERGE=false
+pipe_written_set := $(pipe_merge_set) MERGE_HOLD=false
 pipe_written_expect := read misses a write|read returns
+pipe_close_w1_src := model/wcb_pipe.m
+pipe_close_w1_set := ATTEMPT_HOLDS_W1=false
+pipe_close_w1_expect := write finds its line closed at W2
+pipe_close_r2_src := model/wcb_pipe.m
+pipe_close_r2_set := CLOSE_WAITS_R2=false
+pipe_close_r2_expect := partial hit lost its entry|read misses a write|read returns
+pipe_close_pin_src := model/wcb_pipe.m
+pipe_close_pin_set := CLOSE_AFTER_PINS=false
+pipe_close_pin_expect := partial hit lost its entry|read misses a write|read returns
 pipe_order_src := model/wcb_pipe.m
 pipe_order_set := $(pipe_read_set) HOLD_SAME_ID=0
 pipe_order_expect := same-ID reads go back in time

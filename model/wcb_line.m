@@ -10,7 +10,7 @@ const
   READS: 2;
   QUEUE: 2;
 
-  -- no close while a DRAM read of the line is outstanding, and no
+  -- no close while a data read pins the line's ECC line, and no
   -- replacement of a pinned ECC line
   CLOSE_AFTER_READS: true;
   PIN_ECC_LINES: true;
@@ -156,9 +156,10 @@ begin
   return exists h: hazard_t do hazards[h].step != H_IDLE & hazards[h].line = line endexists;
 end;
 
-function dram_read_outstanding(line: line_t): boolean;
+-- a data read of any line under the same ECC line blocks the close
+function ecc_line_read_pinned(line: line_t): boolean;
 begin
-  return exists r: read_t do reads[r].state = R_DRAM & reads[r].line = line endexists;
+  return exists r: read_t do reads[r].state = R_DRAM & ecc_line(reads[r].line) = ecc_line(line) endexists;
 end;
 
 function cache_holds(line: line_t): boolean;
@@ -386,7 +387,7 @@ endruleset;
 ruleset e: entry_t; h: hazard_t do
 rule "close entry"
   entries[e].state = E_OPEN & hazards[h].step = H_IDLE
-  & (!CLOSE_AFTER_READS | (!dram_read_outstanding(entries[e].line) & entries[e].pins = 0))
+  & (!CLOSE_AFTER_READS | !ecc_line_read_pinned(entries[e].line))
 ==>
 begin
   entries[e].state := E_CLOSED;

@@ -2,6 +2,8 @@
 -- the read buffer back to R1 and from W4 back to W1. The enables row read by
 -- W2 and the free vector are taken from the start of the cycle. W1 and R2 see
 -- a hazard entry released in the same cycle, one cycle earlier than the RTL.
+-- A returning partial hit reads the write buffer in the third cycle after its
+-- return, which stands for S3 of the RTL's return pipeline.
 
 const
   ENTRIES: 2;
@@ -12,15 +14,22 @@ const
   WRITES: 3;
   READS: 1;
   READ_MASKS: 1;
+  -- write strobes offered: 1 low byte only, 3 low, high or both
+  STROBES: 3;
+  SHARED_ECC_LINE: true;
 
   -- design rules, each of which gives a counterexample when taken out
   MASK_CHOICE: true;
   CLEAR_WRITTEN: true;
   FORWARD_TWO: true;
   FREE_AFTER_PINS: true;
-  -- held at R2 behind an older same-ID partial hit: 0 none, 1 full hits, 2 every read of the line
-  HOLD_SAME_ID: 2;
-  WRITTEN_AT_MERGE: true;
+  -- held at R2 behind an older same-ID partial hit: 0 none, 1 full hits,
+  -- 2 every read of the same line, 3 every read of any line
+  HOLD_SAME_ID: 3;
+  MERGE_HOLD: true;
+  ATTEMPT_HOLDS_W1: true;
+  CLOSE_WAITS_R2: true;
+  CLOSE_AFTER_PINS: true;
 
 type
   entry_t: 0..ENTRIES-1;
@@ -32,6 +41,7 @@ type
   version_t: 0..WRITES;
   write_t: 1..WRITES;
   read_t: 0..READS-1;
+  merge_stage_t: 0..2;
   strobe_t: 1..3;
 
   byte_mask: array [byte_t] of boolean;
@@ -66,14 +76,14 @@ type
     enables: byte_mask;
   end;
 
-  hazard_step: enum { H_IDLE, H_CLOSED, H_SENDING, H_SENT };
+  hazard_step: enum { H_IDLE, H_CLOSED, H_SENDING, H_ACCEPTED, H_SENT };
   hazard_rec: record
     step: hazard_step;
     line: line_t;
     entry: entry_t;
   end;
 
-  read_state: enum { R_IDLE, R_COPY, R_DRAM, R_READY, R_DONE };
+  read_state: enum { R_IDLE, R_COPY, R_DRAM, R_MERGE, R_READY, R_DONE };
   read_rec: record
     state: read_state;
     line: line_t;
@@ -83,6 +93,7 @@ type
     partial: boolean;
     entry: entry_t;
     copied: beat_mask;
+    stage: merge_stage_t;
   end;
 
   request_rec: record
@@ -129,17 +140,33 @@ begin
   return exists h: hazard_t do hazards[h].step = H_SENT & hazards[h].line = line endexists;
 end;
 
-function line_in_flight(line: line_t): boolean;
+function ecc_line(line: line_t): line_t;
 begin
-  return (w1.valid & w1.line = line) | (w2.valid & w2.line = line)
-       | (w3.valid & w3.line = line) | (w4.valid & w4.line = line)
-       | (r1.valid & r1.line = line) | (r2.valid & r2.line = line);
+  if SHARED_ECC_LINE then
+    return 0;
+  endif;
+  return line;
 end;
 
-function dram_read_outstanding(line: line_t): boolean;
+-- a close attempt holds W1 instead, and R2 blocks only when it can commit
+function close_overtakes(line: line_t; line_ready: boolean): boolean;
 begin
-  return exists r: read_t do reads[r].state = R_DRAM & reads[r].line = line endexists;
+  return (w2.valid & w2.line = line) | (w3.valid & w3.line = line) | (w4.valid & w4.line = line)
+       | (CLOSE_WAITS_R2 & r2.valid & r2.line = line & line_ready);
 end;
+
+-- any data read from R3 to its merge pins the ECC line, whichever data line it reads
+function ecc_line_pinned(line: line_t): boolean;
+begin
+  return exists r: read_t do (reads[r].state = R_DRAM | reads[r].state = R_MERGE)
+                             & ecc_line(reads[r].line) = ecc_line(line) endexists;
+end;
+
+function merge_pending(): boolean;
+begin
+  return exists r: read_t do reads[r].state = R_MERGE endexists;
+end;
+
 
 function match(line: line_t): choice_t;
 var found: choice_t;
@@ -162,9 +189,10 @@ begin
   return forall b: beat_t do want[b] -> entries[e].full[b] endforall;
 end;
 
-function older_partial_pending(r: read_t; line: line_t): boolean;
+function older_partial_pending(r: read_t; line: line_t; any_line: boolean): boolean;
 begin
-  return exists o: read_t do o < r & reads[o].state = R_DRAM & reads[o].partial & reads[o].line = line endexists;
+  return exists o: read_t do o < r & (reads[o].state = R_DRAM | reads[o].state = R_MERGE)
+                             & reads[o].partial & (any_line | reads[o].line = line) endexists;
 end;
 
 procedure check_read(r: read_t);
@@ -187,7 +215,8 @@ begin
   endalias;
 end;
 
-ruleset write_in: 0..LINES*BEATS*3; read_in: 0..LINES*READ_MASKS; victim: choice_t; wready: boolean; ret: 0..READS do
+ruleset write_in: 0..LINES*BEATS*STROBES; read_in: 0..LINES*READ_MASKS; victim: choice_t; wready: boolean;
+        ret: 0..READS; line_ready: boolean do
 rule "cycle"
   (write_in != 0 -> writes_issued < WRITES)
   & (read_in != 0 -> reads_issued < READS)
@@ -195,14 +224,13 @@ rule "cycle"
   & (ret != READS -> (reads[ret].state = R_DRAM
                       & !exists o: read_t do o < ret & reads[o].state = R_DRAM
                                              & reads[o].line = reads[ret].line endexists))
+  & (!line_ready -> r2.valid)
   & (victim != ENTRIES -> (entries[victim].state = E_OPEN
-                           & !line_in_flight(entries[victim].line)
-                           & !dram_read_outstanding(entries[victim].line)
-                           & entries[victim].pins = 0
+                           & !close_overtakes(entries[victim].line, line_ready)
+                           & !(CLOSE_AFTER_PINS & ecc_line_pinned(entries[victim].line))
                            & exists h: hazard_t do hazards[h].step = H_IDLE endexists))
 ==>
 var w1_stall: boolean;
-    w2_stall: boolean;
     r2_stall: boolean;
     allocated: choice_t;
     e: choice_t;
@@ -214,8 +242,8 @@ var w1_stall: boolean;
     rm: 1..READ_MASKS;
     was_free: array [entry_t] of boolean;
     enables_at_start: array [entry_t] of array [beat_t] of byte_mask;
-    slot: hazard_t;
     placed: boolean;
+    accepted: choice_t;
 begin
 
   for x: entry_t do
@@ -224,9 +252,9 @@ begin
   enables_at_start := buffer_enables;
 
   if write_in != 0 then
-    wl := (write_in - 1) / (BEATS * 3);
-    wb := ((write_in - 1) / 3) % BEATS;
-    ws := (write_in - 1) % 3 + 1;
+    wl := (write_in - 1) / (BEATS * STROBES);
+    wb := ((write_in - 1) / STROBES) % BEATS;
+    ws := (write_in - 1) % STROBES + 1;
   endif;
   if read_in != 0 then
     rl := (read_in - 1) / READ_MASKS;
@@ -241,24 +269,42 @@ begin
     reads_delivered := reads_delivered + 1;
   endif;
 
-  -- DRAM read return, merged with buffered bytes of a partial hit
+  -- partial-hit merge with the buffered bytes of written beats, read before
+  -- this cycle's W3 and W4 writes land
+  for r: read_t do
+    if reads[r].state = R_MERGE then
+      alias rd: reads[r] do
+        if rd.stage = 2 then
+          assert entries[rd.entry].state != E_FREE & entries[rd.entry].line = rd.line "partial hit lost its entry";
+          for b: beat_t do
+            for k: byte_t do
+              if buffer_enables[rd.entry][b][k] & entries[rd.entry].written[b] then
+                rd.data[b][k] := buffer_data[rd.entry][b][k];
+              endif;
+            endfor;
+          endfor;
+          rd.state := R_READY;
+          undefine rd.entry;
+          undefine rd.stage;
+        else
+          rd.stage := rd.stage + 1;
+        endif;
+      endalias;
+    endif;
+  endfor;
+
+  -- DRAM read return
   if ret != READS then
     alias rd: reads[ret] do
       rd.data := dram[rd.line];
-      if rd.partial then
-        assert entries[rd.entry].state != E_FREE & entries[rd.entry].line = rd.line "partial hit lost its entry";
-        for b: beat_t do
-          for k: byte_t do
-            if buffer_enables[rd.entry][b][k] & entries[rd.entry].written[b] then
-              rd.data[b][k] := buffer_data[rd.entry][b][k];
-            endif;
-          endfor;
-        endfor;
-        entries[rd.entry].pins := entries[rd.entry].pins - 1;
-      endif;
-      rd.state := R_READY;
-      undefine rd.entry;
       undefine rd.copied;
+      if rd.partial then
+        rd.state := R_MERGE;
+        rd.stage := 0;
+      else
+        rd.state := R_READY;
+        undefine rd.entry;
+      endif;
     endalias;
   endif;
 
@@ -286,6 +332,7 @@ begin
 
   -- write channel to the scheduler, one line of BEATS beats, masked by the
   -- buffered enables so that a partial line stands for its RMW
+  accepted := sending;
   if wready then
     alias h: hazards[sending] do
       for b: beat_t do
@@ -297,7 +344,7 @@ begin
       endfor;
       sending := ENTRIES;
       if FREE_AFTER_PINS then
-        h.step := H_SENT;
+        h.step := H_ACCEPTED;
       else
         if entries[h.entry].pins = 0 then
           undefine entries[h.entry];
@@ -324,10 +371,12 @@ begin
   if r2.valid then
     e := match(r2.line);
     alias rd: reads[r2.read] do
-      if HOLD_SAME_ID = 2 & older_partial_pending(r2.read, r2.line) then
+      if !line_ready then
+        r2_stall := true;
+      elsif HOLD_SAME_ID >= 2 & older_partial_pending(r2.read, r2.line, HOLD_SAME_ID = 3) then
         r2_stall := true;
       elsif full_hit(e, r2.want) & !(FREE_AFTER_PINS & hazard_sent(r2.line))
-            & !(HOLD_SAME_ID = 1 & older_partial_pending(r2.read, r2.line)) then
+            & !(HOLD_SAME_ID = 1 & older_partial_pending(r2.read, r2.line, false)) then
         rd.state := R_COPY;
         rd.entry := e;
         for b: beat_t do
@@ -343,7 +392,6 @@ begin
           if exists b: beat_t do r2.want[b] & entries[e].written[b] endexists then
             rd.partial := true;
             rd.entry := e;
-            entries[e].pins := entries[e].pins + 1;
           endif;
         endif;
       endif;
@@ -395,7 +443,6 @@ begin
       merged[k] := merged[k] | w4.strobe[k];
     endfor;
     buffer_enables[w4.entry][w4.beat] := merged;
-    entries[w4.entry].written[w4.beat] := true;
     if forall k: byte_t do merged[k] endforall then
       entries[w4.entry].full[w4.beat] := true;
     endif;
@@ -427,16 +474,14 @@ begin
     w4.valid := false;
   endif;
 
-  -- W2: tag compare with update or allocate
-  w2_stall := false;
+  -- W2: tag compare with update or allocate, and the beat marked written
   allocated := ENTRIES;
   if w2.valid then
     e := match(w2.line);
     if e != ENTRIES then
       assert entries[e].state = E_OPEN "write finds its line closed at W2";
-    elsif choice = ENTRIES then
-      w2_stall := true;
     else
+      assert choice != ENTRIES "no free entry lined up at W2";
       assert entries[choice].state = E_FREE "allocation takes an entry in use";
       e := choice;
       allocated := choice;
@@ -452,15 +497,11 @@ begin
         entries[e].full[b] := false;
       endfor;
     endif;
-  endif;
-  if w2.valid & !w2_stall then
     w2.entry := e;
     w2.fresh := !entries[e].written[w2.beat];
     -- the enables row is read before this cycle's W4 write lands
     w2.old_enables := enables_at_start[e][w2.beat];
-    if !WRITTEN_AT_MERGE then
-      entries[e].written[w2.beat] := true;
-    endif;
+    entries[e].written[w2.beat] := true;
     for k: byte_t do
       if w2.strobe[k] then
         reference[w2.line][w2.beat][k] := w2.version;
@@ -475,29 +516,24 @@ begin
     w3.valid := false;
   endif;
 
-  -- free entry chosen one cycle ahead, from the free vector at the start of the cycle
-  if allocated != ENTRIES | choice = ENTRIES then
-    choice := ENTRIES;
-    for x: entry_t do
-      if choice = ENTRIES & was_free[x] & (!MASK_CHOICE | x != allocated) then
-        choice := x;
-      endif;
-    endfor;
-  endif;
-
-  -- W1: hazard check, then advance
-  w1_stall := w2_stall | (w1.valid & hazard_on(w1.line));
-  if !w2_stall then
-    if w1_stall then
-      undefine w2;
-      w2.valid := false;
-    else
-      w2 := w1;
-      if !w1.valid then
-        undefine w2;
-        w2.valid := false;
-      endif;
+  -- free entry lined up for the next cycle, the entry allocated now masked out
+  choice := ENTRIES;
+  for x: entry_t do
+    if choice = ENTRIES & was_free[x] & (!MASK_CHOICE | x != allocated) then
+      choice := x;
     endif;
+  endfor;
+
+  -- W1: hazard check, including a close attempted in this cycle, then advance.
+  -- a merging read return holds W1 until its buffer reads see whole beats
+  w1_stall := w1.valid & (hazard_on(w1.line) | choice = ENTRIES
+                          | (MERGE_HOLD & merge_pending())
+                          | (ATTEMPT_HOLDS_W1 & victim != ENTRIES & entries[victim].line = w1.line));
+  if w1_stall | !w1.valid then
+    undefine w2;
+    w2.valid := false;
+  else
+    w2 := w1;
   endif;
   if !w1_stall then
     undefine w1;
@@ -527,13 +563,16 @@ begin
     entries[victim].state := E_CLOSED;
   endif;
 
-  -- release of sent lines
+  -- release of a sent line once no copy runs, then the sent mark one cycle
+  -- after the last beat was accepted
   for h: hazard_t do
     if FREE_AFTER_PINS & hazards[h].step = H_SENT & entries[hazards[h].entry].pins = 0 then
       undefine entries[hazards[h].entry];
       entries[hazards[h].entry].state := E_FREE;
       undefine hazards[h];
       hazards[h].step := H_IDLE;
+    elsif hazards[h].step = H_ACCEPTED & !(wready & accepted = h) then
+      hazards[h].step := H_SENT;
     endif;
   endfor;
 
