@@ -166,6 +166,9 @@ module pesaro_wcb
   logic [15:0]                   be_wr_data;
 
   // tag CAM and eviction
+  logic                          r1_visit;
+  logic [LINE_AW-1:0]            r1_line;
+  logic [1:0]                    r1_row;
   logic [3:0][LINE_AW-1:0]       r2_line;
   logic                          r2_match;
   logic [WB_IDX_W-1:0]           r2_entry;
@@ -497,6 +500,9 @@ module pesaro_wcb
     .w1_hazard       (w1_hazard),
     .fill_stall      (merge_stall),
     .alloc_available (alloc_available),
+    .r1_visit        (r1_visit),
+    .r1_line         (r1_line),
+    .r1_row          (r1_row),
     .w2_lookup       (w2_lookup),
     .w2_line         (w2_line),
     .w2_beat         (w2_beat),
@@ -791,6 +797,9 @@ module pesaro_wcb
     .burst_size      (burst_size),
     .burst_type      (burst_type),
     .burst_resp      (burst_resp),
+    .r1_visit        (r1_visit),
+    .r1_line         (r1_line),
+    .r1_row          (r1_row),
     .r2_line         (r2_line),
     .r2_match        (r2_match),
     .r2_entry        (r2_entry),

@@ -23,6 +23,11 @@ module wcb_axi_rd
   output logic [1:0]                burst_type,
   output logic [1:0]                burst_resp,
 
+  // visit handed to R2, for the write pipeline
+  output logic                      r1_visit,
+  output logic [LINE_AW-1:0]        r1_line,
+  output logic [1:0]                r1_row,
+
   // R2 lookup
   output logic [3:0][LINE_AW-1:0]   r2_line,
   input  logic                      r2_match,
@@ -129,8 +134,9 @@ module wcb_axi_rd
   // copy
   logic [RB_IDX_W-1:0]   hit_line;
   logic [3:0]            hit_rows;
-  logic [1:0]            hit_start;
   logic [1:0]            hit_beat;
+  logic [3:0]            rest_rows;
+  logic [1:0]            next_beat;
   logic [1:0]            copy_flight;
   logic [1:0][ROW_W-1:0] copy_flight_row;
 
@@ -201,6 +207,10 @@ module wcb_axi_rd
   assign r1_advance = r1_valid & ~r1_error & ~r2_valid;
   assign r1_free = ~r1_valid | r1_error | (r1_advance & (visit_beats == left));
 
+  assign r1_visit = r1_advance;
+  assign r1_line = {r1_high[16:0], r1_addr[11:6]};
+  assign r1_row = r1_addr[5:4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
@@ -239,10 +249,10 @@ module wcb_axi_rd
   always_ff @(posedge clk) begin
     if (r1_advance) begin
       for (int copy = 0; copy < 4; copy++) begin
-        r2_line[copy] <= {r1_high[16:0], r1_addr[11:6]};
+        r2_line[copy] <= r1_line;
       end
       r2_rows <= visit_rows;
-      r2_start <= r1_addr[5:4];
+      r2_start <= r1_row;
       r2_first <= r1_first;
       r2_burst <= r1_burst;
     end
@@ -254,7 +264,7 @@ module wcb_axi_rd
 
   // every read also waits while an older partial hit of its ID has not merged, so that the
   // older read cannot return bytes newer than the ones this read takes
-  assign hit_finishing = copy_issue & ((hit_rows & ~(4'd1 << hit_beat)) == 4'd0);
+  assign hit_finishing = copy_issue & (rest_rows == 4'd0);
   assign commit = r2_valid & line_available & ~must_wait & ~r2_hold &
                   (full_hit ? (~hit_active | hit_finishing) : ~r3_valid);
   assign r2_free = ~r2_valid | commit;
@@ -298,13 +308,15 @@ module wcb_axi_rd
   assign context_burst = r3_burst;
 
   // copy of a full hit, beat by beat, never onto a row being written and never when the
-  // read-buffer port is taken two cycles later. the copy starts at the burst's own first row,
-  // so a wrapping burst that starts inside the line gets its first beat without waiting
+  // read-buffer port is taken two cycles later. the copy starts at the row of the first beat and
+  // goes on in burst order, so a wrapping burst that starts inside the line does not wait
+  assign rest_rows = hit_rows & ~(4'd1 << hit_beat);
+
   always_comb begin
-    hit_beat = hit_start;
-    for (int step = 3; step >= 0; step--) begin
-      if (hit_rows[2'(hit_start + 2'(step))]) begin
-        hit_beat = 2'(hit_start + 2'(step));
+    next_beat = hit_beat;
+    for (int step = 3; step >= 1; step--) begin
+      if (rest_rows[2'(hit_beat + 2'(step))]) begin
+        next_beat = 2'(hit_beat + 2'(step));
       end
     end
   end
@@ -325,7 +337,7 @@ module wcb_axi_rd
         hit_rows <= r2_rows;
       end else if (copy_issue) begin
         hit_rows[hit_beat] <= 1'b0;
-        hit_active <= (hit_rows & ~(4'd1 << hit_beat)) != 4'd0;
+        hit_active <= rest_rows != 4'd0;
       end
       copy_flight <= {copy_flight[0], copy_issue};
     end
@@ -335,7 +347,9 @@ module wcb_axi_rd
     if (commit & full_hit) begin
       hit_entry <= r2_entry;
       hit_line <= line_index;
-      hit_start <= r2_start;
+      hit_beat <= r2_start;
+    end else if (copy_issue) begin
+      hit_beat <= next_beat;
     end
     copy_flight_row <= {copy_flight_row[0], copy_issue_row};
   end

@@ -18,6 +18,9 @@ module wcb_merge
   input  logic                      w1_hazard,
   input  logic                      fill_stall,
   input  logic                      alloc_available,
+  input  logic                      r1_visit,
+  input  logic [LINE_AW-1:0]        r1_line,
+  input  logic [1:0]                r1_row,
 
   // W2 tag lookup
   output logic                      w2_lookup,
@@ -58,6 +61,7 @@ module wcb_merge
   logic [15:0]           w1_mask;
   logic                  w1_last;
   logic                  w1_write;
+  logic                  read_claim;
   logic                  w1_go;
 
   // W2
@@ -93,8 +97,12 @@ module wcb_merge
   // W1: a write waits while its line is under eviction, while a merging read
   // return owns the buffer ports, or while no free entry is lined up
   assign w1_write = |w1_mask;
-  assign w1_go = w1_valid & (~w1_write | (~w1_hazard & ~fill_stall & alloc_available));
+  assign w1_go = w1_valid & (~w1_write | (~w1_hazard & ~fill_stall & ~read_claim & alloc_available));
   assign beat_ready = ~w1_valid | w1_go;
+
+  // a write to the beat that a read is handing from R1 to R2 also waits one cycle. otherwise it
+  // would reach W3 in the cycle that a full hit copies that row, and the copy would yield to it
+  assign read_claim = r1_visit & (r1_line == w1_line) & (r1_row == w1_beat);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

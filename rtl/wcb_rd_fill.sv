@@ -348,12 +348,12 @@ module wcb_rd_fill
   assign s3_word = ~(stage_single[3][0] | (s3_data_beat & stage_double[3][0]));
 
   assign merge_rd_en = stage_valid[3] & stage_info[3].merge;
-
-  // a read-modify-write fill needs only the enables, which leaves the data port to full-hit copies
-  assign merge_data_rd_en = merge_rd_en & (stage_info[3].kind == KIND_READ);
   assign merge_rd_row = {stage_info[3].entry, stage_info[3].beat};
   assign merge_entry = stage_info[3].entry;
   assign rb_write_soon = s3_data_beat;
+
+  // a read-modify-write fill needs only the enables, which leaves the data port to full-hit copies
+  assign merge_data_rd_en = merge_rd_en & (stage_info[3].kind == KIND_READ);
 
   // S5 merges with buffered bytes and writes. a beat not written since the entry was
   // allocated still holds the enables of the entry's previous line, so it keeps nothing
@@ -378,9 +378,14 @@ module wcb_rd_fill
   assign rmw_wr_mask = ~keep;
   assign rmw_wr_data = good_data[5];
 
+  // beat 3 goes to the hazard entry as it arrives, so its write into the gather does no harm
   always_ff @(posedge clk) begin
     if (stage_valid[5] & (stage_info[5].kind == KIND_RMW)) begin
-      poison_gather[2 * stage_info[5].beat +: 2] <= poison_words;
+      case (stage_info[5].beat)
+        2'd0:    poison_gather[1:0] <= poison_words;
+        2'd1:    poison_gather[3:2] <= poison_words;
+        default: poison_gather[5:4] <= poison_words;
+      endcase
     end
   end
 

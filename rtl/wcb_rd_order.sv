@@ -77,7 +77,7 @@ module wcb_rd_order
   // read-buffer lines
   logic [RB_LINES-1:0]                  line_valid;
   logic [RB_LINES-1:0][3:0]             beat_ready;
-  logic [RB_LINES-1:0][7:0]             word_error;
+  logic [RB_LINES-1:0][3:0][1:0]        word_error;
   logic [RB_LINES-1:0]                  next_known;
   logic [RB_LINES-1:0][RB_IDX_W-1:0]    next_line;
   logic                                 choice_valid;
@@ -281,7 +281,7 @@ module wcb_rd_order
       end
       if (fill_ready) begin
         beat_ready[fill_row[ROW_W-1:2]][fill_row[1:0]] <= 1'b1;
-        word_error[fill_row[ROW_W-1:2]][2 * fill_row[1:0] +: 2] <= fill_errors;
+        word_error[fill_row[ROW_W-1:2]][fill_row[1:0]] <= fill_errors;
       end
       if (copy_ready) begin
         beat_ready[copy_row[ROW_W-1:2]][copy_row[1:0]] <= 1'b1;
@@ -419,7 +419,7 @@ module wcb_rd_order
   assign lanes = beat_lanes(issued_addr[3:0], issued_size);
   assign touched = {|lanes[15:8], |lanes[7:0]};
   assign beat_resp = (issued_error != RESP_OKAY) ? issued_error :
-                     ((|(touched & word_error[issued_line][2 * issued_addr[5:4] +: 2])) ? RESP_SLVERR : RESP_OKAY);
+                     ((|(touched & word_error[issued_line][issued_addr[5:4]])) ? RESP_SLVERR : RESP_OKAY);
 
   assign land = flight[1];
   assign land_data = flight_zero[1] ? 128'd0 : (flight_bypass[1] ? wb_rd_data : rb_rd_data);
