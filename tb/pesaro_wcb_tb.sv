@@ -518,6 +518,13 @@ module pesaro_wcb_tb;
   longint     last_cmd_cycle[bit [22:0]];
   longint     rmw_reads;
   longint     ecc_fills;
+  bit         hold_return;
+  bit [22:0]  held_line;
+  longint     ecc_writeback_cycle[bit [22:0]];
+  longint     ecc_writeback_done[bit [22:0]];
+  longint     ecc_fill_cycle[bit [22:0]];
+  longint     returns_ended;
+  longint     return_end_cycle;
 
   initial begin
     dram_image = new();
@@ -537,6 +544,10 @@ module pesaro_wcb_tb;
     cmd_count = 0;
     rmw_reads = 0;
     ecc_fills = 0;
+    hold_return = 1'b0;
+    held_line = '0;
+    returns_ended = 0;
+    return_end_cycle = 0;
     sch_cmd_ready = 1'b0;
     sch_wready = 1'b0;
     sch_rvalid = 1'b0;
@@ -590,8 +601,11 @@ module pesaro_wcb_tb;
         c.data[c.beats*128 +: 128] = sch_wdata;
         c.mask[c.beats*16 +: 16] = sch_wmask;
         c.beats++;
-        if (c.beats == 4)
+        if (c.beats == 4) begin
           void'(dram_image.wdata_q.pop_front());
+          if (c.addr >= ECC_LINE_BASE)
+            ecc_writeback_done[c.addr] = cycle;
+        end
       end
     end
 
@@ -619,6 +633,10 @@ module pesaro_wcb_tb;
       ecc_region = sch_cmd_addr >= ECC_LINE_BASE;
       cmd_count++;
       last_cmd_cycle[sch_cmd_addr] = cycle;
+      if (c.write && ecc_region)
+        ecc_writeback_cycle[c.addr] = cycle;
+      if (!c.write && c.tag == 80)
+        ecc_fill_cycle[c.addr] = cycle;
       if (c.write) begin
         if (c.tag != 0)
           fail($sformatf("write command to line %06h carries tag %0d", c.addr, c.tag));
@@ -643,6 +661,12 @@ module pesaro_wcb_tb;
 
     // complete writes in order on each line, and find reads that may return
     dram_image.advance(cycle, ret_cur, candidates);
+    if (hold_return)
+      foreach (candidates[i])
+        if (candidates[i].addr == held_line && candidates[i].tag < 64) begin
+          candidates.delete(i);
+          break;
+        end
 
     // read return, four beats back to back
     if (ret_cur == null) begin
@@ -664,6 +688,8 @@ module pesaro_wcb_tb;
       sch_rlast <= #(INPUT_DELAY) ret_beat == 3;
       ret_beat++;
       if (ret_beat == 4) begin
+        returns_ended++;
+        return_end_cycle = cycle + 1;
         if (!ret_cur.stray) begin
           tag_open[ret_cur.tag] = 1'b0;
           dram_image.retire(ret_cur);
@@ -1287,6 +1313,206 @@ module pesaro_wcb_tb;
     check_dram();
   endtask
 
+  // the read of x keeps its check-byte line pinned while 32 reads of other check-byte lines
+  // pass it, so the cache of 32 lines must replace around it
+  task automatic case_line_pin(bit [31:0] x);
+    bit [22:0] x_ecc;
+    longint fills_before;
+    longint fill_before;
+    longint fill_after;
+    int waited;
+    x_ecc = ECC_LINE_BASE + x[28:9];
+    for (int n = 1; n <= 32; n++)
+      write_line(x + n * 512);
+    wait_writes();
+    flush();
+    core_reset();
+    write_line(x);
+    wait_writes();
+    flush();
+
+    row_hit_first = 1'b1;
+    data_lat_min = 300;
+    hold_return = 1'b1;
+    held_line = x[28:6];
+    fill_before = ecc_fill_cycle.exists(x_ecc) ? ecc_fill_cycle[x_ecc] : -1;
+    read_line(x, 9);
+    waited = 0;
+    while (!dram_image.data_read_open(x[28:6]) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    fills_before = ecc_fills;
+    for (int n = 1; n <= 32; n++)
+      read_line(x + n * 512, n % 8);
+    waited = 0;
+    while (reads_pending > 1 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (reads_pending > 1)
+      fail($sformatf("line_pin: %0d reads still open behind the held read of %08h", reads_pending - 1, x));
+    if (ecc_fills - fills_before < 32)
+      fail($sformatf("line_pin: %0d check-byte fills while the read of %08h was held, expected 32",
+                     ecc_fills - fills_before, x));
+    fill_after = ecc_fill_cycle.exists(x_ecc) ? ecc_fill_cycle[x_ecc] : -1;
+    if (fill_after != fill_before)
+      fail($sformatf("line_pin: check-byte line %06h filled at cycle %0d while the read of %08h was outstanding",
+                     x_ecc, fill_after, x));
+    hold_return = 1'b0;
+    wait_reads();
+    row_hit_first = 1'b0;
+    expect_counts(0, 0, 0, 0);
+  endtask
+
+  // from an empty cache x's check-byte line takes slot 0 and 31 other dirty lines the rest, so the
+  // read of y writes back x's line first. The read of x then wants it filled again while the
+  // write-back's beats are held.
+  task automatic case_line_fill(bit [31:0] x);
+    bit [22:0] x_ecc;
+    int waited;
+    x_ecc = ECC_LINE_BASE + x[28:9];
+    flush();
+    core_reset();
+    single_write(x, 16'h00FF);
+    write_line(x);
+    wait_writes();
+    waited = 0;
+    while ((!last_cmd_cycle.exists(x[28:6]) || dram_image.write_open(x[28:6])) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (30) @(posedge clk);
+    for (int n = 1; n <= 31; n++)
+      write_line(x + n * 512);
+    wait_writes();
+    waited = 0;
+    while ((sch_cmd_valid || dram_image.wdata_q.size() > 0) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (30) @(posedge clk);
+
+    sch_wready_pct = 0;
+    read_line(x + 32 * 512, 1);
+    waited = 0;
+    while (!ecc_writeback_cycle.exists(x_ecc) && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!ecc_writeback_cycle.exists(x_ecc))
+      fail($sformatf("line_fill: check-byte line %06h was not written back on replacement", x_ecc));
+    read_line(x, 5);
+    repeat (150) @(posedge clk);
+    sch_wready_pct = 100;
+    wait_reads();
+    if (!ecc_fill_cycle.exists(x_ecc) || !ecc_writeback_done.exists(x_ecc))
+      fail($sformatf("line_fill: check-byte line %06h had no write-back and fill", x_ecc));
+    else if (ecc_fill_cycle[x_ecc] <= ecc_writeback_done[x_ecc])
+      fail($sformatf("line_fill: fill of %06h taken at cycle %0d, its write-back ended at %0d",
+                     x_ecc, ecc_fill_cycle[x_ecc], ecc_writeback_done[x_ecc]));
+    else if (ecc_writeback_done[x_ecc] - ecc_writeback_cycle[x_ecc] < 100)
+      fail($sformatf("line_fill: write-back of %06h was not held (%0d cycles)", x_ecc,
+                     ecc_writeback_done[x_ecc] - ecc_writeback_cycle[x_ecc]));
+    expect_counts(0, 0, 0, 0);
+  endtask
+
+  // counts, status and log are read at the bound after the last beat of the return
+  localparam int COUNT_BOUND = 32;
+
+  task automatic wait_count_bound();
+    while (cycle < return_end_cycle + COUNT_BOUND)
+      @(posedge clk);
+  endtask
+
+  task automatic case_count_bound(bit [31:0] x);
+    longint ended;
+    write_line(x);
+    wait_writes();
+    flush();
+    reg_write(REG_ERR_CLEAR, 1);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    inject_data_flip(x[28:6], 2 * 64 + 7);
+    ended = returns_ended;
+    read_line(x, 3);
+    while (returns_ended == ended || dram_image.data_read_open(x[28:6]))
+      @(posedge clk);
+    wait_count_bound();
+    reg_expect(REG_CE_COUNT, 1);
+    reg_expect(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_ERR_ADDR, {1'b1, 5'd0, 3'd2, x[28:6]}, 32'h83FF_FFFF);
+    wait_reads();
+
+    ended = returns_ended;
+    send_stray(7'd90);
+    while (returns_ended == ended)
+      @(posedge clk);
+    wait_count_bound();
+    reg_expect(REG_STRAY_COUNT, 1);
+    reg_expect(REG_IRQ_STATUS, 32'h9);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_ERR_CLEAR, 1);
+    expect_counts(0, 0, 0, 0);
+  endtask
+
+  // a full hit in the cycles around the line write of its entry, with a write to the line behind it
+  task automatic case_pipe_release(bit [31:0] base);
+    axi_burst b;
+    for (int gap = 0; gap < 24; gap++) begin
+      bit [31:0] x;
+      x = base + gap * 64;
+      single_write(x, 16'hFF00);
+      wait_writes();
+      b = make_burst(1, x, 3);
+      b.strb[0] = 16'h00FF;
+      send(b);
+      wait_writes();
+      repeat (gap) @(posedge clk);
+      r_hold = 1'b1;
+      read_line(x, 6);
+      single_write(x, 16'h00FF);
+      wait_writes();
+      read_line(x, 6);
+      repeat (30) @(posedge clk);
+      r_hold = 1'b0;
+      wait_reads();
+    end
+    flush();
+    check_dram();
+    for (int gap = 0; gap < 24; gap++)
+      read_line(base + gap * 64, 4);
+    wait_reads();
+  endtask
+
+  // the read-buffer line of a one-beat full hit, freed by its last beat taken from the copy, is
+  // handed to the next burst's second line in the cycle the copy lands. With that line a miss,
+  // a stale ready bit would send the full hit's beat in its place.
+  task automatic case_line_reuse(bit [31:0] base);
+    for (int step = 0; step < 24; step++)
+      write_line(base + step * 256 + 128);
+    wait_writes();
+    flush();
+    for (int step = 0; step < 48; step++) begin
+      bit [31:0] p;
+      int gap;
+      int group;
+      p = base + step * 256;
+      gap = step % 12;
+      group = step / 12;
+      single_write(p, 16'hFFFF);
+      if (group % 2 == 0)
+        single_write(p + 112, 16'hFFFF);
+      if (group >= 2)
+        single_write(p + 128, 16'hFFFF);
+      wait_writes();
+      send(make_burst(0, p, 0, 4, INCR, 2));
+      repeat (gap) @(posedge clk);
+      send(make_burst(0, p + 112, 1, 4, INCR, step % 2 ? 3 : 2));
+      wait_reads();
+    end
+    flush();
+  endtask
+
   // runs
 
   task automatic test_workload();
@@ -1392,6 +1618,7 @@ module pesaro_wcb_tb;
     r_hold = 1'b0;
     wait_reads();
     reg_write(REG_EVICT, 32'h0040_0008);
+    case_line_reuse(32'h0210_0000);
     end_checks(1);
   endtask
 
@@ -1584,6 +1811,8 @@ module pesaro_wcb_tb;
     case_line_close(32'h0420_0000);
     case_pipe_order(32'h0421_0000);
     case_pipe_order_full(32'h0422_0000);
+    case_pipe_release(32'h0423_0000);
+    case_line_pin(32'h0430_0000);
     end_checks(1);
   endtask
 
@@ -1679,6 +1908,8 @@ module pesaro_wcb_tb;
     expect_counts(0, 0, 0, 0);
     reg_expect(REG_ERR_ADDR, 0, 32'h8000_0000);
     check_dram();
+    case_line_fill(32'h0510_0000);
+    case_count_bound(32'h0520_0000);
     end_checks(1);
   endtask
 
@@ -1889,6 +2120,42 @@ module pesaro_wcb_tb;
       expect_counts(0, 0, 0, 1);
       reg_expect(REG_ERR_INFO, {13'd0, 7'd0, 4'd3, 8'd0}, 32'h0000_0F00);
       reg_write(REG_ERR_CLEAR, 1);
+    end
+
+    // ERR_CLEAR swept across the collection of one stray return
+    begin
+      int seen_one;
+      int seen_zero;
+      seen_one = 0;
+      seen_zero = 0;
+      for (int offset = 0; offset < 40; offset++) begin
+        longint ended;
+        int count;
+        ended = returns_ended;
+        send_stray(7'(81 + offset));
+        while (returns_ended == ended)
+          @(posedge clk);
+        while (cycle < return_end_cycle + offset)
+          @(posedge clk);
+        reg_write(REG_ERR_CLEAR, 1);
+        repeat (48) @(posedge clk);
+        read_count(REG_STRAY_COUNT, count);
+        reg_read(REG_ERR_ADDR, value);
+        if (count > 1 || value[31] != (count == 1))
+          fail($sformatf("ERR_CLEAR %0d cycles after a stray return: STRAY_COUNT %0d, ERR_ADDR.VALID %0d",
+                         offset, count, value[31]));
+        if (count == 1) begin
+          reg_expect(REG_ERR_INFO, {13'd0, 7'(81 + offset), 4'd3, 8'd0}, 32'h0007_FF00);
+          seen_one++;
+        end else begin
+          seen_zero++;
+        end
+        reg_write(REG_ERR_CLEAR, 1);
+      end
+      $display("cycle %0d: ERR_CLEAR sweep kept the stray %0d times and cleared it %0d times", cycle, seen_one, seen_zero);
+      if (seen_one == 0 || seen_zero == 0)
+        fail("the ERR_CLEAR sweep did not reach both sides of the collection");
+      reg_write(REG_IRQ_STATUS, 32'hF);
     end
     end_checks(1);
   endtask
