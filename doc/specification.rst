@@ -363,9 +363,17 @@ value and then an old one when a write lands between the two lookups.
 
 A full hit is copied beat by beat from port 1 of ``u_wb_data0..3`` into its
 read-buffer line, and its first beat also goes straight to the R queue. The
-copy takes port 1 ahead of an eviction's read-out, so the latency bound holds
-while entries are written to DRAM. It never reads a row that W3 writes in the
-same cycle. Its entry is not released while the copy is in progress, and the
+copy starts at the row of the burst's first beat and goes on in burst order,
+so a WRAP burst that starts mid-line meets the same bound. Port 1 of
+``u_wb_data0..3`` serves a partial hit's merge read first, then the copy,
+then an eviction's read-out, so the latency bound holds while entries are
+written to DRAM. A read-modify-write merge reads only ``u_wb_be``, because it
+writes the DRAM words under the inverse enables and never uses the buffered
+data. The copy never reads a row that W3 writes in the same cycle. To keep a
+write from pushing the first copy read back, W1 holds a write beat for one
+cycle when R1 hands a visit of the same line to R2 and the visit starts at
+that beat's row. The hold comes only with an R1 advance and never waits on
+RREADY, and the read decides at R2 without that write. Its entry is not released while the copy is in progress, and the
 copy never waits on RREADY. A second full hit commits only as the copy in
 progress issues its last beat. The first beat meets the six-cycle limit as
 follows.
@@ -401,7 +409,10 @@ first beat at S0 until the last beat's buffer read at S3, so the buffer reads
 see whole beats and never meet a write of the same row.
 
 ``wcb_rd_order`` keeps a record for each read-buffer line and returns bursts
-oldest first within each ID, in any order across IDs. A burst is sent from
+oldest first within each ID, in any order across IDs. The last line of a
+burst is freed one cycle after its last beat issues, because a beat taken
+straight from a full-hit copy still lands in that line two cycles after its
+issue. A burst is sent from
 its first beat to its RLAST without a beat of another burst in between.
 
 RRESP is judged for each 64-bit word that a beat's lanes touch. S5 records
@@ -410,8 +421,10 @@ that the buffered bytes do not fully cover. A word whose eight bytes are all
 buffered loses its error, and any other bad word answers SLVERR, also for a
 narrow read of only its buffered bytes.
 
-A read return whose tag is not outstanding is dropped and counted as STRAY at
-the ``sch_rlast`` beat that closes four beats taken.
+A read tag stops being outstanding when the fourth beat of its return is in
+the input register, so a return right behind it on the same tag is a stray
+return. A read return whose tag is not outstanding is dropped and counted as
+STRAY at the ``sch_rlast`` beat that closes four beats taken.
 
 Ordering rules
 ==============
