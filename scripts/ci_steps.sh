@@ -23,7 +23,7 @@ step() {
   fi
 }
 
-step signoff-function signoff run signoff/pesaro_wcb.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step signoff-function signoff run signoff/pesaro_wcb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make ci-flow
 step equivalence make ci-equivalence
 step signoff-early signoff run signoff/pesaro_wcb.toml --early build/pesaro_wcb/place/global.def --out build/signoff/ci-early
