@@ -273,6 +273,8 @@ module pesaro_wcb_tb;
   int  r_ready_pct;
   bit  r_hold;
   bit  ar_after_b;
+  longint ar_release;
+  longint w_release;
   longint writes_answered;
   longint reads_answered;
   int  max_latency;
@@ -286,6 +288,8 @@ module pesaro_wcb_tb;
     r_ready_pct = 100;
     r_hold = 1'b0;
     ar_after_b = 1'b0;
+    ar_release = 0;
+    w_release = 0;
     aw_cur = null;
     w_cur = null;
     ar_cur = null;
@@ -346,7 +350,7 @@ module pesaro_wcb_tb;
         b_q.push_back(aw_cur);
         aw_cur = null;
       end
-      if (aw_cur == null && aw_q.size() > 0 && $urandom_range(99) >= aw_gap_pct)
+      if (aw_cur == null && aw_q.size() > 0 && $urandom_range(99) >= aw_gap_pct && cycle >= w_release)
         aw_cur = aw_q.pop_front();
       if (aw_cur != null) begin
         axi_awid <= #(INPUT_DELAY) aw_cur.id;
@@ -367,7 +371,7 @@ module pesaro_wcb_tb;
           w_beat = 0;
         end
       end
-      if (w_cur == null && w_q.size() > 0)
+      if (w_cur == null && w_q.size() > 0 && cycle >= w_release)
         w_cur = w_q.pop_front();
       if (w_cur != null && (axi_wvalid && !axi_wready || $urandom_range(99) >= w_gap_pct)) begin
         axi_wvalid <= #(INPUT_DELAY) 1'b1;
@@ -411,7 +415,8 @@ module pesaro_wcb_tb;
         reads_open++;
         ar_cur = null;
       end
-      if (ar_cur == null && ar_q.size() > 0 && $urandom_range(99) >= ar_gap_pct && (!ar_after_b || b_now))
+      if (ar_cur == null && ar_q.size() > 0 && $urandom_range(99) >= ar_gap_pct && (!ar_after_b || b_now) &&
+          cycle >= ar_release)
         ar_cur = ar_q.pop_front();
       if (ar_cur != null) begin
         axi_arid <= #(INPUT_DELAY) ar_cur.id;
@@ -525,6 +530,15 @@ module pesaro_wcb_tb;
   longint     ecc_fill_cycle[bit [22:0]];
   longint     returns_ended;
   longint     return_end_cycle;
+  bit         hold_wlast;
+  longint     wlast_release;
+  longint     wlast_cycle[bit [22:0]];
+  int         data_reads[bit [22:0]];
+  bit         echo_rmw;
+  int         rmw_echoes;
+  bit [22:0]  rmw_lines[$];
+  longint     first_cmd_cycle[bit [22:0]];
+  longint     read_end_cycle[bit [22:0]];
 
   initial begin
     dram_image = new();
@@ -548,6 +562,10 @@ module pesaro_wcb_tb;
     held_line = '0;
     returns_ended = 0;
     return_end_cycle = 0;
+    hold_wlast = 1'b0;
+    wlast_release = 0;
+    echo_rmw = 1'b0;
+    rmw_echoes = 0;
     sch_cmd_ready = 1'b0;
     sch_wready = 1'b0;
     sch_rvalid = 1'b0;
@@ -603,6 +621,7 @@ module pesaro_wcb_tb;
         c.beats++;
         if (c.beats == 4) begin
           void'(dram_image.wdata_q.pop_front());
+          wlast_cycle[c.addr] = cycle;
           if (c.addr >= ECC_LINE_BASE)
             ecc_writeback_done[c.addr] = cycle;
         end
@@ -633,6 +652,8 @@ module pesaro_wcb_tb;
       ecc_region = sch_cmd_addr >= ECC_LINE_BASE;
       cmd_count++;
       last_cmd_cycle[sch_cmd_addr] = cycle;
+      if (!first_cmd_cycle.exists(sch_cmd_addr))
+        first_cmd_cycle[sch_cmd_addr] = cycle;
       if (c.write && ecc_region)
         ecc_writeback_cycle[c.addr] = cycle;
       if (!c.write && c.tag == 80)
@@ -646,10 +667,14 @@ module pesaro_wcb_tb;
           fail($sformatf("read tag %0d issued again while outstanding (line %06h)", c.tag, c.addr));
         if (c.tag > 80 || (c.tag == 80) != ecc_region)
           fail($sformatf("read tag %0d for line %06h", c.tag, c.addr));
-        if (c.tag >= 64 && c.tag < 80)
+        if (c.tag >= 64 && c.tag < 80) begin
           rmw_reads++;
+          rmw_lines.push_back(c.addr);
+        end
         if (c.tag == 80)
           ecc_fills++;
+        if (c.tag < 64)
+          data_reads[c.addr] = data_reads.exists(c.addr) ? data_reads[c.addr] + 1 : 1;
         tag_open[c.tag] = 1'b1;
         if (row_hit_first && !ecc_region)
           c.due = cycle + data_lat_min + $urandom_range(lat_max - lat_min);
@@ -693,6 +718,19 @@ module pesaro_wcb_tb;
         if (!ret_cur.stray) begin
           tag_open[ret_cur.tag] = 1'b0;
           dram_image.retire(ret_cur);
+          if (ret_cur.tag < 64)
+            read_end_cycle[ret_cur.addr] = cycle;
+        end
+
+        // a stray return on the tag of a fill that has just ended, in the next cycle
+        if (echo_rmw && !ret_cur.stray && ret_cur.tag >= 64 && ret_cur.tag < 80) begin
+          sched_cmd echo;
+          echo = new();
+          echo.stray = 1'b1;
+          echo.tag = ret_cur.tag;
+          echo.data = random512();
+          stray_q.push_front(echo);
+          rmw_echoes++;
         end
         ret_cur = null;
       end
@@ -702,8 +740,15 @@ module pesaro_wcb_tb;
     end
 
     sch_cmd_ready <= #(INPUT_DELAY) !cmd_hold && $urandom_range(99) < cmd_ready_pct;
-    sch_wready <= #(INPUT_DELAY) $urandom_range(99) < sch_wready_pct;
+    sch_wready <= #(INPUT_DELAY) $urandom_range(99) < sch_wready_pct && !wlast_held();
   endtask
+
+  // the last data beat of a data line waits for its release cycle
+  function automatic bit wlast_held();
+    if (!hold_wlast || dram_image.wdata_q.size() == 0 || cycle >= wlast_release)
+      return 1'b0;
+    return dram_image.wdata_q[0].addr < ECC_LINE_BASE && dram_image.wdata_q[0].beats == 3;
+  endfunction
 
   task automatic send_stray(bit [6:0] tag);
     sched_cmd c;
@@ -733,6 +778,8 @@ module pesaro_wcb_tb;
 
   bit         core_low_q;
   bit         cfg_low_q;
+  bit         core_was_up;
+  bit         cfg_was_up;
   bit         b_hold_q;
   bit [7:0]   b_last_q;
   bit         r_wait_q;
@@ -749,6 +796,8 @@ module pesaro_wcb_tb;
   initial begin
     core_low_q = 1'b0;
     cfg_low_q = 1'b0;
+    core_was_up = 1'b0;
+    cfg_was_up = 1'b0;
     b_hold_q = 1'b0;
     r_wait_q = 1'b0;
     cmd_wait_q = 1'b0;
@@ -763,8 +812,10 @@ module pesaro_wcb_tb;
     cfg_r_last_q = '0;
   end
 
+  // A reset asserted in a run holds the ports from its assertion, so the first edge after it is
+  // checked too. The reset at time 0 is judged only once it has acted at an edge.
   always @(posedge clk) begin
-    if (!rst_n && core_low_q) begin
+    if (!rst_n && (core_low_q || core_was_up)) begin
       if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || sch_cmd_valid || sch_wvalid)
         fail($sformatf("core port active in reset: awready=%0d wready=%0d arready=%0d bvalid=%0d rvalid=%0d cmd_valid=%0d wvalid=%0d",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, sch_cmd_valid, sch_wvalid));
@@ -780,6 +831,7 @@ module pesaro_wcb_tb;
         fail("scheduler write beat changed while it waited for sch_wready");
     end
     core_low_q <= !rst_n;
+    core_was_up <= core_was_up || rst_n;
     b_hold_q <= rst_n && axi_bvalid && !axi_bready;
     b_last_q <= {axi_bid, axi_bresp};
     r_wait_q <= rst_n && axi_rvalid && !axi_rready;
@@ -796,7 +848,7 @@ module pesaro_wcb_tb;
       $display("cycle %0d: AXI4-Lite aw=%0d:%03h w=%0d:%08h/%h b=%0d:%0d ar=%0d:%03h r=%0d:%08h", cycle,
                cfg_awvalid && cfg_awready, cfg_awaddr, cfg_wvalid && cfg_wready, cfg_wdata, cfg_wstrb,
                cfg_bvalid && cfg_bready, cfg_bresp, cfg_arvalid && cfg_arready, cfg_araddr, cfg_rvalid && cfg_rready, cfg_rdata);
-    if (!rst_cfg_n && cfg_low_q) begin
+    if (!rst_cfg_n && (cfg_low_q || cfg_was_up)) begin
       if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid || cfg_irq)
         fail("AXI4-Lite port active in reset");
     end
@@ -807,6 +859,7 @@ module pesaro_wcb_tb;
         fail("AXI4-Lite R changed while RVALID waited for RREADY");
     end
     cfg_low_q <= !rst_cfg_n;
+    cfg_was_up <= cfg_was_up || rst_cfg_n;
     cfg_b_wait_q <= rst_cfg_n && cfg_bvalid && !cfg_bready;
     cfg_b_last_q <= cfg_bresp;
     cfg_r_wait_q <= rst_cfg_n && cfg_rvalid && !cfg_rready;
@@ -1515,6 +1568,391 @@ module pesaro_wcb_tb;
 
   // runs
 
+  // beats without a strobe on their own lanes write nothing and send nothing to the scheduler
+  task automatic case_zero_strobe(bit [31:0] base);
+    axi_burst b;
+    bit [22:0] line;
+    b = make_burst(1, base, 0);
+    b.strb[0] = 16'h0000;
+    send(b);
+    b = make_burst(1, base + 64, 3, 4, INCR, 1);
+    foreach (b.strb[k])
+      b.strb[k] = 16'h0000;
+    send(b);
+    b = make_burst(1, base + 128 + 3, 0, 0, INCR, 2);
+    b.strb[0] = 16'hFFF7;
+    send(b);
+    b = make_burst(1, base + 192 + 8, 1, 3, INCR, 3);
+    b.strb[0] = 16'h00FF;
+    b.strb[1] = 16'hFF00;
+    send(b);
+    wait_writes();
+    flush();
+    for (int n = 0; n < 4; n++) begin
+      line = 23'((base + n * 64) >> 6);
+      if (last_cmd_cycle.exists(line))
+        fail($sformatf("line %06h, written only by beats without strobes, reached the scheduler at cycle %0d",
+                       line, last_cmd_cycle[line]));
+    end
+  endtask
+
+  // a stray return right behind a fill's own return on its tag changes nothing and counts once
+  task automatic case_rmw_echo(bit [31:0] base);
+    axi_burst b;
+    int echoes;
+    for (int n = 0; n < 24; n++)
+      write_line(base + n * 64, n % 4);
+    wait_writes();
+    flush();
+    reg_write(REG_ERR_CLEAR, 1);
+    echoes = rmw_echoes;
+    echo_rmw = 1'b1;
+    for (int n = 0; n < 24; n++) begin
+      b = make_burst(1, base + n * 64 + 16 * (n % 4), 0, 4, INCR, n % 4);
+      b.strb[0] = 16'h0FF0;
+      send(b);
+    end
+    wait_writes();
+    flush();
+    echo_rmw = 1'b0;
+    echoes = rmw_echoes - echoes;
+    if (echoes == 0)
+      fail("no read-modify-write fill was followed by a stray return");
+    expect_counts(0, 0, 0, echoes);
+    check_dram();
+    for (int n = 0; n < 24; n++)
+      read_line(base + n * 64, 1);
+    wait_reads();
+    reg_write(REG_ERR_CLEAR, 1);
+  endtask
+
+  // one flipped bit at each of the 72 positions of both words of a beat, four per line
+  task automatic case_every_bit(bit [31:0] base);
+    bit [22:0] line;
+    for (int n = 0; n < 36; n++)
+      write_line(base + n * 64, n % 4);
+    wait_writes();
+    flush();
+    core_reset();
+    reg_write(REG_ERR_CLEAR, 1);
+    for (int n = 0; n < 36; n++) begin
+      line = 23'((base + n * 64) >> 6);
+      for (int beat = 0; beat < 4; beat++) begin
+        int word;
+        int position;
+        word = 2 * beat + (n < 18 ? 1 : 0);
+        position = (n % 18) * 4 + beat;
+        if (position < 64)
+          inject_data_flip(line, word * 64 + position);
+        else
+          inject_check_flip(line, word, position - 64);
+      end
+    end
+    for (int n = 0; n < 36; n++)
+      read_line(base + n * 64, n % 8);
+    wait_reads();
+    expect_counts(144, 0, 0, 0);
+    reg_write(REG_ERR_CLEAR, 1);
+  endtask
+
+  // Poisoned words pile up in the core while rst_cfg_n is low and are collected after it.
+  // 576 words need more than nine bits of the count.
+  task automatic case_poison_in_reset(bit [31:0] base);
+    bit [22:0] line;
+    longint fills;
+    int waited;
+    for (int n = 0; n < 72; n++)
+      write_line(base + n * 64, n % 4);
+    wait_writes();
+    flush();
+    reg_write(REG_ERR_CLEAR, 1);
+    for (int n = 0; n < 72; n++) begin
+      line = 23'((base + n * 64) >> 6);
+      for (int word = 0; word < 8; word++) begin
+        inject_data_flip(line, word * 64 + 5);
+        inject_data_flip(line, word * 64 + 40);
+      end
+    end
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1'b0;
+    cfg_resets++;
+    model.ecc_check = 1'b1;
+    fills = rmw_reads;
+    for (int n = 0; n < 72; n++)
+      send(make_burst(1, base + n * 64 + 1, 0, 0, INCR, n % 4));
+    wait_writes();
+    waited = 0;
+    while (rmw_reads - fills < 72 || dram_image.wdata_q.size() > 0 || sch_cmd_valid) begin
+      @(posedge clk);
+      if (++waited > 20000) begin
+        fail($sformatf("%0d of 72 read-modify-writes seen during rst_cfg_n", rmw_reads - fills));
+        break;
+      end
+    end
+    repeat (100) @(posedge clk);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_cfg_n = 1'b1;
+
+    expect_counts(0, 0, 576, 0);
+    flush();
+    reg_write(REG_ERR_CLEAR, 1);
+  endtask
+
+  // A full hit whose AR handshake comes before the cycle of the line's last data beat is served
+  // from the closed entry. One at or after that cycle reads the line from DRAM. Lines start 121
+  // cycles apart so that, with the buffer empty, each takes the entry after the last one's.
+  task automatic case_read_after_send(bit [31:0] base);
+    longint start;
+    start = cycle;
+    hold_wlast = 1'b1;
+    for (int n = 0; n < 80; n++) begin
+      bit [31:0] x;
+      bit [22:0] line;
+      axi_burst r;
+      int reads;
+      int offset;
+      int waited;
+      longint release_at;
+      x = base + n * 64;
+      line = 23'(x >> 6);
+      while (cycle < start + n * 121)
+        @(posedge clk);
+      wlast_release = longint'(1) << 62;
+      ar_release = longint'(1) << 62;
+      write_line(x, n % 4);
+      waited = 0;
+      while (!(dram_image.wdata_q.size() > 0 && dram_image.wdata_q[0].addr == line &&
+               dram_image.wdata_q[0].beats == 3 && sch_wvalid)) begin
+        @(posedge clk);
+        if (++waited > 500) begin
+          fail($sformatf("last data beat of line %06h not presented", line));
+          break;
+        end
+      end
+      wait_writes();
+      reads = data_reads.exists(line) ? data_reads[line] : 0;
+      r = make_burst(0, x, 3, 4, INCR, 5);
+      offset = n < 40 ? 1 : -(n % 2);
+      release_at = cycle + 2;
+      ar_release = release_at;
+      wlast_release = release_at + offset;
+      send(r);
+      wait_reads();
+      waited = 0;
+      while (!wlast_cycle.exists(line) || wlast_cycle[line] < release_at) begin
+        @(posedge clk);
+        if (++waited > 500) begin
+          fail($sformatf("last data beat of line %06h not taken", line));
+          break;
+        end
+      end
+      if (r.ar_cycle < wlast_cycle[line]) begin
+        if (data_reads.exists(line) && data_reads[line] != reads)
+          fail($sformatf("full hit on line %06h with AR at cycle %0d, before the last data beat at %0d, read DRAM",
+                         line, r.ar_cycle, wlast_cycle[line]));
+        if (r.first_valid_cycle - r.ar_cycle > 6)
+          fail($sformatf("full hit on line %06h took %0d cycles to its first beat while its line was written",
+                         line, r.first_valid_cycle - r.ar_cycle));
+      end else if (!data_reads.exists(line) || data_reads[line] == reads) begin
+        fail($sformatf("read of line %06h with AR at cycle %0d, at or after the last data beat at %0d, did not read DRAM",
+                       line, r.ar_cycle, wlast_cycle[line]));
+      end
+    end
+    hold_wlast = 1'b0;
+    ar_release = 0;
+    wlast_release = 0;
+  endtask
+
+  // The timeout runs for one tick period and stops again, which gives every open entry one idle
+  // tick. Both writes start at the same clk_cfg phase to reach the core exactly that far apart.
+  task automatic idle_window(int period);
+    @(posedge clk);
+    fork
+      begin
+        #(INPUT_DELAY);
+        reg_write(REG_EVICT, {16'(2 * period), 16'd0});
+      end
+      repeat (period) @(posedge clk);
+    join
+    #(INPUT_DELAY);
+    reg_write(REG_EVICT, 0);
+  endtask
+
+  // Below the low-water mark the entry idle for the most ticks is closed first. Every round
+  // leaves one line a tick older than the other 38 of 39 lines. A beat waits while no entry is
+  // free, so one entry is left free for the writes between rounds. Lines closed in a round take
+  // new entries, so they come up again first once they have aged a tick.
+  task automatic case_idle_order(bit [31:0] base);
+    int idle[39];
+    int order[$];
+    int x;
+    int first;
+    int oldest;
+    int waited;
+    axi_burst b;
+    wait_idle();
+    flush();
+
+    // check-byte lines in the cache, so a closed line's fill is not held back behind a load
+    for (int n = 0; n < 39; n += 8)
+      read_line(base + n * 64, 2);
+    wait_reads();
+    reg_write(REG_EVICT, 0);
+    for (int n = 0; n < 39; n++) begin
+      b = make_burst(1, base + n * 64, 0, 4, INCR, n % 4);
+      b.strb[0] = 16'h00FF;
+      send(b);
+      idle[n] = 0;
+      order.push_back(n);
+    end
+    wait_writes();
+    idle_window(64);
+    foreach (idle[n])
+      idle[n]++;
+
+    for (int round = 0; round < 60 && order.size() > 0; round++) begin
+      x = -1;
+      foreach (order[k])
+        if (idle[order[k]] > 0) begin
+          x = order[k];
+          order.delete(k);
+          break;
+        end
+      if (x < 0)
+        x = order.pop_front();
+      for (int n = 0; n < 39; n++) begin
+        if (n == x)
+          continue;
+        b = make_burst(1, base + n * 64, 0, 4, INCR, n % 4);
+        b.strb[0] = 16'h0F00;
+        send(b);
+        idle[n] = 0;
+      end
+      wait_writes();
+      idle_window(64);
+      oldest = 0;
+      foreach (idle[n]) begin
+        idle[n]++;
+        if (idle[n] > oldest)
+          oldest = idle[n];
+      end
+
+      // one entry short of the mark, then the mark off again once the first line is closed
+      first = rmw_lines.size();
+      reg_write(REG_EVICT, 32'h0000_0002);
+      waited = 0;
+      while (rmw_lines.size() == first) begin
+        @(posedge clk);
+        if (++waited > 1000) begin
+          fail("no line was closed below the low-water mark");
+          return;
+        end
+      end
+      reg_write(REG_EVICT, 0);
+      repeat (200) @(posedge clk);
+
+      // fills need not follow the order of the closes, so only the set of lines closed is judged
+      begin
+        bit found;
+        found = 1'b0;
+        for (int k = first; k < rmw_lines.size(); k++) begin
+          int line;
+          line = int'(rmw_lines[k]) - int'(base >> 6);
+          if (line < 0 || line >= 39)
+            fail($sformatf("line %06h closed below the low-water mark", rmw_lines[k]));
+          else if (idle[line] == oldest)
+            found = 1'b1;
+        end
+        if (!found)
+          fail($sformatf("below the low-water mark %0d lines were closed, and none was idle %0d ticks like line %06h",
+                         rmw_lines.size() - first, oldest, (base >> 6) + x));
+      end
+      for (int k = first; k < rmw_lines.size(); k++) begin
+        int line;
+        line = int'(rmw_lines[k]) - int'(base >> 6);
+        b = make_burst(1, base + line * 64, 0, 4, INCR, 1);
+        b.strb[0] = 16'h00F0;
+        send(b);
+        idle[line] = 0;
+        foreach (order[j])
+          if (order[j] == line) begin
+            order.delete(j);
+            break;
+          end
+        order.push_front(line);
+      end
+      wait_writes();
+    end
+    reg_write(REG_EVICT, 32'h0040_0008);
+  endtask
+
+  // A full hit keeps its bound while a write to the very beat it reads arrives around its AR
+  // handshake. Each byte may return its old or new value.
+  task automatic case_hit_write_same_beat(bit [31:0] base);
+    axi_burst b;
+    axi_burst r;
+    for (int n = 0; n < 14; n++) begin
+      bit [31:0] x;
+      longint release_at;
+      x = base + n * 64;
+      send(make_burst(1, x, 2, 4, INCR, 1));
+      wait_writes();
+      repeat (4) @(posedge clk);
+      r = make_burst(0, x + 16, 0, 4, INCR, 2);
+      b = make_burst(1, x + 16, 0, 4, INCR, 3);
+      b.strb[0] = 16'($urandom()) | 16'h0001;
+      release_at = cycle + 4;
+      ar_release = release_at;
+      w_release = release_at + n / 2 - 3;
+      send(b);
+      send(r);
+      wait_idle();
+      if (r.first_valid_cycle - r.ar_cycle > 6)
+        fail($sformatf("full hit on line %06h took %0d cycles with a write to its beat %0d cycles from the AR",
+                       x >> 6, r.first_valid_cycle - r.ar_cycle, n / 2 - 3));
+    end
+    ar_release = 0;
+    w_release = 0;
+  endtask
+
+  // A line is not closed while a DRAM read of another line under the same check-byte line is in
+  // progress, so its fill and write come after that read's return. Each pair sits under its own
+  // check-byte line, and the cache starts empty, so the pairs fill it in turn.
+  task automatic case_close_behind_read(bit [31:0] base);
+    axi_burst b;
+    for (int k = 0; k < 24; k++)
+      write_line(base + k * 512, k % 4);
+    wait_writes();
+    flush();
+    core_reset();
+    row_hit_first = 1'b1;
+    data_lat_min = 160;
+    for (int k = 0; k < 24; k++) begin
+      bit [22:0] read_line_addr;
+      bit [22:0] closed_line;
+      read_line_addr = 23'((base + k * 512) >> 6);
+      closed_line = read_line_addr + 23'd1;
+      read_line(base + k * 512, k % 8);
+      while (!dram_image.data_read_open(read_line_addr))
+        @(posedge clk);
+      b = make_burst(1, base + k * 512 + 64, 0, 4, INCR, 1);
+      b.strb[0] = 16'h0F0F;
+      send(b);
+      wait_writes();
+      flush();
+      wait_reads();
+      if (!first_cmd_cycle.exists(closed_line) || !read_end_cycle.exists(read_line_addr))
+        fail($sformatf("line %06h or the read of line %06h never reached the scheduler", closed_line, read_line_addr));
+      else if (first_cmd_cycle[closed_line] <= read_end_cycle[read_line_addr])
+        fail($sformatf("line %06h presented at cycle %0d, before the read of line %06h under the same check-byte line returned at %0d",
+                       closed_line, first_cmd_cycle[closed_line], read_line_addr, read_end_cycle[read_line_addr]));
+    end
+    row_hit_first = 1'b0;
+  endtask
+
   task automatic test_workload();
     longint beats_start;
     int figure;
@@ -1619,6 +2057,8 @@ module pesaro_wcb_tb;
     wait_reads();
     reg_write(REG_EVICT, 32'h0040_0008);
     case_line_reuse(32'h0210_0000);
+    case_read_after_send(32'h0220_0000);
+    case_hit_write_same_beat(32'h0230_0000);
     end_checks(1);
   endtask
 
@@ -1711,6 +2151,8 @@ module pesaro_wcb_tb;
     case_pipe_clear(32'h0320_0000);
     case_pipe_forward(32'h0321_0000);
     case_pipe_written(32'h0322_0000);
+    case_zero_strobe(32'h0330_0000);
+    case_rmw_echo(32'h0340_0000);
     end_checks(1);
   endtask
 
@@ -1813,6 +2255,7 @@ module pesaro_wcb_tb;
     case_pipe_order_full(32'h0422_0000);
     case_pipe_release(32'h0423_0000);
     case_line_pin(32'h0430_0000);
+    case_close_behind_read(32'h0440_0000);
     end_checks(1);
   endtask
 
@@ -1910,6 +2353,7 @@ module pesaro_wcb_tb;
     check_dram();
     case_line_fill(32'h0510_0000);
     case_count_bound(32'h0520_0000);
+    case_every_bit(32'h0530_0000);
     end_checks(1);
   endtask
 
@@ -1961,6 +2405,7 @@ module pesaro_wcb_tb;
 
     // model counterexamples
     case_pipe_choice(32'h0620_0000);
+    case_idle_order(32'h0630_0000);
     end_checks(1);
   endtask
 
@@ -2344,6 +2789,7 @@ module pesaro_wcb_tb;
       reg_expect(REG_STATUS, 0);
       wait_idle();
     end
+    case_poison_in_reset(32'h0910_0000);
     reg_write(REG_ERR_CLEAR, 1);
     end_checks(1);
   endtask
