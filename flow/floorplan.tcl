@@ -112,6 +112,11 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site {*}$origin $orientation HORIZONTAL $sites [$site getWidth]
   }
 }
+# rows left shorter than a tap distance between the halos of two macros get no tap, so they are removed
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < $::env(ROW_MIN_LENGTH) * $dbu} { odb::dbRow_destroy $row }
+}
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # pins

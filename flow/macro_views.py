@@ -4,6 +4,8 @@ import re
 import sys
 
 MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
+EDGE_ACCESS = 0.3
+RING_MARGIN = 0.3
 SRAM_DIR = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros")
 
 
@@ -33,8 +35,10 @@ def ring_ends(text, height):
         sides = [tuple(map(float, m.groups())) for m in
                  re.finditer(r"LAYER met4 ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", block)]
         x1, y1, x2, y2 = max(sides, key=lambda side: side[0])
-        holes.append((x1, 0.0, x2, y1))
-        holes.append((x1, y2, x2, height))
+        # the hole is one met4 spacing wider than the ring side, so that the strap laid through it keeps
+        # its spacing to the obstruction left on either side
+        holes.append((x1 - RING_MARGIN, 0.0, x2 + RING_MARGIN, y1))
+        holes.append((x1 - RING_MARGIN, y2, x2 + RING_MARGIN, height))
     return holes
 
 
@@ -45,6 +49,27 @@ def write_lef(name, folder):
 
     # antenna gate area on every input pin, so that the router protects the nets into the macro
     text = re.sub(r"(DIRECTION INPUT ;\n)", r"\1      ANTENNAGATEAREA 0.06 ;\n", text)
+
+    # the met4 signal pins on the top and bottom edges keep only their outer 0.3 um, the part clear of the
+    # met3 ring just inside the edge, so that a via3 onto a pin beside a reserved track lands there
+    def trim(match):
+        block = match.group(0)
+        if re.match(r"   PIN (vccd1|vssd1)\b", block):
+            return block
+
+        def edge(rect):
+            x1, y1, x2, y2 = map(float, rect.groups())
+            if y1 == 0.0:
+                y2 = min(y2, EDGE_ACCESS)
+            elif y2 == height:
+                y1 = max(y1, height - EDGE_ACCESS)
+            return "RECT  %.3f %.3f %.3f %.3f ;" % (x1, y1, x2, y2)
+
+        return re.sub(r"(LAYER met4 ;\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;",
+                      lambda m: m.group(1) + edge(re.match(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", m.group(0)[len(m.group(1)):])),
+                      block)
+
+    text = re.sub(r"   PIN \S+\n.*?   END \S+\n", trim, text, flags=re.S)
 
     head, obs = text.split("   OBS\n", 1)
     lines = []

@@ -1,6 +1,7 @@
 # timing
 file mkdir $reports
-estimate_parasitics -placement
+if {![info exists parasitics]} { set parasitics {estimate_parasitics -placement} }
+{*}$parasitics
 report_tns > $reports/tns.rpt
 report_wns > $reports/wns.rpt
 report_worst_slack -max >> $reports/wns.rpt

@@ -14,6 +14,7 @@ export SOUTH_WEST = 100
 export MACRO_GAP = 60
 export MACRO_HALO_X = 32
 export MACRO_HALO_Y = 10
+export ROW_MIN_LENGTH = 14
 export KEEPOUT_SIZE = 150
 export RESERVED_TRACK_OFFSET = 0.46
 export RESERVED_TRACK_PITCH = 4.6
@@ -21,12 +22,39 @@ export STRAP_WIDTH = 1.6
 export STRAP_PITCH = 46
 
 # placement
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export SCAN_BAND = 40
 export DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*
 
 # clock tree
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 60
-export HOLD_MARGIN = 0.05
+export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TRUNK_LEVELS = 5
+export CLOCK_TRUNK_BUFFERED = 4 3 2 1 0
+export CLOCK_TRUNK_AT_SPLIT = 1
+export CLOCK_TAP_LOAD = 1.1
+export CLOCK_TAP_ROUNDS = 3
+export CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_LEAF_SIZE = 20
+export CLOCK_LEAF_SPAN = 400
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_GROUP = 8
+export CLOCK_MUX = u_cfg_clock.u_cell
+export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_DELAY_STEP = 0.25
+export HOLD_MARGIN = 0.1
+
+# routing
+export ROUTE_ADJUST_MET1 = 0.1
+export ROUTE_ADJUST_MET2 = 0.05
+export ROUTE_ADJUST_MET3 = 0
+export ROUTE_ADJUST_MET4 = 0
+export ANTENNA_MARGIN = 30
+export ANTENNA_ROUNDS = 3
+export ROUTE_ITERATIONS = 64
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# sign-off
+# the chip's met5 straps of each net are taken to run east to west at this pitch, in um, for the IR drop
+export CHIP_STRAP_PITCH = 50

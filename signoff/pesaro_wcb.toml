@@ -1,5 +1,9 @@
-include = "signoff/pesaro_wcb.limits.toml"
+# the supply feed points are written from the routed DEF by scripts/power_sources.py, which make gds runs
+include = ["signoff/pesaro_wcb.limits.toml", "signoff/pesaro_wcb.power.toml"]
 design = "design.json"
+
+# clk_cfg is divided from clk outside the block and keeps its phase
+related_clocks = [["clk", "clk_cfg"]]
 
 [files]
 synth = "build/pesaro_wcb/synth/pesaro_wcb.v"
@@ -71,3 +75,10 @@ reason = "registers are 32 bits wide, so the byte offset within a register is no
 what = "unread_input"
 names = ["cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
 reason = "bits 6, 7 and 9 to 15 are reserved in every writable register, so they are not stored"
+
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and leaves its two-flop synchronizer on the clock of its domain"
