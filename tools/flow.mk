@@ -50,23 +50,106 @@ $(FLOORPLAN_DB): $(NETLIST) $(VIEWS) $(FUNC_SDC) flow/setup.tcl flow/floorplan.t
 	STAGE_DIR=$(BUILD)/floorplan laypnr $(LAYOUT_CHECKS) -exit $(LAYOUT_HOOK_DIR)run_floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
 	  || (tail -20 $(BUILD)/floorplan/floorplan.log; exit 1)
 
-$(GLOBAL_DB): $(FLOORPLAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/run_global_place.tcl flow/reports.tcl flow/checks.tcl
+$(GLOBAL_DB): $(FLOORPLAN_DB) flow/place.tcl flow/padding.tcl flow/scan_stitch.tcl flow/run_global_place.tcl flow/reports.tcl flow/checks.tcl
 	mkdir -p $(BUILD)/place
 	STAGE_DIR=$(BUILD)/place LOAD_DB=$(FLOORPLAN_DB) laypnr $(LAYOUT_CHECKS) -exit $(LAYOUT_HOOK_DIR)run_global_place.tcl \
 	  > $(BUILD)/place/global.log 2>&1 || (tail -20 $(BUILD)/place/global.log; exit 1)
 	cat $(BUILD)/place/reports/global/wns.rpt $(BUILD)/place/reports/global/tns.rpt
 
-$(PLACED_DB): $(GLOBAL_DB) flow/repair.tcl flow/run_place.tcl
+$(PLACED_DB): $(GLOBAL_DB) flow/repair.tcl flow/padding.tcl flow/run_place.tcl
 	STAGE_DIR=$(BUILD)/place LOAD_DB=$(GLOBAL_DB) laypnr -exit flow/run_place.tcl > $(BUILD)/place/place.log 2>&1 \
 	  || (tail -20 $(BUILD)/place/place.log; exit 1)
 	cat $(BUILD)/place/reports/placed/wns.rpt $(BUILD)/place/reports/placed/tns.rpt
 
-$(CTS_DB): CORNERS = slow fast
-$(CTS_DB): $(PLACED_DB) flow/cts.tcl flow/run_cts.tcl
+# the router keeps the clock trunk on its layers by a command of its own
+ROUTE_HOOKS ?= tools/route_clock_layers.tcl
+CLOCK_TREE_DB = $(BUILD)/cts/clock_tree.odb
+$(CLOCK_TREE_DB): $(PLACED_DB) flow/clock_trunk.tcl flow/clock_balance.tcl flow/padding.tcl flow/run_clock_tree.tcl \
+		scripts/clock_network.tcl $(ROUTE_HOOKS)
 	mkdir -p $(BUILD)/cts
-	CORNERS="$(CORNERS)" STAGE_DIR=$(BUILD)/cts LOAD_DB=$(PLACED_DB) laypnr -exit flow/run_cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" CORNERS=slow STAGE_DIR=$(BUILD)/cts LOAD_DB=$(PLACED_DB) laypnr -exit flow/run_clock_tree.tcl > $(BUILD)/cts/clock_tree.log 2>&1 \
+	  || (tail -20 $(BUILD)/cts/clock_tree.log; exit 1)
+	grep -E "^clock tree|^balance" $(BUILD)/cts/clock_tree.log
+
+$(CTS_DB): CORNERS = slow fast
+$(CTS_DB): $(CLOCK_TREE_DB) flow/cts.tcl flow/run_cts.tcl
+	CORNERS="$(CORNERS)" STAGE_DIR=$(BUILD)/cts LOAD_DB=$(CLOCK_TREE_DB) laypnr -exit flow/run_cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
 	  || (tail -20 $(BUILD)/cts/cts.log; exit 1)
 	cat $(BUILD)/cts/reports/wns.rpt
+
+GLOBAL_ROUTE_DB = $(BUILD)/route/global_route.odb
+ROUTED_DB = $(BUILD)/route/route.odb
+FINAL_DIR = $(BUILD)/final
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/,sky130_sram_1kbyte_1rw1r_32x256_8.gds sky130_sram_2kbyte_1rw1r_32x512_8.gds)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+
+.PHONY: global-route route final gds clock-report rule-audit
+
+global-route: $(GLOBAL_ROUTE_DB)
+route: $(ROUTED_DB)
+final gds: $(FINAL_GDS)
+
+$(GLOBAL_ROUTE_DB): CORNERS = slow fast
+$(GLOBAL_ROUTE_DB): $(CTS_DB) flow/route.tcl flow/run_route.tcl flow/padding.tcl scripts/clock_network.tcl $(ROUTE_HOOKS)
+	mkdir -p $(BUILD)/route
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" CORNERS="$(CORNERS)" STAGE_DIR=$(BUILD)/route LOAD_DB=$(CTS_DB) laypnr -exit flow/run_route.tcl > $(BUILD)/route/global_route.log 2>&1 \
+	  || (tail -20 $(BUILD)/route/global_route.log; exit 1)
+	grep -E "^Total|GRT-0096|GRT-0119" $(BUILD)/route/global_route.log | tail -3; cat $(BUILD)/route/reports/global/wns.rpt
+
+$(ROUTED_DB): CORNERS = slow fast
+$(ROUTED_DB): $(GLOBAL_ROUTE_DB) flow/detail_route.tcl flow/run_detail_route.tcl
+	CORNERS="$(CORNERS)" DESIGN=$(DESIGN) STAGE_DIR=$(BUILD)/route LOAD_DB=$(GLOBAL_ROUTE_DB) laypnr -exit flow/run_detail_route.tcl \
+	  > $(BUILD)/route/detail_route.log 2>&1 || (tail -20 $(BUILD)/route/detail_route.log; exit 1)
+	cat $(BUILD)/route/reports/route/wns.rpt
+
+# the sign-off reads the layout as DEF and GDS
+$(FINAL_GDS): $(ROUTED_DB) scripts/gds_merge.py scripts/power_sources.py
+	mkdir -p $(FINAL_DIR)
+	cp $(BUILD)/route/$(DESIGN).def $(FINAL_DEF)
+	cp $(BUILD)/route/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).v
+	cp $(BUILD)/route/$(DESIGN).sdc $(FINAL_DIR)/$(DESIGN).sdc
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/sky130hd.lyt --top $(DESIGN) \
+	  --lef $(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)) \
+	  --gds $(CELL_GDS) $(SRAM_GDS) --output $@ > $(FINAL_DIR)/gds_merge.log 2>&1 || (tail -20 $(FINAL_DIR)/gds_merge.log; exit 1)
+	tail -2 $(FINAL_DIR)/gds_merge.log
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --pitch $(CHIP_STRAP_PITCH) --output signoff/pesaro_wcb.power.toml
+
+# project checks on the routed database
+# the limits are the specification's: 3.5 ns of insertion and 0.6 ns of skew in every mode
+# the report runs in OpenROAD on the DEF: the router's own extraction gave the clock tree half the
+# delay that the sign-off's extraction gives; CLOCK_SPEF_DIR takes the sign-off run's SPEF files
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_PARASITICS ?= extracted
+CLOCK_SPEF_DIR ?=
+CLOCK_CUT_OHMS ?= mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+CLOCK_MAX_INSERTION ?= 3.5
+CLOCK_MAX_SKEW ?= 0.6
+CLOCK_DIR ?= $(BUILD)/clock_report
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= slow fast
+clock-report:
+	mkdir -p $(CLOCK_DIR)
+	status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  spef=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$$( [ $$corner = slow ] && echo ss_100C_1v60 || echo ff_n40C_1v95 ).spef); \
+	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_DIR=$(CLOCK_DIR) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	  CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_CUT_OHMS="$(CLOCK_CUT_OHMS)" CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) openroad -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$$mode-$$corner.log 2>&1; code=$$?; \
+	  grep -E "^clock report|^  |^CLOCK REPORT" $(CLOCK_DIR)/$$mode-$$corner.log; \
+	  grep -q "^CLOCK REPORT PASS" $(CLOCK_DIR)/$$mode-$$corner.log || { [ $$code -ne 0 ] || code=1; tail -5 $(CLOCK_DIR)/$$mode-$$corner.log; }; \
+	  [ $$code -eq 0 ] || status=1; done; done; exit $$status
+
+AUDIT_DB ?= $(ROUTED_DB)
+AUDIT_PIN_ACCESS ?= 1.0
+AUDIT_EXAMPLES ?= 5
+rule-audit:
+	mkdir -p $(BUILD)/rule_audit
+	AUDIT_DB=$(AUDIT_DB) AUDIT_CLOCKS="clk clk_cfg" AUDIT_PIN_ACCESS=$(AUDIT_PIN_ACCESS) AUDIT_EXAMPLES=$(AUDIT_EXAMPLES) \
+	  laypnr -exit scripts/rule_audit.tcl > $(BUILD)/rule_audit/rule_audit.log 2>&1; code=$$?; \
+	  grep -E "^rule audit|^  |^RULE AUDIT" $(BUILD)/rule_audit/rule_audit.log; \
+	  grep -q "^RULE AUDIT PASS" $(BUILD)/rule_audit/rule_audit.log && [ $$code -eq 0 ]
 
 # CI: the flow through global placement, which stops at a constraint that matches nothing; these messages
 # are expected and let pass (the grid is judged by check_power_grid after the macro rings are joined)
@@ -149,3 +232,28 @@ equivalence-full: $(SYNTH_NETLIST) $(VIEWS)
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(EQ_DIR)/full/job.yaml
 	cd $$(realpath $(EQ_DIR)/full) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+
+# whole sign-off
+# every stage is built again from synthesis to GDS, then the sign-off command and the project's own
+# checks run in turn; each one runs whatever the others gave, and the recipe fails if any failed
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)-full
+SIGNOFF_CORES ?= 8
+FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
+.PHONY: full-signoff
+full-signoff:
+	rm -rf $(BUILD)/synth $(VIEWS_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(FINAL_DIR)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift NETLIST=$(FINAL_NETLIST) DFT_DIR=$(BUILD)/dft || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(FINAL_NETLIST) DFT_DIR=$(BUILD)/dft || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) rule-audit || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan || status=1; \
+	exit $$status
+
+# a layout script of the project's own tests, on the database that its environment names
+.PHONY: layout-script
+layout-script:
+	laypnr -exit $(SCRIPT)
