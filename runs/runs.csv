@@ -6,3 +6,10 @@ r04,RTL at WB_LINES 64 (69168 cells),detailed placement,0,0,0.48,0.15 ideal,,,29
 r05,RTL at WB_LINES 40 (64325 cells),detailed placement,0,0,0.95,0.25 ideal,,,2889879,r05_outline.rst
 r05,RTL at WB_LINES 40 (64325 cells),trial clock tree,0,0,0.42,0.05 fast,,,,r05_outline.rst
 r05,RTL at WB_LINES 40 (64325 cells),trial global route,-0.37,-5.51,-0.37,0.25,2242 edges,,,r05_outline.rst
+r06,RTL at WB_LINES 40 (64804 cells),planned clock tree (cells at branch middles),0,0,0.73,0.05,,,2922510,r06_clock_trunk.rst
+r07,RTL at WB_LINES 40 (64804 cells),global route,0,0,0.44,0.07,0 edges,,,r07_first_route.rst
+r07,RTL at WB_LINES 40 (64804 cells),detailed route (first),,,0.167 sign-off,-0.807 sign-off,,320,,r07_first_route.rst
+r07,RTL at WB_LINES 40 (64804 cells),whole sign-off pd_full1,0,0,0.571 sign-off,-0.359 sign-off (shift output),1 edge,211 router / 11 drc,2866984,r07_first_route.rst
+r08,RTL at WB_LINES 40 (64804 cells),next2 routed (timing and layout checks),0,0,0.300 sign-off,0.097 sign-off,0 edges,219 router,2883941,r08_second_route.rst
+r08,RTL at WB_LINES 40 (64804 cells),next4 routed (timing and layout checks with DRC),0,0,0.564 sign-off,0.064 sign-off,0 edges,226 router / 10 drc,2892205,r08_second_route.rst
+r08,RTL at WB_LINES 40 (64804 cells),next5 routed (timing and antenna checks),0,0,0.601 sign-off,0.051 sign-off,0 edges,178 router (own),,r08_second_route.rst
