@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/dft.mk
 include mk/model.mk
 
-.PHONY: help check mutants coverage early ci
+.PHONY: help check mutants coverage early ci signoff
 
 help:
 	@echo "bench      run every testbench run on the RTL"
@@ -22,6 +22,7 @@ help:
 	@echo "place      full placement with timing repair"
 	@echo "check      sign-off of design and bench"
 	@echo "ci         what CI runs"
+	@echo "signoff    rebuild everything to GDS, run the whole sign-off and the project's own checks"
 	@echo "scan-shift scan shift through every chain of NETLIST"
 	@echo "xcheck     four-state check after reset of NETLIST"
 
@@ -40,3 +41,7 @@ early: $(BUILD)/place/placed.def
 
 ci:
 	bash scripts/ci_steps.sh
+
+# the whole flow from a clean build to GDS, the sign-off and the project's own checks
+signoff:
+	$(MAKE) full-signoff
