@@ -184,6 +184,30 @@ Two risks were raised without a failing case. The clock insertion delay
 across a die this size is estimated at 3.4 to 3.9 ns against the 3.5 ns
 limit, and it is measured from the first clock tree. The tree laid by
 script in run r08 gives 3.35 ns of insertion and 0.47 ns of skew at the slow
-corner. The north strip carries
-about 175 signals on 220 met3 tracks at its west end, an estimate that global
-routing of the first placement will confirm or refute.
+corner. The north strip carries about 175 signals on 220 met3 tracks at its
+west end, an estimate. Global routing of run r08 ends with no overflow.
+
+Known weaknesses
+================
+
+These were found by reasoning or by probing the testbench. None has a
+failing case on the design as it stands.
+
+- No entry is closed while its ECC line has a read pin. Steady reads over
+  one 512-byte region can therefore hold back closes, the low-water rule and
+  a flush. Starvation is not model-checked.
+- A read held at R2 behind an older partial hit of its ID holds the reads of
+  every ID behind it.
+- Four mutants survive because they change only timing that the interface
+  does not bound: the read pins of one ECC slot, one burst-table compare, a
+  zero-strobe beat waiting for the merge, and one ECC slot taken as always
+  pinned.
+- Two directed sweeps of the bench (read-buffer line reuse after a full-hit
+  copy, and release of an entry while a copy is in flight) did not catch
+  their faults once the RTL's assertions for them were removed. The faults
+  are caught today by those assertions alone.
+- The proof of the synthesized netlist against the RTL with free registers
+  has not reached a verdict. CI proves the placed netlist register by
+  register instead.
+- The SRAMs are not held during scan shift, so their models report same-row
+  reads and writes while a pattern shifts.
