@@ -235,7 +235,8 @@ equivalence-full: $(SYNTH_NETLIST) $(VIEWS)
 
 # whole sign-off
 # every stage is built again from synthesis to GDS, then the sign-off command and the project's own
-# checks run in turn; each one runs whatever the others gave, and the recipe fails if any failed
+# checks run in turn; each one runs whatever the others gave, and the recipe fails if any failed; the
+# sign-off writes its figures to runs/signoff.csv
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)-full
 SIGNOFF_CORES ?= 8
@@ -245,7 +246,7 @@ full-signoff:
 	rm -rf $(BUILD)/synth $(VIEWS_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(FINAL_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift NETLIST=$(FINAL_NETLIST) DFT_DIR=$(BUILD)/dft || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(FINAL_NETLIST) DFT_DIR=$(BUILD)/dft || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
