@@ -157,20 +157,21 @@ foreach tap $taps {
 # asks, and further while a group spans more than CLOCK_LEAF_SPAN; each group gets a leaf buffer at its
 # middle, and each macro clock pin a leaf buffer of its own, since the pins lie far apart on the macro
 # edges and a shared leaf net left its registers' clock slew over 150 ps at the typical corner
-proc leaf_groups {points size {count 0}} {
+proc leaf_groups {points size {count 0} {span ""}} {
+  if {$span eq ""} { set span $::env(CLOCK_LEAF_SPAN) }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$count == 0} { set count [expr {int(ceil([llength $points] / double($size)))}] }
-  if {$count <= 1 && [llength $points] > 1 && $width + $height > $::env(CLOCK_LEAF_SPAN) * $::dbu} { set count 2 }
+  if {$count <= 1 && [llength $points] > 1 && $width + $height > $span * $::dbu} { set count 2 }
   if {$count <= 1} { return [list $points] }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $points]
   set first [expr {$count / 2}]
   set cut [expr {round([llength $sorted] * double($first) / $count)}]
-  concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $first] \
-    [leaf_groups [lrange $sorted $cut end] $size [expr {$count - $first}]]
+  concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $first $span] \
+    [leaf_groups [lrange $sorted $cut end] $size [expr {$count - $first}] $span]
 }
 proc leaf_level {name net points} {
   global leaf_master leaf_nets
@@ -203,6 +204,46 @@ dict for {index group} $tap_points {
   leaf_level leaf_[string range [$net getName] 12 end] $net $registers
   foreach point $macro_pins {
     leaf_level leaf_[string range [$net getName] 12 end]_macro[incr macro_index] $net [list $point]
+  }
+}
+
+# tap twins
+# a tap whose leaf buffers lie far apart drives a long net, and its leaves then see a slow edge; routed and
+# extracted, such a tap left 36 leaf inputs over the 0.75 ns slew limit. Every tap whose leaves see more
+# than CLOCK_TAP_SLEW by the placement estimate is split by location in two, and the second half gets an
+# inverter of its own on the tap's input, at its middle, so that the count of stages stays the same
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set twins 0
+foreach tap $taps {
+  set net [lindex $tap 0]
+  set tap_inst [[$net getFirstOutput] getInst]
+  set leaves {}
+  set slew 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend leaves [sink_point $iterm]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$slew <= $::env(CLOCK_TAP_SLEW)} continue
+  set input [driver_input $net]
+  set groups [leaf_groups $leaves 1 2 inf]
+  set index -1
+  foreach group $groups {
+    incr index
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
+    if {$index == 0} {
+      $tap_inst setLocation [expr {round($x)}] [expr {round($y)}]
+      continue
+    }
+    set twin [clock_cell $trunk_master [string range [$net getName] 8 end]_twin$index $x $y $input]
+    foreach point $group {
+      [lindex $point 0] disconnect
+      [lindex $point 0] connect $twin
+    }
+    incr twins
   }
 }
 
@@ -256,4 +297,4 @@ foreach pin {A0 A1} port {clk_cfg clk} {
 }
 
 global_connect
-puts "clock tree: [llength $clock_cells] cells, [llength $taps] taps of at most $capacity sinks, [llength $leaf_nets] leaf nets, $gate_taps gate buffers"
+puts "clock tree: [llength $clock_cells] cells, [llength $taps] taps of at most $capacity sinks and $twins tap twins, [llength $leaf_nets] leaf nets, $gate_taps gate buffers"
