@@ -26,6 +26,7 @@ export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export SCAN_BAND = 40
+export MACRO_DIODE_CELL = sky130_fd_sc_hd__diode_2
 export DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*
 
 # clock tree
@@ -35,6 +36,7 @@ export CLOCK_TRUNK_BUFFERED = 4 3 2 1 0
 export CLOCK_TRUNK_AT_SPLIT = 1
 export CLOCK_TAP_LOAD = 1.1
 export CLOCK_TAP_ROUNDS = 3
+export CLOCK_TAP_SLEW = 0.4
 export CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SIZE = 20
 export CLOCK_LEAF_SPAN = 400
