@@ -1,0 +1,44 @@
+set flow [file dirname [info script]]
+set out $::env(STAGE_DIR)
+source $flow/setup.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set reports $out/reports/eco
+file mkdir $reports
+source $flow/eco.tcl
+write_db $out/eco.odb
+write_def $out/$::env(DESIGN).def
+write_verilog $out/$::env(DESIGN).v
+write_sdc $out/$::env(DESIGN).sdc
+
+# results
+# the edited layout is measured in the router's extraction, since the sign-off's SPEF no longer fits it.
+# The figures from the sign-off's SPEF before the edits are in the log above.
+set reference [expr {[dict size $extracted] > 0 ? $extracted : $before}]
+if {$left} {
+  if {[catch extract_layout message]} {
+    error "eco: $out/eco.odb is written, but the router's extraction of it failed ($message), so the edits are not measured"
+  }
+  read_spef $out/$::env(DESIGN).spef
+  set after [eco_figures]
+} elseif {[dict size $extracted] == 0} {
+  error "eco: $out/eco.odb is written, but the router's extraction of it failed, so no SPEF is written"
+} else {
+  set after $reference
+}
+if {[dict size $extracted] == 0} {
+  puts "eco: the figures before the edits are from the sign-off's SPEF, those after from the router's extraction"
+}
+set values {}
+foreach key {setup setup_ends hold hold_ends slew capacitance fanout antennas} {
+  lappend values [dict get $reference $key] [dict get $after $key]
+}
+puts [format "eco: setup %.3f -> %.3f ns (%d -> %d failing ends), hold %.3f -> %.3f ns (%d -> %d failing ends),\
+slew violations %d -> %d, capacitance violations %d -> %d, fanout violations %d -> %d, antennas %d -> %d,\
+instances added %d, resized %d, removed %d" {*}$values [llength $added] [llength $resized] [llength $removed]]
+set parasitics {}
+source $flow/reports.tcl
+source $flow/checks.tcl
