@@ -682,9 +682,10 @@ lands on them. The rails and straps stop at the edge of the northeast keep-out,
 which holds no block shape on any layer.
 
 Clock nets from the root to the last buffer level above the leaf flops route
-on met3 and met4 only, apart from pin access. Scan flops, 4:1 multiplexers
-and cells with four or more inputs get one site (0.46 um) of padding on each
-side.
+on met3 and met4 only, apart from pin access, which is taken as any shape
+within one row height (2.72 um) of a pin of the net. Scan flops, 4:1
+multiplexers and cells with four or more inputs get one site (0.46 um) of
+padding on each side.
 
 The static IR drop of the block's own grid must stay within 3% of the supply
 on each rail, with 8 mW for each macro. The ten macros draw 80 mW, about
