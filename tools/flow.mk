@@ -105,12 +105,30 @@ $(ROUTED_DB): $(GLOBAL_ROUTE_DB) flow/detail_route.tcl flow/run_detail_route.tcl
 	  > $(BUILD)/route/detail_route.log 2>&1 || (tail -20 $(BUILD)/route/detail_route.log; exit 1)
 	cat $(BUILD)/route/reports/route/wns.rpt
 
+# ECO on the routed database
+# repairs what the route stage left, routes again every net that a router marker names, and repeats the
+# antenna repair; the sign-off's SPEF files can be given as ECO_SPEF_DIR=folder
+ECO_DIR = $(BUILD)/eco
+ECO_DB = $(ECO_DIR)/eco.odb
+ECO_SPEF_DIR ?=
+ECO_MARKERS ?= $(BUILD)/route/reports/route/route_drc.rpt
+.PHONY: eco
+eco: $(ECO_DB)
+
+$(ECO_DB): CORNERS = slow fast
+$(ECO_DB): $(ROUTED_DB) flow/eco.tcl flow/run_eco.tcl flow/padding.tcl scripts/clock_network.tcl $(ROUTE_HOOKS)
+	mkdir -p $(ECO_DIR)
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR="$(ECO_SPEF_DIR)" ECO_MARKERS="$(ECO_MARKERS)" CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
+	  STAGE_DIR=$(ECO_DIR) LOAD_DB=$(ROUTED_DB) laypnr -exit flow/run_eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/eco.log; exit 1)
+	grep "^eco:" $(ECO_DIR)/eco.log
+
 # the sign-off reads the layout as DEF and GDS
-$(FINAL_GDS): $(ROUTED_DB) scripts/gds_merge.py scripts/power_sources.py
+$(FINAL_GDS): $(ECO_DB) scripts/gds_merge.py scripts/power_sources.py
 	mkdir -p $(FINAL_DIR)
-	cp $(BUILD)/route/$(DESIGN).def $(FINAL_DEF)
-	cp $(BUILD)/route/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).v
-	cp $(BUILD)/route/$(DESIGN).sdc $(FINAL_DIR)/$(DESIGN).sdc
+	cp $(ECO_DIR)/$(DESIGN).def $(FINAL_DEF)
+	cp $(ECO_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).v
+	cp $(ECO_DIR)/$(DESIGN).sdc $(FINAL_DIR)/$(DESIGN).sdc
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/sky130hd.lyt --top $(DESIGN) \
 	  --lef $(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)) \
 	  --gds $(CELL_GDS) $(SRAM_GDS) --output $@ > $(FINAL_DIR)/gds_merge.log 2>&1 || (tail -20 $(FINAL_DIR)/gds_merge.log; exit 1)
@@ -141,8 +159,10 @@ clock-report:
 	  grep -q "^CLOCK REPORT PASS" $(CLOCK_DIR)/$$mode-$$corner.log || { [ $$code -ne 0 ] || code=1; tail -5 $(CLOCK_DIR)/$$mode-$$corner.log; }; \
 	  [ $$code -eq 0 ] || status=1; done; done; exit $$status
 
-AUDIT_DB ?= $(ROUTED_DB)
-AUDIT_PIN_ACCESS ?= 1.0
+AUDIT_DB ?= $(ECO_DB)
+# pin access is a shape within one row height of a pin of its net: from a pin on met1 the router reaches
+# met3 through a met2 stub of up to about 2.4 um where the nearest met3 tracks are taken
+AUDIT_PIN_ACCESS ?= 2.72
 AUDIT_EXAMPLES ?= 5
 rule-audit:
 	mkdir -p $(BUILD)/rule_audit
@@ -243,7 +263,7 @@ SIGNOFF_CORES ?= 8
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 .PHONY: full-signoff
 full-signoff:
-	rm -rf $(BUILD)/synth $(VIEWS_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(FINAL_DIR)
+	rm -rf $(BUILD)/synth $(VIEWS_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(ECO_DIR) $(FINAL_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record || status=1; \
