@@ -20,7 +20,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 
-source $flow/macro_diodes.tcl
+source $flow/macro_buffers.tcl
 
 # legalization moves cells away from dense spots, which can leave a slew or load over its limit
 estimate_parasitics -placement

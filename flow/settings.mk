@@ -26,7 +26,7 @@ export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export SCAN_BAND = 40
-export MACRO_DIODE_CELL = sky130_fd_sc_hd__diode_2
+export MACRO_INPUT_BUFFER = sky130_fd_sc_hd__buf_4
 export DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__dlclkp_*
 
 # clock tree
