@@ -13,3 +13,9 @@ r07,RTL at WB_LINES 40 (64804 cells),whole sign-off pd_full1,0,0,0.571 sign-off,
 r08,RTL at WB_LINES 40 (64804 cells),next2 routed (timing and layout checks),0,0,0.300 sign-off,0.097 sign-off,0 edges,219 router,2883941,r08_second_route.rst
 r08,RTL at WB_LINES 40 (64804 cells),next4 routed (timing and layout checks with DRC),0,0,0.564 sign-off,0.064 sign-off,0 edges,226 router / 10 drc,2892205,r08_second_route.rst
 r08,RTL at WB_LINES 40 (64804 cells),next5 routed (timing and antenna checks),0,0,0.601 sign-off,0.051 sign-off,0 edges,178 router (own),,r08_second_route.rst
+r09,RTL of 83abf41 (65255 cells),whole sign-off pd_full2 from a clean checkout,0,0,0.420 sign-off,0.080 sign-off,0 edges,174 router / 12 drc,879657,r09_clean_signoff.rst
+r10,RTL of 83abf41 (65255 cells),trial x1 routed (pin access),0,0,,,0 edges,59 router,,r10_pin_access.rst
+r10,RTL of 83abf41 (65255 cells),trial x5 routed (pin access, side diodes, tap twins),0,0,0.200 router,0.073 router,0 edges,0 router,,r10_pin_access.rst
+r10,RTL of 83abf41 (65255 cells),whole sign-off pd_full3 from a clean checkout,0,0,0.335 sign-off,0.031 sign-off,0 edges,0 router / 0 drc,873298,r10_pin_access.rst
+r10,RTL of 83abf41 (65255 cells),trial x7 routed (input buffers),0,0,0.204 router,0.062 router,0 edges,0 router,,r10_pin_access.rst
+r11,RTL of 83abf41 (65245 cells),whole sign-off pd_full4 from a clean checkout (SIGNOFF PASS),0,0,0.331 sign-off,0.035 sign-off,0 edges,0 router / 0 drc,873657,r11_signed_off.rst
