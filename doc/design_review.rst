@@ -109,11 +109,13 @@ runs named below all pass on the RTL and bench of commit 139de80.
        wherever the macros are placed.
      - serious
      - The reserved-track blockage covers the block outside the macro
-       footprints, with only via3 access onto macro pins inside them. Macro x
-       offsets keep the ring sides used for power between reserved tracks.
-     - routed-database rule audit (run r08: 61 to 67 shapes on reserved
-       tracks at SRAM pins, open), sign-off routing (open) and LVS (clean in
-       run r07)
+       footprints and stops one met4 spacing short of them. A pin on a
+       reserved track is reached by a via3 inside the macro, for which the
+       run-time LEF's met3 obstruction is clipped to the macros' own supply
+       ring. Macro x offsets keep the ring sides used for power between
+       reserved tracks.
+     - routed-database rule audit (61 to 67 shapes in run r08, 0 from run
+       r10 on), sign-off routing, DRC and LVS (clean in run r10)
    * - DR-12
      - With scan flops, padding and taps the cells come to 45.5% of the
        plan's core, not 44%.
@@ -183,9 +185,11 @@ Open risks
 Two risks were raised without a failing case. The clock insertion delay
 across a die this size is estimated at 3.4 to 3.9 ns against the 3.5 ns
 limit, and it is measured from the first clock tree. The tree laid by
-script in run r08 gives 3.35 ns of insertion and 0.47 ns of skew at the slow
-corner. The north strip carries about 175 signals on 220 met3 tracks at its
-west end, an estimate. Global routing of run r08 ends with no overflow.
+script gave 3.52 ns of insertion and 0.63 ns of skew at the slow corner in
+run r09, where one tap drove leaves far apart, and 3.20 ns and 0.43 ns in run
+r10 and r11, once such taps were split. The north strip carries about 175 signals on 220 met3 tracks at its
+west end, an estimate. Global routing ends with no overflow in every run since
+r07.
 
 Known weaknesses
 ================
@@ -211,3 +215,16 @@ failing case on the design as it stands.
   register instead.
 - The SRAMs are not held during scan shift, so their models report same-row
   reads and writes while a pattern shifts.
+- The flow's antenna check and the sign-off's disagree on nets into a met4
+  macro pin, where the sign-off credits no diode or driver diffusion. The
+  flow cannot see such a miss, and the SRAM input buffers avoid it only by
+  keeping those nets short.
+- The ECO stage routes again every net that a router marker names. On the
+  layout of run r09, with 174 markers at SRAM pins, that cleared the one
+  short but made another, so the stage is proven only on layouts with few
+  markers.
+- Hold slack at sign-off is 0.035 ns at the fast corner in run r11, with
+  the flow's hold margin of 0.1 ns at the router's extraction.
+- The sign-off's check of the final netlist against the RTL is not a full
+  proof: in run r11, 112 of 42,276 compare points (check bytes in the ECC
+  cache's queue) rest on 20,000 random cycles.

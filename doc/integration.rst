@@ -85,7 +85,9 @@ macro footprints, and the chip may route on those tracks across the block.
 The abstract LEF leaves them free of obstruction. Inside a macro footprint the
 macro's own met4 fills those tracks, no chip wire can pass, and the block's
 only wiring there is via3 access onto the macro's pins and the supply straps
-laid on the macro's own ring sides. The chip can route
+laid on the macro's own ring sides. Some SRAM pins sit on a reserved track at
+the macro edge, so a chip wire on a reserved track must stop one met4 spacing
+(0.3 um) short of a macro, as the block's own blockages do. The chip can route
 freely over the block on met5 apart from the via4 landings on the supply
 straps.
 
