@@ -57,5 +57,11 @@ figure = "bench_write_beats_per_kcycle"
 min = 888
 
 [[goal]]
-figure = "bench_max_read_hit_latency_cycles"
+figure = "bench_read_hit_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 3,222.76 x 2,023.68 um die from 44% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6521000
+max = 6522700
