@@ -16,8 +16,8 @@ POPPY_NETLIST := poppy sim --timescale 1ns/1ps -nospecify --threads $(DFT_THREAD
 
 # the stitching step writes no chain report, so the chains are traced in the netlist
 # CHAIN_LENGTHS=FILE takes the lengths from another trace, for a netlist whose own chains are broken
-# the memories are not held in shift and their models report every same-row read and write, so those
-# messages are counted and do not fail the shift
+# the memories' chip selects are held inactive in shift, so any same-row read and write that their
+# models report fails the shift
 scan-shift: $(DFT_NETLIST) tb/scan_shift_tb.sv scripts/scan_chains.py
 	mkdir -p $(DFT_OUT)
 ifeq ($(CHAIN_LENGTHS),)
@@ -30,8 +30,9 @@ endif
 	$(POPPY_NETLIST) --error-exit 0 -f $(DFT_OUT)/scan_shift.f -f $(DFT_OUT)/chains.f --top scan_shift_tb --seed 1 \
 		> $(DFT_OUT)/scan_shift.log 2>&1 || (tail -20 $(DFT_OUT)/scan_shift.log; exit 1)
 	@grep -E "^chain|SCAN SHIFT" $(DFT_OUT)/scan_shift.log
-	@echo "memory row collisions during shift: $$(grep -c 'while port 0 writes it' $(DFT_OUT)/scan_shift.log)"
-	@! grep '^ERROR' $(DFT_OUT)/scan_shift.log | grep -v 'while port 0 writes it'
+	@collisions=$$(grep -c 'while port 0 writes it' $(DFT_OUT)/scan_shift.log); \
+	echo "memory row collisions during shift: $$collisions"; test $$collisions -eq 0
+	@! grep '^ERROR' $(DFT_OUT)/scan_shift.log
 	@grep -q '^SCAN SHIFT PASS' $(DFT_OUT)/scan_shift.log
 
 xcheck: $(DFT_NETLIST) tb/xcheck_tb.sv
