@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/dft.mk
 include mk/model.mk
 
-.PHONY: help check mutants coverage early ci signoff
+.PHONY: help check mutants coverage early ci signoff record
 
 help:
 	@echo "bench      run every testbench run on the RTL"
@@ -23,6 +23,7 @@ help:
 	@echo "check      sign-off of design and bench"
 	@echo "ci         what CI runs"
 	@echo "signoff    rebuild everything to GDS, run the whole sign-off and the project's own checks"
+	@echo "record     renew runs/signoff.csv from the built layout (ONLY=groups for a part)"
 	@echo "scan-shift scan shift through every chain of NETLIST"
 	@echo "xcheck     four-state check after reset of NETLIST"
 
@@ -45,3 +46,8 @@ ci:
 # the whole flow from a clean build to GDS, the sign-off and the project's own checks
 signoff:
 	$(MAKE) full-signoff
+
+# the record check compares each sign-off with runs/signoff.csv; after a change that moves the
+# figures, renew the file from the built layout here and commit it
+record:
+	signoff run $(CONFIG) -j 8 --out build/signoff/$(TOP)-record --record $(if $(ONLY),--only $(ONLY))
