@@ -24,4 +24,11 @@ foreach net [$block getNets] {
   }
 }
 
+# each macro is labelled with its wrapper's instance name, which fits in its outline
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst rename [regsub {\.u_macro$} [$inst getName] ""]
+  }
+}
+
 save_image -resolution 4 $::env(LAYOUT_IMAGE)
