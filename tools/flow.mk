@@ -266,7 +266,7 @@ full-signoff:
 	rm -rf $(BUILD)/synth $(VIEWS_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(ECO_DIR) $(FINAL_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -v --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift NETLIST=$(FINAL_NETLIST) DFT_DIR=$(BUILD)/dft || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(FINAL_NETLIST) DFT_DIR=$(BUILD)/dft || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
