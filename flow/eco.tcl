@@ -46,11 +46,6 @@ foreach {corner file} $spef_files {
   }
 }
 
-proc extract_layout {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::out/$::env(DESIGN).spef
-}
-
 proc eco_figures {} {
   dict create \
     setup [worst_slack -max] setup_ends [sta::endpoint_violation_count max] \
@@ -64,13 +59,22 @@ proc figure_line {figures} {
     {*}[dict values $figures]
 }
 
+# the constraints after the tree are read once the first parasitics are in, since the register that the
+# port budgets count from is chosen then
+proc constrain_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 set extracted {}
-if {![catch extract_layout message]} {
-  read_spef $out/$::env(DESIGN).spef
+if {![catch extract_corners message]} {
+  constrain_tree
   set extracted [eco_figures]
   puts "eco: before, from the router's extraction: [figure_line $extracted]"
 } elseif {$spef_dir eq ""} {
   estimate_parasitics -placement
+  constrain_tree
   set extracted [eco_figures]
   puts "eco: the router's extraction failed ($message), so the figures before are estimated from placement: [figure_line $extracted]"
 } else {
@@ -81,6 +85,7 @@ if {$spef_dir ne ""} {
   foreach {corner file} $spef_files {
     read_spef -corner $corner $spef_dir/$file
   }
+  if {[dict size $extracted] == 0} { constrain_tree }
   set before [eco_figures]
   puts "eco: before, from the sign-off's SPEF in $spef_dir: [figure_line $before]"
 }

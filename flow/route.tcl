@@ -1,7 +1,3 @@
-# constraints after the tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $flow/padding.tcl
 
 # global route
@@ -16,8 +12,13 @@ foreach hook [expr {[info exists ::env(ROUTE_HOOKS)] ? $::env(ROUTE_HOOKS) : {}}
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# repair on global routes
+# constraints after the tree, read on the routes' parasitics as the port budgets need
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# repair on global routes
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)

@@ -3,9 +3,6 @@ set out $::env(STAGE_DIR)
 source $flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 set reports $out/reports/eco
 file mkdir $reports
 source $flow/eco.tcl
@@ -19,10 +16,9 @@ write_sdc $out/$::env(DESIGN).sdc
 # The figures from the sign-off's SPEF before the edits are in the log above.
 set reference [expr {[dict size $extracted] > 0 ? $extracted : $before}]
 if {$left} {
-  if {[catch extract_layout message]} {
+  if {[catch extract_corners message]} {
     error "eco: $out/eco.odb is written, but the router's extraction of it failed ($message), so the edits are not measured"
   }
-  read_spef $out/$::env(DESIGN).spef
   set after [eco_figures]
 } elseif {[dict size $extracted] == 0} {
   error "eco: $out/eco.odb is written, but the router's extraction of it failed, so no SPEF is written"
@@ -42,3 +38,12 @@ instances added %d, resized %d, removed %d" {*}$values [llength $added] [llength
 set parasitics {}
 source $flow/reports.tcl
 source $flow/checks.tcl
+
+# shift mode
+# the scan shift constraints replace the functional ones, so this report comes after every output. The router
+# takes the late arrival at the port budgets' register for output hold, where the sign-off takes the early
+# one, so the cfg_* outputs show about 110 ps less hold here than at sign-off.
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/hold_shift.rpt
+puts [format "eco: hold in shift mode %.3f ns (%d ends)" [worst_slack -min] [sta::endpoint_violation_count min]]

@@ -45,6 +45,8 @@ export CLOCK_GATE_GROUP = 8
 export CLOCK_MUX = u_cfg_clock.u_cell
 export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_2
 export CLOCK_DELAY_STEP = 0.25
+# on run r11 the global-route estimate put single hold ends up to 45 ps above the sign-off's extraction at
+# ff, although the worst end only 18 ps, so 0.1 ns leaves every end at least 55 ps at sign-off
 export HOLD_MARGIN = 0.1
 
 # routing
@@ -55,8 +57,11 @@ export ROUTE_ADJUST_MET4 = 0
 export ANTENNA_MARGIN = 30
 export ANTENNA_ROUNDS = 3
 export ROUTE_ITERATIONS = 64
+# via resistances for extraction, in ohms per cut, as the sign-off sets them
+export CUT_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 # sign-off
-# the chip's met5 straps of each net are taken to run east to west at this pitch, in um, for the IR drop
-export CHIP_STRAP_PITCH = 50
+# the chip's met5 straps of each net are taken to run east to west at this pitch, in um, for the IR drop;
+# 200 um is a pitch that a chip's upper grid can be held to, where 50 um asked for more than chips draw
+export CHIP_STRAP_PITCH = 200

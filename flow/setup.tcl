@@ -39,3 +39,35 @@ if {[info exists ::env(LOAD_DB)]} {
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_thread_count $::env(THREADS)
+
+# extraction
+# each corner is extracted on its own and read for that corner alone. The fast corner takes the kit's
+# minimum rules with the sign-off's via resistances, which brought hold at ff to within 5 ps of the sign-off
+# on run r11; the kit's maximum rules put setup at ss 245 ps below the sign-off there, so the slow corner
+# keeps the platform's rules, 127 ps below. The via resistances are put back after the extraction.
+proc extract_corners {} {
+  set tech [ord::get_db_tech]
+  if {![info exists ::process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner X
+  }
+  foreach corner $::env(CORNERS) {
+    set kept {}
+    if {$corner eq "fast"} {
+      set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+      foreach {layer ohms} $::env(CUT_OHMS) {
+        set cut [$tech findLayer $layer]
+        lappend kept $cut [$cut getResistance]
+        $cut setResistance $ohms
+      }
+    } else {
+      set rules $::platform/rcx_patterns.rules
+    }
+    extract_parasitics -ext_model_file $rules
+    write_spef $::out/$::env(DESIGN)_$corner.spef
+    read_spef -corner $corner $::out/$::env(DESIGN)_$corner.spef
+    foreach {cut ohms} $kept {
+      $cut setResistance $ohms
+    }
+  }
+}
