@@ -11,6 +11,7 @@ include flow/settings.mk
 export THREADS
 export VIEWS_DIR := $(BUILD)/views
 export SDC_FILE := $(FUNC_SDC)
+export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
@@ -116,7 +117,7 @@ ECO_MARKERS ?= $(BUILD)/route/reports/route/route_drc.rpt
 eco: $(ECO_DB)
 
 $(ECO_DB): CORNERS = slow fast
-$(ECO_DB): $(ROUTED_DB) flow/eco.tcl flow/run_eco.tcl flow/padding.tcl scripts/clock_network.tcl $(ROUTE_HOOKS)
+$(ECO_DB): $(ROUTED_DB) flow/setup.tcl flow/eco.tcl flow/run_eco.tcl flow/padding.tcl scripts/clock_network.tcl $(SHIFT_SDC) $(ROUTE_HOOKS)
 	mkdir -p $(ECO_DIR)
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR="$(ECO_SPEF_DIR)" ECO_MARKERS="$(ECO_MARKERS)" CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
 	  STAGE_DIR=$(ECO_DIR) LOAD_DB=$(ROUTED_DB) laypnr -exit flow/run_eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
