@@ -75,6 +75,31 @@ the line model checks. In the line model a close waits while a data read pins
 the ECC line of the entry's line. Each data line has its own ECC line there, so
 this is the same as waiting for the reads of the line itself.
 
+Close model
+-----------
+
+``model/wcb_close.m`` checks that reads cannot hold back a close without
+end. It advances R1 to R3, the DRAM reads between their grant and return,
+and the pick, fetch and try steps of close attempts by one clock cycle per
+rule firing. Two entries hold the two data lines of one ECC line. The inputs
+of a cycle are a read of either line (a DRAM read, or a full hit while the
+line's entry is open), the return of one outstanding read, the end of an
+entry's eligibility under the low-water rule, and a write that opens a free
+entry. A return is forced once a read has been outstanding for the stated
+latency, so the scheduler answers within a bound, and a return frees its
+read-buffer line at once, as a master that takes every beat does. The read
+source is free to issue a read in every cycle. The ECC line stays in the
+cache with every sub-block valid. The model has no ECC write-back, so a flush
+ends there when both entries are closed. The write-back after the close, and
+the data reads held while its register loads, are checked only by the
+testbench's starve run.
+
+Bounds are checked as counters: the cycles that an eligible entry stays
+open, the cycles that a flush stays busy, and the cycles that a read waits in
+R1 for a hold. ``close_flush`` starts with both entries open under a flush,
+and ``close_low_water`` lets writes open entries and the low-water rule end
+their eligibility at any time.
+
 Sizes
 -----
 
@@ -121,6 +146,12 @@ and a 32-line ECC cache. The models run at the sizes below.
      - 2, 2
      - 3, 1
      - three read masks, writes of the low byte only
+   * - ``close_flush``, ``close_low_water``
+     - 2, none
+     - 2 data, 1 ECC
+     - none
+     - any, any
+     - 2 read-buffer lines, latency 3, hold after 2 cycles
 
 Data line n is covered by ECC line n in the line model, so the two lines
 compete for the one cache line and replacement happens. The pipeline model
@@ -167,6 +198,12 @@ Properties
    * - messages
      - line
      - every return arrives in a state that expects it
+   * - close progress
+     - close
+     - an eligible entry is closed within 40 cycles, a flush completes within
+       60 cycles and a read waits at most 30 cycles for a hold, while reads
+       arrive in every cycle; no read is held in R3, where it would request an
+       ECC fill
 
 Results
 -------
@@ -207,8 +244,20 @@ took 10 min 23 s for all runs.
      - 1,985,312
      - 143 s
      - no error
+   * - ``close_flush``
+     - 3,610
+     - 21,034
+     - 0 s
+     - no error
+   * - ``close_low_water``
+     - 1,411,290
+     - 44,400,160
+     - 119 s
+     - no error
 
-Rules 1 to 8 and 10 of `Rules for the RTL`_ are also taken out again, each in
+The two close runs are from a later run of the same target with two threads.
+
+Rules 1 to 8, 10 and 12 of `Rules for the RTL`_ are also taken out again, each in
 a run of its own, which must end in the counterexample listed below. These runs find their first
 error within a few seconds (``pipe_written`` within 11 s). Rumur searches with four threads, so the trace it prints
 can differ from run to run. The recipes in the test cases file are taken from
@@ -266,6 +315,18 @@ Counterexamples
    * - ``pipe_order_full``
      - hold of full hits only
      - same-ID reads go back in time
+   * - ``close_no_hold``
+     - reads of the ECC line held for a waiting close (the RTL before rule 12)
+     - close waits past its bound
+   * - ``close_hold_r2``
+     - reads held in R1 rather than R2
+     - read held past its bound
+   * - ``close_hold_r3``
+     - reads held in R1 rather than R3
+     - held read asks for an ECC fill
+   * - ``close_hold_end``
+     - hold ended when the entry stops being eligible
+     - read held past its bound
 
 A data check is a read that misses a write merged before it, or returns a
 value never written to that byte or not yet written. Which of these fails first
@@ -274,6 +335,17 @@ differs from run to run.
 ``line_close``, ``line_pin``, ``pipe_choice``, ``pipe_clear`` and
 ``pipe_forward`` repeat the failing cases of review findings DR-4, DR-5 and
 DR-3.
+
+Close starved by reads (``close_no_hold``). Under a flush, reads of the two
+lines are granted so that one is always outstanding when an attempt is made,
+so the ECC line is pinned at every attempt and the entry stays open. This is
+review finding DR-4, and the RTL before rule 12 had it. Holding the reads in
+R2 instead (``close_hold_r2``) leaves a read of the entry's own line in R2,
+which blocks the close, so neither moves. Holding them in R3
+(``close_hold_r3``) keeps a read there without a grant, which the ECC cache
+takes as a read that needs a fill. A hold that ends only with the close
+(``close_hold_end``) holds reads for good once the entry stops being eligible
+and stays open.
 
 Replay after release (``pipe_release``). A line is closed while a full hit
 copies it. The scheduler accepts the last beat and the hazard entry is
@@ -359,9 +431,34 @@ the rules of the RTL.
     full hits, partial hits and misses alike.
 11. The scheduler completes commands to one address in acceptance order. No
     other order is assumed.
+12. The first entry whose close attempt fails only because of reads of its
+    ECC line is tracked. After it has waited ``CLOSE_HOLD_WAIT`` cycles, R1
+    holds reads of that ECC line until the entry is closed or stops being
+    eligible.
 
-No rule of the RTL gave a counterexample, and the models show no change that
-the RTL must make.
+No rule of the RTL gave a counterexample, apart from the close starvation of
+review finding DR-4, which rule 12 removes.
+
+Known miss
+----------
+
+``close_flicker`` lets the low-water rule choose the eligible entries anew in
+every cycle. It ends in the counterexample "close waits past its bound": the
+tracked entry loses and regains its eligibility between the attempts of the
+other entry, takes the tracking again at each of its own attempts, and the
+other entry is never tracked. ``make model`` runs it and requires the
+counterexample, and it stays listed until the tracking is made fair. Under a
+flush, and for full entries, eligibility does not drop before the close, so
+this case needs the low-water tiers to change at that rate.
+
+Two changes were considered and not made. Keeping the wait count when the
+tracked entry drops out does not help, because the hold lapses each time the
+flickering entry leaves eligibility, and reads that enter R1 in that gap pin
+the ECC line at the other entry's next attempt. Barring the last tracked
+entry from taking the tracking again for a time needs a second counter and a
+comparison of entry numbers, and the bar must last a full pass of the close
+pointer over the 40 entries (about 120 cycles), which adds that time to the
+close bound. Neither was model-checked.
 
 Changes to follow the RTL
 -------------------------
@@ -455,8 +552,11 @@ The models leave out the following, which the testbench must cover:
 - AXI bursts, WRAP and narrow transfers, B ordering over IDs, and reads of
   different IDs;
 - resets and the ``clk_cfg`` domain;
-- starvation. The liveness check shows that every state can drain, not that
+- starvation, apart from closes held back by reads, which the close model
+  covers. The liveness check shows that every state can drain, not that
   every request is served while others keep arriving;
+- in the close model, writes in W2 to W4, the hazard table's space, ECC
+  fills, RREADY and reads of other ECC lines;
 - the RMW fill and its W1 hold, which the masked line write stands in for, and
   the RMW's pin of the ECC line;
 - the ECC slot that a close acquires and holds until the check bytes are

@@ -4,7 +4,7 @@ MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
 # checked models: name, source and the constants set for that run
-model_pass := line pipe_write pipe_read pipe_lines pipe_merge
+model_pass := line pipe_write pipe_read pipe_lines pipe_merge close_flush close_low_water
 
 line_src := model/wcb_line.m
 line_set :=
@@ -16,10 +16,15 @@ pipe_lines_src := model/wcb_pipe.m
 pipe_lines_set := WRITES=2 READS=2
 pipe_merge_src := model/wcb_pipe.m
 pipe_merge_set := BEATS=2 READ_MASKS=3 STROBES=1
+close_flush_src := model/wcb_close.m
+close_flush_set := FLUSH_RUN=true
+close_low_water_src := model/wcb_close.m
+close_low_water_set :=
 
 # each rule taken out again must give its counterexample
 model_fail := line_close line_pin line_fill pipe_choice pipe_clear pipe_forward pipe_release pipe_written \
-  pipe_close_w1 pipe_close_r2 pipe_close_pin pipe_order pipe_order_full
+  pipe_close_w1 pipe_close_r2 pipe_close_pin pipe_order pipe_order_full \
+  close_no_hold close_hold_r2 close_hold_r3 close_hold_end
 
 line_close_src := model/wcb_line.m
 line_close_set := CLOSE_AFTER_READS=false
@@ -60,11 +65,30 @@ pipe_order_expect := same-ID reads go back in time
 pipe_order_full_src := model/wcb_pipe.m
 pipe_order_full_set := $(pipe_read_set) HOLD_SAME_ID=1
 pipe_order_full_expect := same-ID reads go back in time
+close_no_hold_src := model/wcb_close.m
+close_no_hold_set := FLUSH_RUN=true HOLD_STAGE=0
+close_no_hold_expect := close waits past its bound|flush busy past its bound
+close_hold_r2_src := model/wcb_close.m
+close_hold_r2_set := FLUSH_RUN=true HOLD_STAGE=2
+close_hold_r2_expect := read held past its bound|close waits past its bound|flush busy past its bound
+close_hold_r3_src := model/wcb_close.m
+close_hold_r3_set := FLUSH_RUN=true HOLD_STAGE=3
+close_hold_r3_expect := held read asks for an ECC fill
+close_hold_end_src := model/wcb_close.m
+close_hold_end_set := HOLD_ENDS_INELIGIBLE=false
+close_hold_end_expect := read held past its bound
+
+# known misses of the design, which must still give their counterexample
+model_open := close_flicker
+
+close_flicker_src := model/wcb_close.m
+close_flicker_set := FLICKER=true
+close_flicker_expect := close waits past its bound
 
 model_constants = $(foreach c,$($(1)_set),-e 's/^  $(word 1,$(subst =, ,$(c))): .*;/  $(word 1,$(subst =, ,$(c))): $(word 2,$(subst =, ,$(c)));/')
 
 .PHONY: model model_tool
-model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(model_pass)) $(addsuffix .fail,$(model_fail)))
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(model_pass)) $(addsuffix .fail,$(model_fail)) $(addsuffix .open,$(model_open)))
 	@grep -h "^MODEL" $^
 
 model_tool:
@@ -91,3 +115,6 @@ $(MODEL_DIR)/%.fail: $(MODEL_DIR)/%
 	[ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -Eq "failed.*($($*_expect))" $<.log \
 	  || { echo "model $* did not give its counterexample (exit $$status), see $<.log"; exit 1; }; \
 	echo "MODEL $* COUNTEREXAMPLE $$(grep -o 'failed: .*' $<.log | sed 's/^failed: [^ ]*: //') ($$(grep -c 'fired\.$$' $<.log) steps)" > $@
+
+$(MODEL_DIR)/%.open: $(MODEL_DIR)/%.fail
+	sed 's/ COUNTEREXAMPLE / OPEN /' $< > $@

@@ -195,6 +195,8 @@ module pesaro_wcb
   logic [HZ_IDX_W-1:0]           release_index;
   logic                          attempt_valid;
   logic [LINE_AW-1:0]            attempt_line;
+  logic                          read_hold;
+  logic [XLINE_W-1:0]            read_hold_xline;
   logic                          flush_writeback;
   logic                          writes_idle;
 
@@ -229,6 +231,7 @@ module pesaro_wcb
   logic                          acquire_ok;
   logic [EC_IDX_W-1:0]           acquire_slot;
   logic                          acquire_sub_valid;
+  logic                          acquire_pinned;
   logic                          acquire_commit;
   logic                          read_grant_ecc;
   logic [EC_IDX_W-1:0]           read_slot;
@@ -255,6 +258,7 @@ module pesaro_wcb
   logic                          fill_outstanding;
   logic [1:0]                    wb_beat;
   logic [4:0]                    wb_rows;
+  logic                          wb_loading;
   logic [127:0]                  wb_beat_data;
   logic [15:0]                   wb_beat_mask;
   logic                          wb_sent;
@@ -641,6 +645,8 @@ module pesaro_wcb
     .r3_line            (r3_line),
     .attempt_valid      (attempt_valid),
     .attempt_line       (attempt_line),
+    .read_hold          (read_hold),
+    .read_hold_xline    (read_hold_xline),
     .insert_ready       (insert_ready),
     .insert_full        (insert_full),
     .insert_check_ready (insert_check_ready),
@@ -657,6 +663,7 @@ module pesaro_wcb
     .acquire_ok         (acquire_ok),
     .acquire_slot       (acquire_slot),
     .acquire_sub_valid  (acquire_sub_valid),
+    .acquire_pinned     (acquire_pinned),
     .acquire_commit     (acquire_commit),
     .rmw_fill_request   (rmw_fill_request),
     .rmw_fill_slot      (rmw_fill_slot),
@@ -676,6 +683,7 @@ module pesaro_wcb
     .acquire_ok          (acquire_ok),
     .acquire_slot        (acquire_slot),
     .acquire_sub_valid   (acquire_sub_valid),
+    .acquire_pinned      (acquire_pinned),
     .acquire_commit      (acquire_commit),
     .read_valid          (r3_valid),
     .read_xline          (r3_line[LINE_AW-1:3]),
@@ -704,6 +712,7 @@ module pesaro_wcb
     .fill_cmd_grant      (fill_cmd_grant),
     .fill_outstanding    (fill_outstanding),
     .wb_rows             (wb_rows),
+    .wb_loading          (wb_loading),
     .wb_beat             (wb_beat),
     .wb_beat_data        (wb_beat_data),
     .wb_beat_mask        (wb_beat_mask),
@@ -762,6 +771,7 @@ module pesaro_wcb
     .data_rd_grant    (data_rd_grant),
     .data_rd_data     (wb_rd_data),
     .wb_rows          (wb_rows),
+    .wb_loading       (wb_loading),
     .wb_beat          (wb_beat),
     .wb_beat_data     (wb_beat_data),
     .wb_beat_mask     (wb_beat_mask),
@@ -818,6 +828,8 @@ module pesaro_wcb
     .line_partial    (line_partial),
     .r3_valid        (r3_valid),
     .r3_line         (r3_line),
+    .read_hold       (read_hold),
+    .read_hold_xline (read_hold_xline),
     .read_grant      (read_grant_ecc),
     .read_slot       (read_slot),
     .context_set     (context_set),
@@ -963,6 +975,7 @@ module pesaro_wcb
   // each macro holds four byte lanes of the 128-bit beat
   wcb_sram_256x32 u_wb_data0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (wb_port0_en),
     .wr_mask (wb_port0_mask[3:0]),
     .wr_addr (wb_port0_row),
@@ -974,6 +987,7 @@ module pesaro_wcb
 
   wcb_sram_256x32 u_wb_data1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (wb_port0_en),
     .wr_mask (wb_port0_mask[7:4]),
     .wr_addr (wb_port0_row),
@@ -985,6 +999,7 @@ module pesaro_wcb
 
   wcb_sram_256x32 u_wb_data2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (wb_port0_en),
     .wr_mask (wb_port0_mask[11:8]),
     .wr_addr (wb_port0_row),
@@ -996,6 +1011,7 @@ module pesaro_wcb
 
   wcb_sram_256x32 u_wb_data3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (wb_port0_en),
     .wr_mask (wb_port0_mask[15:12]),
     .wr_addr (wb_port0_row),
@@ -1007,6 +1023,7 @@ module pesaro_wcb
 
   wcb_sram_256x32 u_wb_be (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (be_wr_en),
     .wr_mask (4'b0011),
     .wr_addr (be_wr_row),
@@ -1023,6 +1040,7 @@ module pesaro_wcb
 
   wcb_sram_256x32 u_rb_data0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (rb_port0_en),
     .wr_mask (4'hF),
     .wr_addr (rb_port0_row),
@@ -1034,6 +1052,7 @@ module pesaro_wcb
 
   wcb_sram_256x32 u_rb_data1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (rb_port0_en),
     .wr_mask (4'hF),
     .wr_addr (rb_port0_row),
@@ -1045,6 +1064,7 @@ module pesaro_wcb
 
   wcb_sram_256x32 u_rb_data2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (rb_port0_en),
     .wr_mask (4'hF),
     .wr_addr (rb_port0_row),
@@ -1056,6 +1076,7 @@ module pesaro_wcb
 
   wcb_sram_256x32 u_rb_data3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (rb_port0_en),
     .wr_mask (4'hF),
     .wr_addr (rb_port0_row),
@@ -1067,6 +1088,7 @@ module pesaro_wcb
 
   wcb_sram_512x32 u_ecc_store (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (store_wr_en),
     .wr_mask (store_wr_mask),
     .wr_addr (store_wr_row),

@@ -49,6 +49,8 @@ module wcb_axi_rd
   // R3: check bytes for a read that goes to DRAM
   output logic                      r3_valid,
   output logic [LINE_AW-1:0]        r3_line,
+  input  logic                      read_hold,
+  input  logic [XLINE_W-1:0]        read_hold_xline,
   input  logic                      read_grant,
   input  logic [EC_IDX_W-1:0]       read_slot,
   output logic                      context_set,
@@ -203,8 +205,11 @@ module wcb_axi_rd
     end
   end
 
-  // R1 hands a visit only to an empty R2, so the R2 decision does not reach back to the port
-  assign r1_advance = r1_valid & ~r1_error & ~r2_valid;
+  // R1 hands a visit only to an empty R2, so the R2 decision does not reach back to the port.
+  // a close that reads have kept waiting stops visits to its ECC line here, ahead of the lookup,
+  // so that no read is held in R2 or R3 where it would block that close or ask for a fill
+  assign r1_advance = r1_valid & ~r1_error & ~r2_valid &
+                      ~(read_hold & (r1_line[LINE_AW-1:3] == read_hold_xline));
   assign r1_free = ~r1_valid | r1_error | (r1_advance & (visit_beats == left));
 
   assign r1_visit = r1_advance;

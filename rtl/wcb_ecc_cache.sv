@@ -11,6 +11,7 @@ module wcb_ecc_cache
   output logic                               acquire_ok,
   output logic [EC_IDX_W-1:0]                acquire_slot,
   output logic                               acquire_sub_valid,
+  output logic                               acquire_pinned,
   input  logic                               acquire_commit,
 
   // acquire for a read that needs DRAM
@@ -49,6 +50,7 @@ module wcb_ecc_cache
 
   // write-back beats
   output logic [4:0]                         wb_rows,
+  output logic                               wb_loading,
   input  logic [1:0]                         wb_beat,
   output logic [127:0]                       wb_beat_data,
   output logic [15:0]                        wb_beat_mask,
@@ -216,7 +218,8 @@ module wcb_ecc_cache
 
   assign acquire_slot = acquire_hit ? encode(acquire_hits) : victim;
   assign acquire_sub_valid = acquire_hit & sub_valid[encode(acquire_hits)][acquire_sub];
-  assign acquire_ok = acquire_hit ? ~(|read_pins[encode(acquire_hits)]) : (victim_available & ~fill_allocate);
+  assign acquire_pinned = acquire_hit & (|read_pins[encode(acquire_hits)]);
+  assign acquire_ok = acquire_hit ? ~acquire_pinned : (victim_available & ~fill_allocate);
   assign acquire_allocate = acquire_commit & ~acquire_hit;
 
   assign read_grant = read_valid & read_hit & sub_valid[read_slot][read_sub];
@@ -389,7 +392,8 @@ module wcb_ecc_cache
   assign wb_start = (wb_state == WB_IDLE) & (|wb_candidates);
 
   // reads of returning data have port 1 first, and the load also steps aside from a row written
-  // in the same cycle
+  // in the same cycle. back-to-back returns can fill every cycle, so the scheduler interface
+  // issues no new read command while the load runs (wb_loading)
   assign wb_read_row = {wb_slot, wb_issued[3:0]};
   assign wb_read = (wb_state == WB_BUSY) & ~wb_issued[4] & ~lookup_rd_en &
                    ~(store_wr_en & (store_wr_row == wb_read_row));
@@ -398,6 +402,7 @@ module wcb_ecc_cache
   // so the load overlaps the line writes queued ahead of it
   assign wb_cmd_request = (wb_state == WB_BUSY) & ~wb_granted;
   assign wb_rows = wb_landed;
+  assign wb_loading = (wb_state == WB_BUSY) & ~wb_issued[4];
   assign wb_cmd_line = ECC_LINE_BASE + LINE_AW'(wb_xline);
   assign wb_beat_data = {wb_line[4 * wb_beat + 3], wb_line[4 * wb_beat + 2],
                          wb_line[4 * wb_beat + 1], wb_line[4 * wb_beat]};

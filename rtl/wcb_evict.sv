@@ -39,6 +39,8 @@ module wcb_evict
   input  logic [LINE_AW-1:0]                  r3_line,
   output logic                                attempt_valid,
   output logic [LINE_AW-1:0]                  attempt_line,
+  output logic                                read_hold,
+  output logic [XLINE_W-1:0]                  read_hold_xline,
 
   // hazard table
   input  logic                                insert_ready,
@@ -59,6 +61,7 @@ module wcb_evict
   input  logic                                acquire_ok,
   input  logic [EC_IDX_W-1:0]                 acquire_slot,
   input  logic                                acquire_sub_valid,
+  input  logic                                acquire_pinned,
   output logic                                acquire_commit,
   output logic                                rmw_fill_request,
   output logic [EC_IDX_W-1:0]                 rmw_fill_slot,
@@ -90,7 +93,14 @@ module wcb_evict
   logic [WB_IDX_W-1:0]         try_entry;
   logic [LINE_AW-1:0]          try_line;
   logic                        try_full;
+  logic                        read_overtakes;
+  logic                        write_overtakes;
   logic                        overtakes;
+
+  logic                        read_refused;
+  logic                        wait_valid;
+  logic [WB_IDX_W-1:0]         wait_entry;
+  logic [6:0]                  wait_count;
 
   logic [HZ_ENTRIES-1:0]       releasable;
   logic [HZ_IDX_W-1:0]         release_pick;
@@ -181,11 +191,14 @@ module wcb_evict
   assign attempt_line = try_line;
 
   always_comb begin
-    overtakes = (r2_active & (r2_line == try_line)) | (r3_valid & (r3_line == try_line));
+    read_overtakes = (r2_active & (r2_line == try_line)) | (r3_valid & (r3_line == try_line));
+    write_overtakes = 1'b0;
     for (int stage = 0; stage < 3; stage++) begin
-      overtakes = overtakes | (flight_valid[stage] & (flight_line[stage] == try_line));
+      write_overtakes = write_overtakes | (flight_valid[stage] & (flight_line[stage] == try_line));
     end
   end
+
+  assign overtakes = read_overtakes | write_overtakes;
 
   assign acquire_valid = try_valid;
   assign acquire_xline = try_line[LINE_AW-1:3];
@@ -196,6 +209,38 @@ module wcb_evict
   assign insert_full = try_full;
   assign insert_check_ready = acquire_sub_valid;
   assign insert_slot = acquire_slot;
+
+  // close held back by reads. the first entry refused only by reads of its ECC line (a read pin,
+  // or a read of its line in R2 or R3) is tracked, and once it has waited CLOSE_HOLD_WAIT cycles
+  // R1 stops reads of that ECC line until the entry is closed or is no longer eligible
+  assign read_refused = try_valid & open_entries[try_entry] & insert_ready & ~write_overtakes &
+                        (read_overtakes | acquire_pinned);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+      wait_count <= '0;
+    end else if (wait_valid) begin
+      if (~open_entries[wait_entry] | ~eligible[wait_entry]) begin
+        wait_valid <= 1'b0;
+      end
+      if (~read_hold) begin
+        wait_count <= wait_count + 7'd1;
+      end
+    end else if (read_refused) begin
+      wait_valid <= 1'b1;
+      wait_count <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~wait_valid & read_refused) begin
+      wait_entry <= try_entry;
+      read_hold_xline <= try_line[LINE_AW-1:3];
+    end
+  end
+
+  assign read_hold = wait_valid & (wait_count == 7'(CLOSE_HOLD_WAIT));
 
   // check bytes needed to correct a read-modify-write fill
   always_comb begin

@@ -7,6 +7,9 @@ package wcb_pkg;
   localparam int EC_LINES   = 32;
   localparam int RD_BURSTS  = 16;
 
+  // cycles that reads can hold back a close before it holds their ECC line
+  localparam int CLOSE_HOLD_WAIT = 64;
+
   // widths
   localparam int LINE_AW = 23;
   localparam int ID_W    = 6;

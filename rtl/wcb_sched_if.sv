@@ -45,6 +45,7 @@ module wcb_sched_if
 
   // ECC write-back beats
   input  logic [4:0]                          wb_rows,
+  input  logic                                wb_loading,
   output logic [1:0]                          wb_beat,
   input  logic [127:0]                        wb_beat_data,
   input  logic [15:0]                         wb_beat_mask,
@@ -125,7 +126,7 @@ module wcb_sched_if
   assign requests[1] = fill_cmd_request;
   assign requests[2] = |rmw_ready;
   assign requests[3] = (|send_ready) & job_room;
-  assign requests[4] = read_request;
+  assign requests[4] = read_request & ~wb_loading;
   assign cmd_push = (cmd_count != 2'd2) & (|requests);
 
   always_comb begin

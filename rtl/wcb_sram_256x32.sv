@@ -1,5 +1,6 @@
 module wcb_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [3:0]  wr_mask,
   input  logic [7:0]  wr_addr,
@@ -13,17 +14,18 @@ module wcb_sram_256x32 (
   logic [31:0] unused_dout0;
   logic        read_landing;
 
-  // port 0 writes only, port 1 reads only
+  // port 0 writes only, port 1 reads only. both chip selects stay off in scan shift, when the
+  // flops in front of them carry patterns that would read and write one row together
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),
-    .csb0   (~wr_en),
+    .csb0   (~wr_en | scan_en),
     .web0   (1'b0),
     .wmask0 (wr_mask),
     .addr0  (wr_addr),
     .din0   (wr_data),
     .dout0  (unused_dout0),
     .clk1   (clk),
-    .csb1   (~rd_en),
+    .csb1   (~rd_en | scan_en),
     .addr1  (rd_addr),
     .dout1  (macro_dout)
   );
