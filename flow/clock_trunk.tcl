@@ -201,7 +201,10 @@ dict for {index group} $tap_points {
   foreach point $group {
     if {[[[lindex $point 0] getInst] isBlock]} { lappend macro_pins $point } else { lappend registers $point }
   }
-  leaf_level leaf_[string range [$net getName] 12 end] $net $registers
+  # a tap can be given macro clock pins alone, which get their own leaves below
+  if {[llength $registers]} {
+    leaf_level leaf_[string range [$net getName] 12 end] $net $registers
+  }
   foreach point $macro_pins {
     leaf_level leaf_[string range [$net getName] 12 end]_macro[incr macro_index] $net [list $point]
   }
