@@ -212,7 +212,8 @@ module wcb_evict
 
   // close held back by reads. the first entry refused only by reads of its ECC line (a read pin,
   // or a read of its line in R2 or R3) is tracked, and once it has waited CLOSE_HOLD_WAIT cycles
-  // R1 stops reads of that ECC line until the entry is closed or is no longer eligible
+  // R1 stops reads of that ECC line until the entry is closed, is no longer eligible or is refused
+  // by a write of its line
   assign read_refused = try_valid & open_entries[try_entry] & insert_ready & ~write_overtakes &
                         (read_overtakes | acquire_pinned);
 
@@ -221,7 +222,9 @@ module wcb_evict
       wait_valid <= 1'b0;
       wait_count <= '0;
     end else if (wait_valid) begin
-      if (~open_entries[wait_entry] | ~eligible[wait_entry]) begin
+      // a write of its line in flight refuses it too, and holding reads cannot cure that
+      if (~open_entries[wait_entry] | ~eligible[wait_entry] |
+          (try_valid & (try_entry == wait_entry) & write_overtakes)) begin
         wait_valid <= 1'b0;
       end
       if (~read_hold) begin
