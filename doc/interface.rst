@@ -140,7 +140,9 @@ Writes
 
 A write burst always takes exactly AWLEN+1 beats on W. WSTRB is used only on
 the byte lanes that the beat's address and size select, and the other lanes
-are ignored. A beat without a set strobe writes nothing. When WLAST is not set
+are ignored. A beat without a set strobe writes nothing, and the cycles that
+such a beat takes, with the WREADY of the beats behind it, are not bounded
+beyond the B ordering below. When WLAST is not set
 on the beat that AWLEN predicts, or is set on an earlier beat, the burst still
 takes AWLEN+1 beats, their data is written, and the response is SLVERR.
 
@@ -198,9 +200,11 @@ reported with SLVERR is not defined. With ``CTRL.ECC_CHECK`` at 0 the DRAM
 data is returned as read and every supported beat is OKAY.
 
 Bursts with the same ID are returned in the order of their AR handshakes.
-Bursts with different IDs can be returned in any order, but once a burst's
-first beat has been sent, every beat up to its RLAST is sent before a beat of
-any other burst. The block does not interleave read data.
+Bursts with different IDs can be returned in any order, and the cycle in
+which a burst whose data is ready is chosen is not bounded beyond the
+full-hit latency given below. Once a burst's first beat has been sent, every
+beat up to its RLAST is sent before a beat of any other burst. The block does
+not interleave read data.
 
 A read of any class is held before its lookup while an older burst with the
 same ID has a partial hit, on any line, whose DRAM data has not yet been
@@ -213,7 +217,9 @@ Full-hit latency
 A read whose first line is a full hit returns its first beat with RVALID high
 in cycle 6 at the latest, when its AR handshake is cycle 0, RREADY is high
 and no other read is outstanding at the AR handshake. Write traffic and
-evictions do not delay it.
+evictions do not delay it, with one exception counted as contention: a read
+of an ECC line whose reads are held for a waiting close (see Closes under
+read traffic) waits until that hold ends.
 
 The bound holds for open entries and for closed entries whose line is being
 written to DRAM. A closed entry serves full hits until its line is sent, which
@@ -565,6 +571,79 @@ writing for long enough. Reads are served as usual. A FLUSH write while
 FLUSH_BUSY is 1 is answered OKAY and changes nothing, because the running
 flush already covers it. A flush completes while RREADY is held low.
 
+Closes under read traffic
+-------------------------
+
+A close of an entry can be held back by reads of the eight data lines that
+share its ECC line (see Requests that meet). When the first such refusal has
+lasted 64 cycles, reads of that ECC line are held before their lookup until
+the entry is closed, stops being eligible or is refused by a write of its own
+line that is still on its way into the buffer. Holding reads cannot cure the
+last case, so the hold ends and the count starts again at the next refusal by
+reads. Reads behind them in AR order
+wait as well. No read of that ECC line reaches the scheduler as a new command
+while the hold lasts, apart from reads looked up before it began.
+
+Take cycle 0 as the first refused attempt of an entry that stays eligible and
+is held back only by reads, and D as the number of cycles until the last
+``sch_rlast`` beat of the reads of its ECC line that were looked up before
+cycle 64. The entry is then closed by cycle 64 + D + 3 x 40 + 8, which is
+192 + D with the 40 entries of the build. Only one entry is tracked at a
+time, so a second entry held back in this way waits for the first to close
+first. In a flush every open entry stays eligible until it is closed, and an
+entry is closed within the bound above counted from the close of the entry
+tracked before it.
+
+The check bytes of returning read data are looked up on the same port of the
+ECC line store that loads a write-back register, and the lookup takes the
+port first. Back-to-back returns can use that port in every cycle, so no new
+data read (tag 0 to 63) is presented on ``sch_cmd_*`` while a write-back
+register is loading. The load then finishes once the reads already accepted
+by the scheduler have returned, and a flush completes under steady reads as
+well.
+
+Flush completion is bounded for a flush that finds one open entry held back
+only by reads of one region, with ``sch_cmd_ready`` and ``sch_wready`` held
+high and a master that takes every beat. Let L be the most cycles from the
+handshake of any read command to the ``sch_rlast`` beat of its return. The
+bound is counted from the AW handshake of the FLUSH write to the first read
+of STATUS that returns FLUSH_BUSY at 0, and is made up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Cycles
+   * - FLUSH write to the first refused close attempt
+     - 16
+   * - first refused attempt to the close (192 + D, with D at most L + 8)
+     - 200 + L
+   * - close to the command of its read-modify-write fill
+     - 8
+   * - fill command to the release of the entry
+     - 40 + L
+   * - release to a clean ECC cache (return of the accepted reads, 16-row
+       load, command and four beats)
+     - 40 + L
+   * - clean ECC cache to a STATUS read of FLUSH_BUSY at 0
+     - 24
+
+The read-modify-write fill command of the held entry is presented within
+224 + L cycles of the FLUSH write, and FLUSH_BUSY reads 0 within 328 + 3L
+cycles. The testbench's scheduler answers a read 8 to 24 cycles after its
+command, one return of four beats at a time, and at most 66 reads can be
+outstanding (64 read-buffer lines, one read-modify-write fill and one ECC
+fill). With due returns taken oldest first, L is at most 24 + 4 x 66 = 288
+cycles, which gives 512 cycles to the fill command and 1,192 cycles to
+FLUSH_BUSY at 0. The testbench takes a due return at random, so this L is
+not a hard limit of its scheduler.
+
+The fixed terms are the pipeline and handshake cycles of each step with a
+margin, and they are checked by simulation only. In the testbench's starve
+run the steps took 8, 111, 2, 40, 76 and 19 cycles, 256 in all, with the fill
+command at cycle 121.
+
 Requests that meet
 ==================
 
@@ -619,6 +698,12 @@ outcome.
        merged, so the read-modify-write fill and the line write come after
        the read's return. A read-modify-write of one of those lines holds
        back the close in the same way until its check bytes are stored.
+       Reads that keep the close waiting are held after 64 cycles, as given
+       under Closes under read traffic.
+   * - Read returns and the load of an ECC write-back register
+     - The check-byte lookup of a returning beat is served first. No new data
+       read is presented until the load has issued all sixteen row reads, as
+       given under Closes under read traffic.
    * - ECC line fill and write-back of the same ECC line
      - The fill is presented only after the write-back's command and all four
        beats have been accepted.
