@@ -10,6 +10,7 @@ BUILD   := build/$(TOP)
 include tools/flow.mk
 include tools/sim.mk
 include tools/dft.mk
+include tools/handoff.mk
 include mk/model.mk
 
 .PHONY: help check mutants coverage early ci signoff record
@@ -26,6 +27,7 @@ help:
 	@echo "record     renew runs/signoff.csv from the built layout (ONLY=groups for a part)"
 	@echo "scan-shift scan shift through every chain of NETLIST"
 	@echo "xcheck     four-state check after reset of NETLIST"
+	@echo "handoff    the hand-off views of the final layout and their read-back, in BUILD/handoff"
 
 # sign-off groups used while working
 check:

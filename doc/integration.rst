@@ -98,31 +98,261 @@ The supply pins are the block's met4 straps of VDD and VSS, 1.6 um wide, each
 net every 46 um and the two 23 um apart, running north to south outside the
 macro footprints. Further strap pairs lie on the east ring sides of each
 macro. The chip's met5 grid lands on them through via4, which the
-chip draws. For the block's IR analysis the chip's met5 straps are assumed to
-run east to west at a pitch of 50 um for each net. The block keeps its own
-static IR drop within 3% of the supply on each rail, with 8 mW for each SRAM
-macro. That is the block's share, and the drop on the chip's met5 and above
-adds to it.
+chip draws. The block requires the chip's met5 straps to run east to west
+over it at a pitch of 200 um or less for each net, the VDD and VSS straps
+half a pitch apart, each with a via4 on every block strap it crosses. The
+IR sign-off feeds the grid at exactly those crossings. On that assumption the
+block keeps its own static IR drop within 3% of the supply on each rail,
+with 8 mW for each SRAM macro. That is the block's share, and the drop on the
+chip's met5 and above adds to it.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database:
+``make handoff`` builds the views from the ECO database and the final DEF
+and GDS of the layout that the sign-off judged, and writes them to
+``build/pesaro_wcb/handoff`` (``BUILD/handoff`` when ``BUILD`` is given). The
+rules depend only on those three files and on their own scripts, so no layout
+stage runs again while they are up to date. The tools that write each view are
+listed in the tools README. ``make handoff-check`` repeats the read-back
+alone.
 
-================= =========================================================
-View              Contents
-================= =========================================================
-GDS               full layout, macros merged
-abstract LEF      outline, pins, supply straps, obstructions on met1 to met4
-                  with the reserved met4 tracks left open
-Liberty           timing model of the block at the ss and ff corners
-netlist           final Verilog netlist, with scan chains
-SPEF              parasitics of the routed block
-SDC               constraints by mode (``func`` and ``shift``)
-rule audit        report of the routed-database audit of the clock layers,
-                  padding, reserved met4 tracks and met5
-================= =========================================================
+================================= ================================================
+File                              Contents
+================================= ================================================
+``pesaro_wcb.gds``                the signed-off layout, cells and macros merged,
+                                  pins on the drawing and pin datatypes
+``pesaro_wcb.lef``                abstract: outline, pins, supply straps and
+                                  obstructions
+``pesaro_wcb_ss_100C_1v60.lib``   timing model at the slow corner
+``pesaro_wcb_ff_n40C_1v95.lib``   timing model at the fast corner
+``pesaro_wcb.v``                  final netlist with the scan chains
+``pesaro_wcb_pg.v``               the same netlist with supply connections, for
+                                  LVS at the chip
+``pesaro_wcb_ss_100C_1v60.spef``  parasitics of the routed block, slow corner
+``pesaro_wcb_ff_n40C_1v95.spef``  parasitics of the routed block, fast corner
+``pesaro_wcb_func.sdc``           constraints of functional mode
+``pesaro_wcb_shift.sdc``          constraints of scan shift
+``rule_audit.log``                routed-database audit of the clock layers,
+                                  padding, reserved met4 tracks and met5
+``clock_report.log``              insertion delay and skew in both modes at both
+                                  corners
+``pins.rst``                      the pin table below
+``readback.log``                  the read-back of the views
+``readback.rst``                  the read-back's table of port arcs
+================================= ================================================
 
-Timing that involves the SRAM macros rests on their typical model only, so the
-arcs of the Liberty model and the timing reports that pass through a macro are
+Abstract
+--------
+
+The abstract is written from the final DEF by ``scripts/handoff_lef.py``. It
+has the die outline as its size, every signal pin on the layer and at the
+place where it is drawn, and the met4 straps of VDD and VSS as the pins of the
+two supplies (``USE POWER`` and ``USE GROUND``). ``clk`` and ``clk_cfg`` are
+marked ``USE CLOCK``.
+
+li1 and met1 to met4 are obstructed over the whole outline, with these
+exceptions:
+
+* each signal pin, with one spacing of its layer around it,
+* each supply strap, on met4,
+* the northeast keep-out, on every layer,
+* on met4, the reserved tracks outside the macro footprints.
+
+The openings on met4 are the block's own routing blockages on the reserved
+tracks, widened by one met4 spacing (0.3 um) on every side. Each opening is
+therefore 0.9 um wide and centred on its track, and it ends at the macro
+edge, so that a chip wire of minimum width on the track keeps its spacing to
+the obstruction up to the point where the block's blockage ends. The rule
+audit finds no block wire or via on the reserved tracks (``reserved_met4 0``
+in run r11). From the layout of run r11 the
+abstract has 701 open tracks in 1,785 stretches, 198 VDD and 209 VSS strap
+shapes, and no pin, strap or obstruction in the keep-out.
+
+Each signal pin carries the gate area (``ANTENNAGATEAREA``) and diffusion
+area (``ANTENNADIFFAREA``) of the cells on its net inside the block, summed
+from the cells' LEF, so that the chip's antenna check counts them. The SRAM
+LEF has no antenna figures, and the block's own wiring to the pin is not
+given as partial metal area. In run r11, 13 inputs reach no cell inside the
+block and so carry no gate area: ``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``,
+``cfg_wdata[7:6]`` and ``cfg_wdata[15:9]``.
+
+Timing models
+-------------
+
+Each model is written in a session of its own, with only that corner's cell
+library loaded, together with the typical views of the SRAMs, the SPEF of that
+corner and the functional constraints. The driving cells of ``clk`` and
+``clk_cfg`` are left out of those constraints, because the model would count
+them into every arc. The data inputs keep theirs (``sky130_fd_sc_hd__buf_4``).
+The arcs are taken from the clock pins and include the block's own clock tree,
+whose delay the model also gives as clock-tree paths. There is no model of
+scan shift.
+
+The model holds neither the clock uncertainty nor the derates of the
+constraints (5% on every cell and a further 10% on the SRAMs). The chip must
+apply its own uncertainty and derates to the block's arcs as to any cell.
+Arcs that pass through a macro rest on its typical model only and are
 estimates.
+
+The parasitics are extracted in OpenROAD from the final DEF with the kit's
+rules for each corner (maximum for ss, minimum for ff) and the via resistances
+that the sign-off sets. On the layout of run r11 both files equal the
+sign-off's own SPEF apart from the header lines.
+
+Constraints
+-----------
+
+The two SDC files are written by the router from ``constraints/`` on the routed
+database, with the clock tree counted as built. They source no other file. The
+port budgets are written out in full, each against the clock pin of the
+register nearest the mean clock arrival (``-reference_pin``), which the router
+picks when it writes the file. The library name is removed from every
+``set_driving_cell``, so that one file serves both corners. Unlike the models,
+the files keep the driving cells of the clock ports.
+
+Pins
+----
+
+The table is written by ``scripts/pin_table.py`` from the routed DEF of run r11
+(``make handoff`` writes it again as ``pins.rst``). Positions are the pin
+centres along the edge, in die coordinates.
+
+===== ================== ========= ==== ===== ============================
+Side  Port               Direction Pins Layer Position along the edge (um)
+===== ================== ========= ==== ===== ============================
+west  axi_arid[5:0]      input     6    met3  959.14 to 970.70
+west  axi_araddr[31:0]   input     32   met3  1,004.02 to 1,120.30
+west  axi_arsize[2:0]    input     3    met3  1,028.50 to 1,060.46
+west  axi_rresp[1:0]     output    2    met3  1,055.70 to 1,059.10
+west  axi_rlast          output    1    met3  1,057.74
+west  axi_arvalid        input     1    met3  1,080.18
+west  axi_arready        output    1    met3  1,080.86
+west  axi_arlen[7:0]     input     8    met3  1,091.06 to 1,103.30
+west  axi_arburst[1:0]   input     2    met3  1,093.10 to 1,098.54
+west  axi_rvalid         output    1    met3  1,126.42
+west  axi_rready         input     1    met3  1,127.78
+west  axi_rdata[127:0]   output    128  met3  1,148.86 to 1,327.70
+west  axi_rid[5:0]       output    6    met3  1,225.70 to 1,267.86
+west  axi_bvalid         output    1    met3  1,376.66
+west  axi_bready         input     1    met3  1,377.34
+west  axi_bresp[1:0]     output    2    met3  1,383.46 to 1,386.18
+west  axi_bid[5:0]       output    6    met3  1,392.30 to 1,407.26
+west  axi_awaddr[31:0]   input     32   met3  1,465.74 to 1,550.06
+west  axi_wdata[127:0]   input     128  met3  1,470.50 to 1,588.14
+west  axi_awid[5:0]      input     6    met3  1,492.94 to 1,529.66
+west  axi_awlen[7:0]     input     8    met3  1,493.62 to 1,547.34
+west  axi_awburst[1:0]   input     2    met3  1,533.06 to 1,541.22
+west  axi_awsize[2:0]    input     3    met3  1,536.46 to 1,544.62
+west  axi_awready        output    1    met3  1,586.10
+west  axi_awvalid        input     1    met3  1,586.78
+west  axi_wlast          input     1    met3  1,588.82
+west  axi_wready         output    1    met3  1,589.50
+west  axi_wstrb[15:0]    input     16   met3  1,590.18 to 1,600.38
+west  axi_wvalid         input     1    met3  1,601.06
+east  sch_rtag[6:0]      input     7    met3  465.46 to 529.38
+east  sch_rdata[127:0]   input     128  met3  468.18 to 557.94
+east  sch_rlast          input     1    met3  481.78
+east  sch_rvalid         input     1    met3  520.54
+east  sch_cmd_tag[6:0]   output    7    met3  924.46 to 932.62
+east  sch_cmd_valid      output    1    met3  926.50
+east  sch_cmd_ready      input     1    met3  927.18
+east  sch_cmd_write      output    1    met3  980.22
+east  sch_cmd_addr[22:0] output    23   met3  992.46 to 1,178.78
+east  sch_wvalid         output    1    met3  1,059.78
+east  sch_wlast          output    1    met3  1,061.14
+east  sch_wready         input     1    met3  1,063.18
+east  sch_wdata[127:0]   output    128  met3  1,064.54 to 1,242.70
+east  sch_wmask[15:0]    output    16   met3  1,065.90 to 1,108.74
+south scan_in[7:0]       input     8    met2  20.47 to 3,202.29
+south cfg_araddr[11:0]   input     12   met2  23.23 to 1,566.99
+south cfg_awaddr[11:0]   input     12   met2  24.15 to 1,543.99
+south cfg_wdata[31:0]    input     32   met2  25.07 to 1,601.03
+south scan_en            input     1    met2  925.29
+south cfg_bresp[1:0]     output    2    met2  1,524.21 to 1,526.51
+south cfg_awready        output    1    met2  1,528.81
+south cfg_wready         output    1    met2  1,529.27
+south cfg_awvalid        input     1    met2  1,530.65
+south cfg_wvalid         input     1    met2  1,531.11
+south cfg_bready         input     1    met2  1,536.17
+south cfg_bvalid         output    1    met2  1,537.55
+south cfg_arvalid        input     1    met2  1,548.13
+south cfg_arready        output    1    met2  1,548.59
+south cfg_rready         input     1    met2  1,553.65
+south cfg_rvalid         output    1    met2  1,554.11
+south cfg_wstrb[3:0]     input     4    met2  1,559.17 to 1,595.05
+south cfg_rresp[1:0]     output    2    met2  1,562.85 to 1,603.33
+south cfg_rdata[31:0]    output    32   met2  1,575.73 to 1,610.69
+south cfg_irq            output    1    met2  1,611.15
+south scan_out[7:0]      output    8    met2  1,611.61 to 1,636.91
+south rst_cfg_n          input     1    met2  1,648.41
+south test_mode          input     1    met2  1,651.17
+south clk_cfg            input     1    met2  1,651.63
+south rst_n              input     1    met2  1,652.55
+south clk                input     1    met2  1,728.91
+===== ================== ========= ==== ===== ============================
+
+====== ====== ====== =====
+Supply Use    Shapes Layer
+====== ====== ====== =====
+VDD    power  198    met4
+VSS    ground 209    met4
+====== ====== ====== =====
+
+Read-back
+---------
+
+The read-back loads each view once with the tool that a chip team would use.
+The abstract and each model go into OpenROAD's timer around a one-instance
+wrapper, and the GDS goes into KLayout. Its log is ``readback.log`` and its
+table ``readback.rst``. The sampled ports are, for each interface, the inputs
+with the least setup and hold slack and the outputs with the latest and the
+earliest arrival, in the session that wrote the model.
+
+The table compares each arc with the block's own timing at the port in the
+same session. For an input this is the capture period less the latest arrival
+that meets setup, and the earliest arrival that meets hold. For an output it
+is the arrival at the port. The figures are from the layout of run r11, over
+four ports of each interface and 24 arcs at each corner.
+
+============ ====================== ================== ==========================================
+Corner       Arc                    Liberty - block    Cause
+============ ====================== ================== ==========================================
+ss_100C_1v60 setup                  -0.418 to -0.425   clock uncertainty of 0.4 ns and the 5%
+                                                       derate, which the model leaves out
+ss_100C_1v60 hold                   -0.022 to -0.033   hold uncertainty of 0.05 ns, partly
+                                                       offset by the derate
+ss_100C_1v60 clock to output, late  -0.183 to -0.278   late derate: each arc is the block's
+                                                       figure divided by 1.05
+ss_100C_1v60 clock to output, early +0.172 to +0.257   early derate: each arc is the block's
+                                                       figure divided by 0.95
+ff_n40C_1v95 setup                  -0.406 to -0.408   as at ss
+ff_n40C_1v95 hold                   -0.042 to -0.045   as at ss
+ff_n40C_1v95 clock to output, late  -0.069 to -0.104   as at ss
+ff_n40C_1v95 clock to output, early +0.065 to +0.094   as at ss
+============ ====================== ================== ==========================================
+
+With the clock ports' driving cells of the constraints, the block's arrivals
+at ``axi_*`` and ``sch_*`` ports are 0.22 ns later at ss and 0.08 ns later at
+ff, and 0.04 and 0.01 ns at ``cfg_*`` ports. That is the delay that the models
+leave to the chip's own clock driver. The slow and fast models give different
+clock-to-output arcs, for example 5.588 and 2.095 ns at ``axi_rdata[127]``.
+
+With an ideal clock at the block's clock pins, OpenROAD's timer moves the
+launch of each output earlier by the model's clock-tree delay, the late delay
+for late paths and the early delay for early paths. At ``axi_rdata[127]``, for
+example, the late arrival at ss becomes 2.745 ns where the arc is 5.588 ns.
+The chip's ideal clock then stands for the clock at the block's registers.
+The read-back did not time the model under a propagated chip clock.
+
+In KLayout the GDS has one top cell, ``pesaro_wcb``, of 3,222.76 x 2,023.68 um
+with its corner at the origin. In the keep-out it holds no shape on any
+drawing, pin, label or cut layer. It does hold markers that no mask is made
+from: the outline on ``prBoundary``, the routing blockages on the blockage
+datatype 10 of li1 and met1 to met5 (34 of them reserved-track blockages on
+met4), and the placement blockage on layer 14/0, which is not in the kit's
+layer map. The hand-off keeps the GDS as the sign-off judged it, markers
+included, and the chip may drop them.
+
+These were not read back: the netlists (no LVS was run against the GDS), the
+SPEF and SDC files (no timing run at the chip), and the abstract in a router.
