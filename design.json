@@ -48,7 +48,11 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ecc_slots",
+      "+test=starve +flush_bound=1192 +close_bound=512",
+      "+test=hold_writes +read_bound=480",
+      "+test=read_buffer_full"
     ]
   },
   "spec": "doc/interface.rst",

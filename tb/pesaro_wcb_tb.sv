@@ -279,6 +279,8 @@ module pesaro_wcb_tb;
   longint reads_answered;
   int  max_latency;
   bit  track_latency;
+  longint longest_read;
+  longint timed_from;
 
   initial begin
     aw_gap_pct = 0;
@@ -303,6 +305,8 @@ module pesaro_wcb_tb;
     reads_answered = 0;
     max_latency = 0;
     track_latency = 1'b0;
+    longest_read = 0;
+    timed_from = 0;
     axi_awvalid = 1'b0;
     axi_awid = '0;
     axi_awaddr = '0;
@@ -472,6 +476,8 @@ module pesaro_wcb_tb;
     if (b.beat > int'(b.len)) begin
       void'(rd_open[axi_rid].pop_front());
       model.read_done(b);
+      if (b.sent_cycle >= 0 && cycle - (b.sent_cycle > timed_from ? b.sent_cycle : timed_from) > longest_read)
+        longest_read = cycle - (b.sent_cycle > timed_from ? b.sent_cycle : timed_from);
       reads_open--;
       reads_pending--;
       reads_answered++;
@@ -524,6 +530,8 @@ module pesaro_wcb_tb;
   longint     rmw_reads;
   longint     ecc_fills;
   bit         hold_return;
+  longint     data_return_release;
+  longint     data_read_cmds;
   bit [22:0]  held_line;
   longint     ecc_writeback_cycle[bit [22:0]];
   longint     ecc_writeback_done[bit [22:0]];
@@ -539,6 +547,8 @@ module pesaro_wcb_tb;
   bit [22:0]  rmw_lines[$];
   longint     first_cmd_cycle[bit [22:0]];
   longint     read_end_cycle[bit [22:0]];
+  longint     rmw_cmd_cycle[bit [22:0]];
+  longint     ecc_writebacks;
 
   initial begin
     dram_image = new();
@@ -558,8 +568,11 @@ module pesaro_wcb_tb;
     cmd_count = 0;
     rmw_reads = 0;
     ecc_fills = 0;
+    ecc_writebacks = 0;
     hold_return = 1'b0;
     held_line = '0;
+    data_return_release = 0;
+    data_read_cmds = 0;
     returns_ended = 0;
     return_end_cycle = 0;
     hold_wlast = 1'b0;
@@ -654,8 +667,10 @@ module pesaro_wcb_tb;
       last_cmd_cycle[sch_cmd_addr] = cycle;
       if (!first_cmd_cycle.exists(sch_cmd_addr))
         first_cmd_cycle[sch_cmd_addr] = cycle;
-      if (c.write && ecc_region)
+      if (c.write && ecc_region) begin
         ecc_writeback_cycle[c.addr] = cycle;
+        ecc_writebacks++;
+      end
       if (!c.write && c.tag == 80)
         ecc_fill_cycle[c.addr] = cycle;
       if (c.write) begin
@@ -670,11 +685,14 @@ module pesaro_wcb_tb;
         if (c.tag >= 64 && c.tag < 80) begin
           rmw_reads++;
           rmw_lines.push_back(c.addr);
+          rmw_cmd_cycle[c.addr] = cycle;
         end
         if (c.tag == 80)
           ecc_fills++;
-        if (c.tag < 64)
+        if (c.tag < 64) begin
           data_reads[c.addr] = data_reads.exists(c.addr) ? data_reads[c.addr] + 1 : 1;
+          data_read_cmds++;
+        end
         tag_open[c.tag] = 1'b1;
         if (row_hit_first && !ecc_region)
           c.due = cycle + data_lat_min + $urandom_range(lat_max - lat_min);
@@ -692,6 +710,12 @@ module pesaro_wcb_tb;
           candidates.delete(i);
           break;
         end
+
+    // data reads wait for their release cycle, fills and read-modify-write reads do not
+    if (cycle < data_return_release)
+      for (int i = candidates.size() - 1; i >= 0; i--)
+        if (candidates[i].tag < 64)
+          candidates.delete(i);
 
     // read return, four beats back to back
     if (ret_cur == null) begin
@@ -1566,6 +1590,134 @@ module pesaro_wcb_tb;
     flush();
   endtask
 
+  task automatic wait_data_reads(longint count, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (data_read_cmds < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%0d of %0d data reads reached the scheduler", data_read_cmds, count));
+        return;
+      end
+    end
+  endtask
+
+  // Misses of id 7 whose DRAM returns are held take the given number of read-buffer lines. A one-beat
+  // full hit of p follows, then a two-beat read whose first line is a full hit and whose second line
+  // is a miss. The returns are let go 80 cycles later.
+  task automatic full_buffer_reads(bit [31:0] p, bit [31:0] held, int lines, int gap);
+    longint issued;
+    single_write(p, 16'hFFFF);
+    single_write(p + 112, 16'hFFFF);
+    wait_writes();
+    data_return_release = longint'(1) << 62;
+    issued = data_read_cmds;
+    send(make_burst(0, held, lines * 4 - 1, 4, INCR, 7));
+    wait_data_reads(issued + lines);
+    send(make_burst(0, p, 0, 4, INCR, 2));
+    repeat (gap) @(posedge clk);
+    send(make_burst(0, p + 112, 1, 4, INCR, 3));
+    repeat (80) @(posedge clk);
+    data_return_release = 0;
+  endtask
+
+  task automatic full_buffer_setup(bit [31:0] base, bit [31:0] held, int steps);
+    for (int n = 0; n < wcb_pkg::RB_LINES; n++)
+      write_line(held + n * 64, 1);
+    for (int step = 0; step < steps; step++)
+      write_line(base + step * 256 + 128);
+    wait_writes();
+    flush();
+    reg_write(REG_EVICT, 0);
+  endtask
+
+  // With 62 lines held the full hit and the first line of the two-beat read take the last two, and
+  // the second line waits for the full hit's line. The miss is still held in DRAM, so a beat that it
+  // returns early comes from a stale ready bit. Steps with 61 lines held leave a line free for it.
+  task automatic case_line_reuse_full(bit [31:0] base);
+    bit [31:0] held;
+    held = base + 32'h0001_0000;
+    full_buffer_setup(base, held, 12);
+    for (int step = 0; step < 12; step++) begin
+      full_buffer_reads(base + step * 256, held, wcb_pkg::RB_LINES - 3 + step % 2, step / 2 % 3);
+      wait_reads();
+    end
+    reg_write(REG_EVICT, 32'h0040_0008);
+    flush();
+  endtask
+
+  // With 38 entries held open by partial lines, a full line takes one more and a write to a new
+  // line then waits for an entry, because W1 passes a beat only while a free entry is lined up
+  // behind the one that it takes. A full hit on the closed line, served while the line's last data
+  // beat is taken, must return that line's data even when the waiting write gets the entry as
+  // soon as it is released. WRAP reads from each beat put every row last in the copy.
+  // From the ninth line on, eight misses have their returns held and let go around the AR handshake
+  // of the full hit, so that beats bound for the read buffer can stall the copy.
+  task automatic case_release_full_buffer(bit [31:0] base);
+    axi_burst b;
+    bit [31:0] stall;
+    stall = base + 32'h3000;
+    for (int n = 0; n < 8; n++)
+      write_line(stall + n * 64, 3);
+    wait_writes();
+    flush();
+    reg_write(REG_EVICT, 0);
+    for (int n = 0; n < wcb_pkg::WB_LINES - 2; n++) begin
+      b = make_burst(1, base + n * 64, 0, 4, INCR, n % 4);
+      b.strb[0] = 16'h00F0;
+      send(b);
+    end
+    wait_writes();
+    hold_wlast = 1'b1;
+    for (int n = 0; n < 32; n++) begin
+      bit [31:0] x;
+      bit [22:0] line;
+      axi_burst r;
+      int waited;
+      longint release_at;
+      longint issued;
+      x = base + 32'h1000 + n * 64;
+      line = x[28:6];
+      if (n >= 8) begin
+        data_return_release = longint'(1) << 62;
+        issued = data_read_cmds;
+        for (int m = 0; m < 8; m++)
+          read_line(stall + m * 64, 7);
+        wait_data_reads(issued + 8);
+      end
+      wlast_release = longint'(1) << 62;
+      ar_release = longint'(1) << 62;
+      write_line(x, 1);
+      waited = 0;
+      while (!(dram_image.wdata_q.size() > 0 && dram_image.wdata_q[0].addr == line &&
+               dram_image.wdata_q[0].beats == 3 && sch_wvalid)) begin
+        @(posedge clk);
+        if (++waited > 500) begin
+          fail($sformatf("last data beat of line %06h not presented", line));
+          break;
+        end
+      end
+      wait_writes();
+      write_line(base + 32'h2000 + n * 64, 2);
+      repeat (4) @(posedge clk);
+      r = make_burst(0, x + 16 * (n % 4), 3, 4, WRAP, 5);
+      release_at = cycle + 2;
+      ar_release = release_at;
+      wlast_release = release_at + 1 + n % 8 / 2;
+      data_return_release = release_at - 3 + n / 8 * 2;
+      send(r);
+      wait_reads();
+      drain_writes();
+    end
+    hold_wlast = 1'b0;
+    ar_release = 0;
+    wlast_release = 0;
+    data_return_release = 0;
+    reg_write(REG_EVICT, 32'h0040_0008);
+    flush();
+    check_dram();
+  endtask
+
   // runs
 
   // beats without a strobe on their own lanes write nothing and send nothing to the scheduler
@@ -2057,6 +2209,7 @@ module pesaro_wcb_tb;
     wait_reads();
     reg_write(REG_EVICT, 32'h0040_0008);
     case_line_reuse(32'h0210_0000);
+    case_line_reuse_full(32'h0214_0000);
     case_read_after_send(32'h0220_0000);
     case_hit_write_same_beat(32'h0230_0000);
     end_checks(1);
@@ -2254,6 +2407,7 @@ module pesaro_wcb_tb;
     case_pipe_order(32'h0421_0000);
     case_pipe_order_full(32'h0422_0000);
     case_pipe_release(32'h0423_0000);
+    case_release_full_buffer(32'h0424_0000);
     case_line_pin(32'h0430_0000);
     case_close_behind_read(32'h0440_0000);
     end_checks(1);
@@ -2868,6 +3022,387 @@ module pesaro_wcb_tb;
     end_checks(1);
   endtask
 
+  bit starve_reading;
+
+  // A partial line waits for its close while reads of the other seven lines under its check-byte
+  // line go to DRAM back to back, so that line always has a read pin. The flush and the close
+  // must still finish within their bounds. Reads go on for twice the flush bound, or until the
+  // flush completes, and the figures are measured from the FLUSH write.
+  task automatic test_starve();
+    int flush_bound;
+    int close_bound;
+    bit [31:0] region;
+    bit [22:0] waiting;
+    bit [31:0] status;
+    int unsigned request;
+    int resets;
+    longint start;
+    longint closed;
+    longint done;
+    longint reads_before;
+    longint reads_stopped;
+    axi_burst b;
+    if (!$value$plusargs("flush_bound=%d", flush_bound))
+      flush_bound = 2000;
+    if (!$value$plusargs("close_bound=%d", close_bound))
+      close_bound = 2000;
+    region = 32'h0C00_0000;
+    waiting = region[28:6];
+
+    for (int n = 0; n < 8; n++)
+      write_line(region + n * 64, n % 4);
+    wait_writes();
+    flush();
+
+    // the timeout and low-water mark are off, so only the flush closes the partial line
+    reg_write(REG_EVICT, 0);
+    b = make_burst(1, region + 16, 0, 4, INCR, 1);
+    b.strb[0] = 16'h0FF0;
+    send(b);
+    wait_writes();
+
+    lat_min = 8;
+    lat_max = 24;
+    starve_reading = 1'b1;
+    fork
+      begin
+        int n;
+        n = 0;
+        while (starve_reading) begin
+          if (ar_q.size() < 2) begin
+            read_line(region + 64 * (1 + n % 7), n % 4);
+            n++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    repeat (200) @(posedge clk);
+
+    reads_before = reads_answered;
+    request = model.done_seq;
+    resets = core_resets + cfg_resets;
+    rmw_cmd_cycle.delete(waiting);
+    start = cycle;
+    reg_write(REG_CTRL, {23'd0, 1'b1, 7'd0, model.ecc_check});
+    done = -1;
+    reads_stopped = -1;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        done = cycle;
+      if (starve_reading && cycle - start >= 2 * flush_bound) begin
+        starve_reading = 1'b0;
+        reads_stopped = cycle;
+      end
+    end while (done < 0 && cycle - start < 30000);
+    starve_reading = 1'b0;
+    closed = rmw_cmd_cycle.exists(waiting) ? rmw_cmd_cycle[waiting] : -1;
+    $display("cycle %0d: %0d reads answered after the FLUSH write, reads stopped at %0d cycles, fill of the partial line at %0d cycles, FLUSH_BUSY clear at %0d cycles",
+             cycle, reads_answered - reads_before, reads_stopped < 0 ? -1 : reads_stopped - start,
+             closed < 0 ? -1 : closed - start, done < 0 ? -1 : done - start);
+    if (closed >= 0)
+      $display("FIGURE close_cycles_under_region_reads %0d", closed - start);
+    if (done >= 0)
+      $display("FIGURE flush_cycles_under_region_reads %0d", done - start);
+    if (closed < 0 || closed - start > close_bound)
+      fail($sformatf("the partial line under steady reads was not closed within %0d cycles of the FLUSH write", close_bound));
+    if (done < 0 || done - start > flush_bound)
+      fail($sformatf("FLUSH_BUSY did not clear within %0d cycles of the FLUSH write under steady reads", flush_bound));
+    if (resets == core_resets + cfg_resets)
+      model.flush_done(request);
+
+    wait_reads();
+    lat_min = 4;
+    lat_max = 12;
+    check_dram();
+    for (int n = 0; n < 8; n++)
+      read_line(region + n * 64, n % 4);
+    wait_reads();
+    reg_write(REG_EVICT, 32'h0040_0008);
+    end_checks(1);
+  endtask
+
+  bit hold_reading;
+  bit hold_timing;
+
+  // A partial line waits for its close under a flush while reads of the other seven lines under its
+  // check-byte line keep it pinned. Once no read of that region has reached the scheduler for 32
+  // cycles the reads are held, and single-beat partial writes to the waiting line then stream for
+  // 2,000 cycles beside reads of the held region and of a second region. A write refusal ends the
+  // hold, so every read must finish within read_bound cycles of its send or of the start of the
+  // stream. The 480 of design.json covers the 260-cycle DRAM latency of reads looked up before the
+  // stream, one 64-cycle wait before a new hold can start, and about 150 cycles of queued returns
+  // and read pipeline.
+  task automatic test_hold_writes();
+    int read_bound;
+    bit [31:0] region;
+    bit [31:0] other;
+    bit [22:0] waiting;
+    bit [31:0] status;
+    int unsigned request;
+    int resets;
+    longint start;
+    longint last_region_cmd;
+    longint held;
+    longint streaming;
+    longint reads_before;
+    longint writes_before;
+    longint done;
+    axi_burst b;
+    if (!$value$plusargs("read_bound=%d", read_bound))
+      read_bound = 480;
+    region = 32'h0D00_0000;
+    other = 32'h0D01_0000;
+    waiting = region[28:6];
+
+    for (int n = 0; n < 8; n++) begin
+      write_line(region + n * 64, n % 4);
+      write_line(other + n * 64, n % 4);
+    end
+    wait_writes();
+    flush();
+
+    // the timeout and low-water mark are off, so only the flush closes the partial line
+    reg_write(REG_EVICT, 0);
+    b = make_burst(1, region + 16, 0, 4, INCR, 1);
+    b.strb[0] = 16'h0FF0;
+    send(b);
+    wait_writes();
+
+    // Long DRAM latency keeps the reads that were looked up before the hold outstanding, so the
+    // entry is still open when the hold is seen.
+    lat_min = 200;
+    lat_max = 260;
+    hold_reading = 1'b1;
+    hold_timing = 1'b0;
+    fork
+      begin
+        int n;
+        axi_burst r;
+        n = 0;
+        while (hold_reading) begin
+          if (ar_q.size() < 2) begin
+            if (hold_timing && n % 2)
+              r = make_burst(0, other + 64 * ((n / 2) % 8), 3, 4, INCR, 4 + n % 4);
+            else
+              r = make_burst(0, region + 64 * (1 + (n / 2) % 7), 3, 4, INCR, n % 4);
+            r.sent_cycle = cycle;
+            send(r);
+            n++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    repeat (200) @(posedge clk);
+
+    request = model.done_seq;
+    resets = core_resets + cfg_resets;
+    rmw_cmd_cycle.delete(waiting);
+    start = cycle;
+    reg_write(REG_CTRL, {23'd0, 1'b1, 7'd0, model.ecc_check});
+
+    // hold seen at the scheduler
+    held = -1;
+    while (held < 0 && cycle - start < 3000) begin
+      @(posedge clk);
+      last_region_cmd = 0;
+      for (int n = 1; n < 8; n++)
+        if (last_cmd_cycle.exists(waiting + n) && last_cmd_cycle[waiting + n] > last_region_cmd)
+          last_region_cmd = last_cmd_cycle[waiting + n];
+      if (last_region_cmd > start && cycle - last_region_cmd >= 32)
+        held = cycle;
+    end
+    if (held < 0 || rmw_cmd_cycle.exists(waiting)) begin
+      fail($sformatf("reads of the waiting region were not held with the partial line still open (hold at %0d, fill at %0d)",
+                     held < 0 ? -1 : held - start, rmw_cmd_cycle.exists(waiting) ? rmw_cmd_cycle[waiting] - start : -1));
+      hold_reading = 1'b0;
+      wait_idle();
+      end_checks(1);
+      return;
+    end
+
+    // write stream
+    lat_min = 8;
+    lat_max = 24;
+    longest_read = 0;
+    reads_before = reads_answered;
+    writes_before = writes_answered;
+    hold_timing = 1'b1;
+    streaming = cycle;
+    timed_from = cycle;
+    while (cycle - streaming < 2000) begin
+      if (aw_q.size() < 2) begin
+        axi_burst w;
+        w = make_burst(1, region + 16 * $urandom_range(3), 0, 4, INCR, 8 + $urandom_range(3));
+        w.strb[0] = 16'($urandom_range(1, 16'hFFFE));
+        send(w);
+      end
+      @(posedge clk);
+    end
+    hold_reading = 1'b0;
+    $display("cycle %0d: hold seen %0d cycles after the FLUSH write, %0d writes and %0d reads answered in %0d cycles of writes, longest read %0d cycles",
+             cycle, held - start, writes_answered - writes_before, reads_answered - reads_before,
+             cycle - streaming, longest_read);
+
+    wait_writes();
+    wait_reads();
+    if (longest_read > read_bound)
+      fail($sformatf("a read took %0d cycles, more than %0d, while writes to the waiting line went on",
+                     longest_read, read_bound));
+    hold_timing = 1'b0;
+    timed_from = 0;
+    done = -1;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        done = cycle;
+    end while (done < 0 && cycle - streaming < 30000);
+    if (done < 0)
+      fail("FLUSH_BUSY did not clear after the write stream");
+    else if (resets == core_resets + cfg_resets)
+      model.flush_done(request);
+
+    lat_min = 4;
+    lat_max = 12;
+    check_dram();
+    for (int n = 0; n < 8; n++) begin
+      read_line(region + n * 64, n % 4);
+      read_line(other + n * 64, n % 4);
+    end
+    wait_reads();
+    reg_write(REG_EVICT, 32'h0040_0008);
+    end_checks(1);
+  endtask
+
+  task automatic drain_writes();
+    int waited;
+    wait_writes();
+    waited = 0;
+    while (sch_cmd_valid || sch_wvalid || dram_image.wdata_q.size() > 0) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail("line writes still queued 2,000 cycles after the last B");
+        return;
+      end
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Each of the 32 check-byte lines takes a slot of an empty cache, and a partial line under each
+  // is then closed by the idle timeout alone. The fill of that line must follow its B within
+  // 1.5 x IDLE_TIMEOUT + 3 cycles, plus CLOSE_TO_FILL for the step from the close to the command.
+  localparam int CLOSE_TO_FILL = 8;
+
+  task automatic case_close_every_slot(bit [31:0] base);
+    int timeout;
+    int limit;
+    axi_burst b;
+    timeout = 64;
+    limit = 3 * timeout / 2 + 3 + CLOSE_TO_FILL;
+    flush();
+    core_reset();
+    for (int k = 0; k < 32; k++)
+      for (int n = 0; n < 3; n++)
+        write_line(base + k * 512 + n * 64, k % 4);
+    drain_writes();
+    flush();
+
+    reg_write(REG_EVICT, {16'(timeout), 10'd0, 6'd0});
+    for (int n = 1; n < 3; n++) begin
+      for (int k = 0; k < 32; k++) begin
+        bit [31:0] x;
+        bit [22:0] line;
+        longint answered;
+        x = base + k * 512 + n * 64;
+        line = x[28:6];
+        rmw_cmd_cycle.delete(line);
+        b = make_burst(1, x + 16 * (k % 4), 0, 4, INCR, k % 4);
+        b.strb[0] = 16'h3C3C;
+        send(b);
+        wait_writes();
+        answered = cycle;
+        while (!rmw_cmd_cycle.exists(line) && cycle < answered + 4 * limit)
+          @(posedge clk);
+        if (!rmw_cmd_cycle.exists(line))
+          fail($sformatf("partial line %06h not closed %0d cycles after its B with IDLE_TIMEOUT %0d", line, 4 * limit, timeout));
+        else if (rmw_cmd_cycle[line] - answered > limit)
+          fail($sformatf("partial line %06h closed by IDLE_TIMEOUT %0d had its fill %0d cycles after its B, more than %0d",
+                         line, timeout, rmw_cmd_cycle[line] - answered, limit));
+        else if (rmw_cmd_cycle[line] - answered < timeout - 4)
+          fail($sformatf("partial line %06h closed %0d cycles after its B with IDLE_TIMEOUT %0d", line,
+                         rmw_cmd_cycle[line] - answered, timeout));
+        drain_writes();
+      end
+    end
+    reg_write(REG_EVICT, 32'h0040_0008);
+    flush();
+    check_dram();
+  endtask
+
+  // The cache is filled in slot order with 31 dirty check-byte lines and one clean line, in slot
+  // j. A read that needs a new check-byte line must replace the clean line, so no write-back may
+  // be presented before its fill.
+  task automatic case_victim_every_slot(bit [31:0] base);
+    bit [31:0] fresh;
+    fresh = base + 32 * 512;
+    for (int k = 0; k < 32; k++)
+      write_line(base + k * 512, k % 4);
+    drain_writes();
+    flush();
+    for (int j = 0; j < 32; j++) begin
+      longint writebacks;
+      longint fills;
+      int waited;
+      core_reset();
+      for (int k = 0; k < j; k++)
+        write_line(base + k * 512 + 64, k % 4);
+      drain_writes();
+      read_line(base + j * 512, 1);
+      wait_reads();
+      for (int k = j + 1; k < 32; k++)
+        write_line(base + k * 512 + 64, k % 4);
+      drain_writes();
+
+      writebacks = ecc_writebacks;
+      fills = ecc_fills;
+      read_line(fresh, 2);
+      waited = 0;
+      while (ecc_fills == fills && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (ecc_fills == fills)
+        fail($sformatf("no check-byte fill for a read of a new check-byte line with slot %0d clean", j));
+      else if (ecc_writebacks != writebacks)
+        fail($sformatf("a check-byte line was written back to make room while slot %0d held a clean unpinned line", j));
+      wait_reads();
+      flush();
+    end
+    check_dram();
+  endtask
+
+  task automatic test_ecc_slots();
+    case_close_every_slot(32'h0D00_0000);
+    case_victim_every_slot(32'h0D10_0000);
+    end_checks(1);
+  endtask
+
+  // With 63 lines held the full hit takes the last line and the two-beat read starts from the full
+  // hit's line once it is freed. Its second line then waits for a line that only the held misses
+  // can free, and they are sent only after the two-beat read ends. Every read must still return
+  // once DRAM has answered.
+  task automatic test_read_buffer_full();
+    bit [31:0] base;
+    base = 32'h0250_0000;
+    full_buffer_setup(base, base + 32'h0001_0000, 1);
+    full_buffer_reads(base, base + 32'h0001_0000, wcb_pkg::RB_LINES - 1, 0);
+    wait_reads(3000);
+    reg_write(REG_EVICT, 32'h0040_0008);
+    end_checks(1);
+  endtask
+
   // watchdog
   always @(posedge clk)
     if (cycle >= deadline && !finished)
@@ -2901,6 +3436,10 @@ module pesaro_wcb_tb;
       "reset_cfg":   test_reset_cfg();
       "reset_both":  test_reset_both();
       "random":      test_random();
+      "starve":      test_starve();
+      "hold_writes": test_hold_writes();
+      "ecc_slots":   test_ecc_slots();
+      "read_buffer_full": test_read_buffer_full();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -91,6 +91,7 @@ package wcb_tb_pkg;
     int unsigned ar_nb;
     longint      ar_cycle;
     longint      first_valid_cycle;
+    longint      sent_cycle;
     int          beat;
     bit [22:0]   counted_lines[$];
 
@@ -106,6 +107,7 @@ package wcb_tb_pkg;
       ar_nb = 0;
       ar_cycle = -1;
       first_valid_cycle = -1;
+      sent_cycle = -1;
       beat = 0;
     endfunction
 
