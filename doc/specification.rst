@@ -437,6 +437,11 @@ burst is freed one cycle after its last beat issues, because a beat taken
 straight from a full-hit copy still lands in that line two cycles after its
 issue. A burst is sent from
 its first beat to its RLAST without a beat of another burst in between.
+Because only a burst that is sent can free lines, a burst starts only when
+the free read-buffer lines are at least as many as the lines it has still to
+allocate, and a burst that holds all of its lines always qualifies. The free
+count and the comparison are registered a cycle ahead of the pick, which can
+only make the rule stricter.
 
 RRESP is judged for each 64-bit word that a beat's lanes touch. S5 records
 for each word of the read-buffer line whether it holds an uncorrectable error

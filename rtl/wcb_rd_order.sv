@@ -73,6 +73,13 @@ module wcb_rd_order
   logic [RD_BURSTS-1:0]                 head_ready;
   logic [RD_BURSTS-1:0][RB_IDX_W-1:0]   head_line;
   logic [RD_BURSTS-1:0][RB_IDX_W-1:0]   tail_line;
+  logic [RD_BURSTS-1:0][6:0]            lines_left;
+  logic [RD_BURSTS-1:0]                 room;
+  logic [11:0]                          settle_addr;
+  logic [11:0]                          settle_container;
+  logic [12:0]                          settle_last;
+  logic [6:0]                           settle_span;
+  logic [6:0]                           settle_lines;
 
   // read-buffer lines
   logic [RB_LINES-1:0]                  line_valid;
@@ -83,6 +90,9 @@ module wcb_rd_order
   logic                                 choice_valid;
   logic [RB_IDX_W-1:0]                  choice;
   logic [RB_LINES-1:0]                  next_free;
+  logic [6:0]                           free_lines;
+  logic                                 line_taken;
+  logic                                 line_freed;
 
   // R generator
   logic                                 streaming;
@@ -237,6 +247,67 @@ module wcb_rd_order
     end
   end
 
+  // read-buffer lines that a burst visits
+  assign settle_addr = addr[settle_index];
+  assign settle_container = wrap_mask(len[settle_index], size[settle_index]);
+  assign settle_last = {1'b0, settle_addr & ~size_mask(size[settle_index])} +
+                       (13'(len[settle_index]) << size[settle_index]);
+  assign settle_span = settle_last[12:6] - {1'b0, settle_addr[11:6]} + 7'd1;
+
+  // a WRAP burst that starts inside a line visits that line twice. an INCR burst that crosses
+  // 4 KB can visit 65 lines, and is counted as 64 so that it can still start once it holds them
+  always_comb begin
+    if (burst_resp != RESP_OKAY) begin
+      settle_lines = 7'd0;
+    end else if (kind[settle_index] == BURST_WRAP) begin
+      settle_lines = (settle_container[11:6] == 6'd0) ? 7'd1 :
+                     (7'(settle_container[11:6]) + 7'd1 + 7'(settle_addr[5:0] != 6'd0));
+    end else begin
+      settle_lines = (settle_span > 7'd64) ? 7'd64 : settle_span;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int burst = 0; burst < RD_BURSTS; burst++) begin
+      if (line_alloc & (line_burst == RD_IDX_W'(burst)) & (lines_left[burst] != 7'd0)) begin
+        lines_left[burst] <= lines_left[burst] - 7'd1;
+      end
+    end
+    if (settling) begin
+      lines_left[settle_index] <= settle_lines;
+    end
+  end
+
+  // free lines, counted a cycle late so that neither the commit nor the issue reaches the adder.
+  // the late allocation can make the count one too high, which the strict compare below covers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_taken <= 1'b0;
+      line_freed <= 1'b0;
+      free_lines <= 7'(RB_LINES);
+    end else begin
+      line_taken <= line_alloc;
+      line_freed <= free_passed;
+      free_lines <= free_lines + 7'(line_freed) + 7'(free_held) - 7'(line_taken);
+    end
+  end
+
+  // a burst starts only when the read buffer can hold every line it has yet to visit, because
+  // once it sends a beat no other burst can free a line for it. the compare is registered to
+  // keep it off the pick, and it only grows stale in the safe direction
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= '0;
+    end else begin
+      for (int burst = 0; burst < RD_BURSTS; burst++) begin
+        room[burst] <= (free_lines > lines_left[burst]) | (lines_left[burst] == 7'd0);
+      end
+      if (settling) begin
+        room[settle_index] <= (burst_resp != RESP_OKAY);
+      end
+    end
+  end
+
   // read-buffer line allocation, the current choice masked out as in the tag CAM
   assign next_free = ~line_valid & ~(choice_valid ? (RB_LINES'(1) << choice) : '0);
   assign line_available = choice_valid;
@@ -295,12 +366,14 @@ module wcb_rd_order
     end
   end
 
-  // a burst may start when it is the oldest of its ID and its first beat is in the buffer,
-  // or is being copied there now, which the landing stage takes straight from the write buffer
+  // a burst may start when it is the oldest of its ID, the read buffer has room for the rest of
+  // its lines, and its first beat is in the buffer or is being copied there now, which the
+  // landing stage takes straight from the write buffer
   always_comb begin
     for (int burst = 0; burst < RD_BURSTS; burst++) begin
       head_bypass[burst] = copy_issue & head_known[burst] & (copy_issue_row == {head_line[burst], addr[burst][5:4]});
-      eligible[burst] = valid[burst] & (waits[burst] == 4'd0) & (head_ready[burst] | head_bypass[burst]) &
+      eligible[burst] = valid[burst] & room[burst] & (waits[burst] == 4'd0) &
+                        (head_ready[burst] | head_bypass[burst]) &
                         ~(finished & (finished_burst == RD_IDX_W'(burst))) &
                         ~(settling & (settle_index == RD_IDX_W'(burst)));
     end
@@ -468,5 +541,13 @@ module wcb_rd_order
   assign axi_rid = r_queue[0][ID_W-1:0];
   assign axi_rresp = r_flags[0][2:1];
   assign axi_rlast = r_flags[0][0];
+
+  // the line count of a burst matches its visits, and the free count the line records
+  burst_lines_short: assert property (@(posedge clk) disable iff (!rst_n)
+    !(line_alloc & (lines_left[line_burst] == 7'd0)));
+  burst_lines_over: assert property (@(posedge clk) disable iff (!rst_n)
+    !(finished & (lines_left[finished_burst] != 7'd0)));
+  free_lines_count: assert property (@(posedge clk) disable iff (!rst_n)
+    free_lines == 7'($countones(~line_valid)) + 7'(line_taken) - 7'(line_freed));
 
 endmodule
