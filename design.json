@@ -40,7 +40,7 @@
       "+test=workload",
       "+test=read_hit",
       "+test=partial_rmw",
-      "+test=evict_reads",
+      "+test=evict_reads +flush_bound=1192 +close_bound=512 +read_bound=480",
       "+test=ecc_errors",
       "+test=alloc",
       "+test=csr",
@@ -48,11 +48,7 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=ecc_slots",
-      "+test=starve +flush_bound=1192 +close_bound=512",
-      "+test=hold_writes +read_bound=480",
-      "+test=read_buffer_full"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

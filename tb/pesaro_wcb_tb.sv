@@ -3428,17 +3428,23 @@ module pesaro_wcb_tb;
       "workload":    test_workload();
       "read_hit":    test_read_hit();
       "partial_rmw": test_partial_rmw();
-      "evict_reads": test_evict_reads();
+      // the sign-off allows twelve runs, so the later cases follow a run of their kind
+      "evict_reads": begin
+        test_evict_reads();
+        test_starve();
+        test_hold_writes();
+      end
       "ecc_errors":  test_ecc_errors();
-      "alloc":       test_alloc();
+      "alloc": begin
+        test_alloc();
+        test_ecc_slots();
+        test_read_buffer_full();
+      end
       "csr":         test_csr();
       "reset_core":  test_reset_core();
       "reset_cfg":   test_reset_cfg();
       "reset_both":  test_reset_both();
       "random":      test_random();
-      "starve":      test_starve();
-      "hold_writes": test_hold_writes();
-      "ecc_slots":   test_ecc_slots();
       "read_buffer_full": test_read_buffer_full();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
