@@ -179,6 +179,112 @@ runs named below all pass on the RTL and bench of commit 139de80.
      - The two ports' rows are compared and one side is held a cycle.
      - bench run test=alloc (the testbench's SRAM model flags the case)
 
+Closure review
+==============
+
+A reading of the signed-off block of run r11 found the faults below, and
+the cases written for them found more. Each row gives the case that showed
+it. Rows CR-3 to CR-5 change the
+architecture, and the hold of CR-3 was read against the requirements and
+the plan by a reviewer who had no part in it, whose findings are rows CR-4
+and CR-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The locked read-latency goal named a figure that the bench does not
+       print, so run r11 judged no bound on the full-hit latency.
+     - moderate
+     - The limits name ``bench_read_hit_latency_cycles``, and the die area
+       frozen at RTL freeze is a goal too.
+     - goals check of runs r12 and r13 (both goals listed as judged)
+   * - CR-2
+     - Scan shift of the routed netlist of run r11 enabled the SRAMs while
+       patterns passed through the flops in front of their chip selects: 52
+       same-row reads and writes in the memory models. The check counted
+       them and passed.
+     - moderate
+     - Every chip select is held inactive while ``scan_en`` is asserted, and
+       a collision report now fails the scan shift check.
+     - scan shift check (fails on the netlist of run r11, passes in run r13)
+   * - CR-3
+     - Steady reads over one 512-byte region kept a read pin on its ECC line,
+       so the close of an open entry in that region waited 4,057 cycles and
+       came only when the reads stopped. After a hold was added, the flush
+       still waited, because returning reads took the ECC store's read port
+       in every cycle and the write-back register never loaded.
+     - serious
+     - A close refused only by reads for 64 cycles holds new reads of its
+       ECC line before their lookup. No new data read command is presented
+       while a write-back register loads. The bounds are in the interface
+       (Closes under read traffic).
+     - starve case of bench run test=evict_reads (close 121 cycles and
+       flush 256, failing at 4,057 and 4,080 before), close model runs
+       close_flush and close_low_water with their counterexample runs
+   * - CR-4
+     - With the hold of CR-3, a master that streams writes to the waiting
+       entry's own line kept reads of that ECC line, and every read behind
+       them, held for as long as the writes went on (a unit simulation held
+       reads for 1,933 of 2,000 cycles).
+     - serious
+     - The hold ends when a write of the entry's line refuses the close.
+     - hold-under-writes case of bench run test=evict_reads (a read waited
+       2,084 cycles with the fault put back, at most 250 without)
+   * - CR-5
+     - A full hit of a held ECC line waits for the hold, beyond the 6-cycle
+       full-hit bound.
+     - moderate
+     - Counted as contention in the interface (Full-hit latency), as the
+       requirements allow.
+     - none beyond the bound's wording
+   * - CR-6
+     - Four mutants survived run r11. Mutants 7 and 28 keep one ECC slot
+       pinned and slow its closes or its replacement without breaking data.
+     - moderate
+     - Mutants 24 and 27 change only timing that the interface leaves free,
+       which it now says.
+     - ECC slot case of bench run test=alloc, which fails on mutants 7 and
+       28
+   * - CR-7
+     - The flow read its constraints before the parasitics, so the port
+       budgets' reference register came from an unloaded tree, 75 ps late.
+       The flow's hold figure was 65 ps above the sign-off's on the layout of
+       run r11.
+     - moderate
+     - Constraints are read after the parasitics, each corner is extracted
+       on its own, and shift hold is reported.
+     - trial t1 (flow 0.093 ns, sign-off 0.096 ns at ff)
+   * - CR-8
+     - ``make signoff`` recorded its own figures, so the record check never
+       compared a run with the committed ones.
+     - minor
+     - A separate ``make record`` target renews the figures.
+     - record check of run r13
+   * - CR-9
+     - The IR check fed the grid every 50 um for each net, denser than a
+       chip's upper grid, so the 0.12% drop asked more of the chip than it
+       needs.
+     - minor
+     - Feed points every 200 um for each net, stated in the integration
+       notes as the block's requirement on the chip.
+     - ir check of runs r12 and r13
+   * - CR-10
+     - Two reads with RREADY high can stop for good: a burst that has sent
+       its first beat waits at R2 for a read-buffer line while every other
+       line belongs to a burst that cannot start until it ends.
+     - serious
+     - A burst starts only when the read buffer can hold every line it has
+       yet to visit (specification, Read pipeline).
+     - read-buffer-full case of bench run test=alloc (failed on the RTL of
+       run r11, passes since)
+
 Open risks
 ==========
 
@@ -194,27 +300,51 @@ r07.
 Known weaknesses
 ================
 
-These were found by reasoning or by probing the testbench. None has a
-failing case on the design as it stands.
+These were found by reasoning, by probing the testbench or by the
+independent reading of the closure changes. None has a failing case on the
+design as it stands.
 
-- No entry is closed while its ECC line has a read pin. Steady reads over
-  one 512-byte region can therefore hold back closes, the low-water rule and
-  a flush. Starvation is not model-checked.
+- The hold of CR-3 tracks one entry at a time. Under the low-water rule an
+  entry whose eligibility comes and goes can take the tracking back at each
+  of its attempts, so another entry held back by reads is never tracked
+  (close model run close_flicker, a listed miss). In a flush and for full
+  entries eligibility cannot drop, and the bounds hold.
+- The flush bound in the interface covers one open entry held back by reads
+  and one dirty ECC line. With several dirty ECC lines the loads follow one
+  another, each waiting for the reads accepted before it, and no bound is
+  stated. Its fixed terms are pipeline budgets checked by simulation only.
+- While an ECC write-back register loads, no new data read command is
+  presented, also outside a flush. The effect on read latency under mixed
+  traffic was not measured.
+- The close model leaves out writes, ECC fills and the hazard table, so the
+  end of the hold on a write refusal (CR-4) is checked by the bench alone.
 - A read held at R2 behind an older partial hit of its ID holds the reads of
   every ID behind it.
-- Four mutants survive because they change only timing that the interface
-  does not bound: the read pins of one ECC slot, one burst-table compare, a
-  zero-strobe beat waiting for the merge, and one ECC slot taken as always
-  pinned.
+- Mutants 24 (one burst-table compare) and 27 (a zero-strobe beat waiting
+  for the merge) survive, because they change only timing that the
+  interface leaves free.
 - Two directed sweeps of the bench (read-buffer line reuse after a full-hit
-  copy, and release of an entry while a copy is in flight) did not catch
-  their faults once the RTL's assertions for them were removed. The faults
-  are caught today by those assertions alone.
+  copy, and release of an entry while a copy is in flight) still do not
+  catch their faults once the RTL's assertions for them are removed, after
+  stronger stimulus (a nearly full read buffer, returns held back and let go
+  around the copy). Probes showed that the stimulus does not reach either
+  fault's window, and the faults are caught by the assertions alone.
+- The read-buffer rule of CR-10 is not exercised with a WRAP burst that
+  spans more than one line or an INCR burst that crosses 4 KB; its line
+  count for those rests on reasoning and on an assertion.
+- The size table by unit places the cells at unit borders by their wiring,
+  since synthesis keeps unit names on registers only. A synthesis that kept
+  every module boundary put 10% of the cells in another unit.
+- Area that serves no function, found by a synthesis with free registers
+  (1,482 cells and 9,048 um2 less): two flops of ``u_csr`` that are always
+  0 (40 um2) and six flops of ``u_rd_order`` equal to another register
+  (120 um2) are kept only by the register policy. The four copies of the
+  tag-lookup lines in ``u_merge`` and ``u_axi_rd`` (138 flops, about 2,900
+  um2) are the specification's fix of the lookup loop, and whether timing
+  still needs them was not checked.
 - The proof of the synthesized netlist against the RTL with free registers
   has not reached a verdict. CI proves the placed netlist register by
   register instead.
-- The SRAMs are not held during scan shift, so their models report same-row
-  reads and writes while a pattern shifts.
 - The flow's antenna check and the sign-off's disagree on nets into a met4
   macro pin, where the sign-off credits no diode or driver diffusion. The
   flow cannot see such a miss, and the SRAM input buffers avoid it only by
@@ -222,9 +352,11 @@ failing case on the design as it stands.
 - The ECO stage routes again every net that a router marker names. On the
   layout of run r09, with 174 markers at SRAM pins, that cleared the one
   short but made another, so the stage is proven only on layouts with few
-  markers.
-- Hold slack at sign-off is 0.035 ns at the fast corner in run r11, with
-  the flow's hold margin of 0.1 ns at the router's extraction.
+  markers. It repairs hold in the functional mode only.
+- For an output delay with a reference pin, the router's timer takes the
+  reference register's late arrival for hold where the sign-off takes the
+  early one, so the flow reads about 110 ps of hold pessimism on 33 shift
+  outputs of ``cfg_*``. Setup at the slow corner reads 127 ps pessimistic in
+  the flow, unexplained.
 - The sign-off's check of the final netlist against the RTL is not a full
-  proof: in run r11, 112 of 42,276 compare points (check bytes in the ECC
-  cache's queue) rest on 20,000 random cycles.
+  proof: some compare points rest on random cycles (run r13).
