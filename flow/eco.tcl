@@ -65,6 +65,9 @@ proc constrain_tree {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  if {[info exists ::env(ECO_MAX_SLEW)]} {
+    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+  }
 }
 
 set extracted {}
@@ -188,7 +191,7 @@ source $flow/padding.tcl
 # each repair runs only for a miss, since the earlier stages already keep their margins
 if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  repair_design -slew_margin 0 -cap_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 if {[dict get $before setup] < 0} {

@@ -57,6 +57,9 @@ export ROUTE_ADJUST_MET4 = 0
 export ANTENNA_MARGIN = 30
 export ANTENNA_ROUNDS = 3
 export ROUTE_ITERATIONS = 64
+# the ECO stage judges and repairs slew against this limit in place of the constraints' 0.75 ns, because
+# the router's extraction read 0.684 ns at a pin where the sign-off read 0.7505 ns (run r12)
+export ECO_MAX_SLEW = 0.675
 # via resistances for extraction, in ohms per cut, as the sign-off sets them
 export CUT_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
