@@ -39,7 +39,8 @@ export CLOCK_TAP_ROUNDS = 3
 export CLOCK_TAP_SLEW = 0.4
 export CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SIZE = 20
-export CLOCK_LEAF_SPAN = 400
+# a gated leaf of 18 registers over 331 x 49 um reached 150.6 ps of clock slew at the typical corner (run r12)
+export CLOCK_LEAF_SPAN = 300
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_GATE_GROUP = 8
 export CLOCK_MUX = u_cfg_clock.u_cell
