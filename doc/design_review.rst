@@ -320,9 +320,9 @@ design as it stands.
   end of the hold on a write refusal (CR-4) is checked by the bench alone.
 - A read held at R2 behind an older partial hit of its ID holds the reads of
   every ID behind it.
-- Mutants 24 (one burst-table compare) and 27 (a zero-strobe beat waiting
-  for the merge) survive, because they change only timing that the
-  interface leaves free.
+- Mutants 24 and 27 of run r11 (25 and 28 of run r13: one burst-table
+  compare and a zero-strobe beat waiting for the merge) survive, because
+  they change only timing that the interface leaves free.
 - Two directed sweeps of the bench (read-buffer line reuse after a full-hit
   copy, and release of an entry while a copy is in flight) still do not
   catch their faults once the RTL's assertions for them are removed, after
@@ -359,4 +359,12 @@ design as it stands.
   outputs of ``cfg_*``. Setup at the slow corner reads 127 ps pessimistic in
   the flow, unexplained.
 - The sign-off's check of the final netlist against the RTL is not a full
-  proof: some compare points rest on random cycles (run r13).
+  proof: in run r13, 103 of 42,789 compare points (check bytes in the ECC
+  cache's queue) rest on 20,000 random cycles.
+- Mutants 2, 25, 28, 98, 100 and 104 survive run r13 (the bars are met).
+  Mutants 98 and 104 change the line count of the read-buffer rule of CR-10,
+  so that a burst is held longer or the rule never holds it, and mutants 2
+  and 100 change which entry the low-water rule or the drain takes. No test
+  was written for them yet.
+- Hold slack at sign-off is 0.075 ns (shift, ff) in run r13, on input ports
+  whose budgets count from a register near the mean clock arrival.

@@ -19,3 +19,7 @@ r10,RTL of 83abf41 (65255 cells),trial x5 routed (pin access, side diodes, tap t
 r10,RTL of 83abf41 (65255 cells),whole sign-off pd_full3 from a clean checkout,0,0,0.335 sign-off,0.031 sign-off,0 edges,0 router / 0 drc,873298,r10_pin_access.rst
 r10,RTL of 83abf41 (65255 cells),trial x7 routed (input buffers),0,0,0.204 router,0.062 router,0 edges,0 router,,r10_pin_access.rst
 r11,RTL of 83abf41 (65245 cells),whole sign-off pd_full4 from a clean checkout (SIGNOFF PASS),0,0,0.331 sign-off,0.035 sign-off,0 edges,0 router / 0 drc,873657,r11_signed_off.rst
+r12,RTL of 83abf41 (65255 cells),trial t1 routed (constraints after parasitics; per-corner extraction),0,0,0.402 sign-off,0.096 sign-off,0 edges,,,r12_closure.rst
+r12,RTL of b8efcc7 (65486 cells),working tree routed (SRAMs quiet in shift; read and load holds),0,0,0.357 router,0.068 router,0 edges,,,r12_closure.rst
+r12,RTL of dc3bdf0 (66749 cells),working tree routed; make record (slew fixed by ECO; leaves split past 300 um),0,0,0.389 sign-off,0.075 sign-off,0 edges,,899513,r12_closure.rst
+r13,RTL of dc3bdf0 (66749 cells),whole sign-off from a clean checkout of 2507bf3 (SIGNOFF PASS); release run; hand-off,0,0,0.389 sign-off,0.075 sign-off,0 edges,0 router / 0 drc,899513,r13_release.rst

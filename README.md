@@ -14,97 +14,124 @@ sky130 SRAM macros.
 
 ![Routed layout](doc/images/pesaro_wcb_routed.png)
 
-The picture shows the routed block of run r11 (3,222.76 x 2,023.68 um die):
-the write buffer's data and byte-enable macros in the north row, mirrored;
-the read buffer and the ECC store in the south row; the logic and its wiring
-in the channel; the empty northeast keep-out. It is drawn by
-`scripts/layout_image.tcl` from the routed DEF, without the supply wires and
-reserved-track blockages.
+The picture shows the routed block of run r13 (3,222.76 x 2,023.68 um die):
+the write buffer's data and byte-enable macros in the north row; the read
+buffer and the ECC store in the south row; the logic and its wiring in the
+channel; the empty northeast keep-out. Each macro is labelled with its
+wrapper's instance. It is drawn by `scripts/layout_image.tcl` from the routed
+DEF, without the supply wires and reserved-track blockages.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-`a74fd50` built the layout from synthesis to GDS and ended in SIGNOFF PASS
-(29 checks passed, run r11), and the project's own checks passed on the same
-layout. All figures below come from that run unless the table says
-otherwise. The one open item is the cell count against the requirements'
-estimate.
+**Status: signed off, release 1.0.** `make signoff` from a clean checkout of
+commit `2507bf3` rebuilt the layout from synthesis to GDS and ended in
+SIGNOFF PASS (30 checks passed, run r13), `signoff run
+signoff/pesaro_wcb.toml --release` passed on the same build, the project's
+own checks passed, and `make handoff` wrote every hand-off view. Nothing is
+open in `signoff/pending`. Later commits change documents only.**
 
-## RTL freeze and outline
+## Release
 
-The RTL is frozen at commit `83abf41`, the last commit that changed `rtl/`.
-From here on an RTL change needs a reason from a report, a review finding or
-a failing test. The outline, derived in the specification (Floorplan,
-Outline) from the first synthesis and a 44% starting utilization over every
-instance including the macros, is fixed with it:
+Release 1.0 is commit `2507bf3` (tag `v1.0`), with the RTL of commit
+`dc3bdf0`. Its views are built by `make handoff` into
+`build/pesaro_wcb/handoff/`: the GDS that the sign-off judged, the abstract
+LEF, Liberty models at ss_100C_1v60 and ff_n40C_1v95, the final netlist with
+and without supply pins, SPEF at both corners, self-contained SDC for `func`
+and `shift`, the rule audit and the clock report, each read back once
+(integration notes, Hand-off views). The integration notes give the pin
+table, clock insertion, resets, scan chains, supplies and the met5 pitch that
+the IR sign-off assumes, the reserved tracks, the keep-out and every timing
+exception, from run r13.
+
+## RTL and outline
+
+The RTL was frozen at commit `83abf41` with the outline below. A closure
+review of the signed-off block (rows CR-1 to CR-10 of the review table) then
+changed it for four findings, each in a commit of its own: the SRAM chip
+selects are held off in scan shift (`b8efcc7`), a close kept waiting by reads
+holds new reads of its ECC line and an ECC write-back load holds new read
+commands (`b8efcc7`), that hold ends when a write refuses the close
+(`17a8ee0`), and a read burst starts only when the read buffer can hold the
+rest of its lines (`dc3bdf0`). The outline did not change, and the sign-off
+judges the die area as a goal.
 
 | Item | Value |
 |---|---|
 | Die | 3,222.76 x 2,023.68 um (6.522 mm2), aspect ratio 1.593 |
 | Core | 3,202.52 x 2,001.92 um (6.411 mm2), 6,962 sites by 736 rows |
-| Starting utilization | 44.0% planned, 43.4% measured after global placement |
+| Starting utilization | 44.0% planned, 43.6% measured after global placement |
 | Keep-out | 150 x 150 um at the northeast corner |
+
+The requirements estimate about 37,000 cells. Synthesis gives 66,749 cells
+(including ten macros) at `WB_LINES` 40, and most of the difference sits in
+four units, of which only the tag CAM grows with `WB_LINES`: the read-order
+records, the ECC cache with its two 512-bit line registers, the 64 read
+contexts and the tag CAM (specification, Sizes and margins, Cells by unit).
 
 ## Targets and results
 
+All figures are from run r13 (`make signoff` from a clean checkout of `2507bf3`) unless the row says otherwise.
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Write throughput, full lines | at least 888 data beats per 1,000 cycles | 888 | bench run test=workload |
-| Full-hit read latency | at most 6 cycles from AR | 6 | bench run test=read_hit |
-| Bench runs | all pass | 12 of 12 pass on the RTL, gate-level runs pass | sign-off bench and gatesim checks |
-| Coverage | 90% of lines and of branches | 99.8% and 99.4% | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | sign-off mutants check |
-| Cells | about 37,000 (estimate) | 65,245 at `WB_LINES` = 40 (13,778 registers) | sign-off size check, open |
-| Starting utilization | 44% | 43.4% of a 3,202.52 x 2,001.92 um core | floorplan target check |
-| Setup, slow corner | 0 or better | +0.331 ns (func, ss_100C_1v60) | sign-off timing |
-| Hold, every mode and corner | 0 or better | +0.035 ns (shift, ff_n40C_1v95) | sign-off timing |
-| Clock insertion, skew (both modes) | at most 3.5 ns, at most 0.6 ns | 3.20 ns, 0.44 ns at ss; 1.24 ns, 0.24 ns at ff | clock report |
-| Clock pin slew, typical corner | at most 150 ps | 141 ps | sign-off clocks check |
-| Global routing overflow | 0 | 0 edges | route stage |
+| Write throughput, full lines | at least 888 data beats per 1,000 cycles | 888 | bench run test=workload, goal |
+| Full-hit read latency | at most 6 cycles from AR | 6 | bench run test=read_hit, goal |
+| Die area frozen at RTL freeze | 6,521,000 to 6,522,700 um2 | 6,521,835 um2 | goal |
+| Close and flush under steady region reads | within 512 and 1,192 cycles (interface, Closes under read traffic) | 118 and 248 | bench run test=evict_reads |
+| Bench runs | all pass, twelve at most | 12 of 12 pass on the RTL and on both netlists | sign-off bench and gatesim checks |
+| Coverage | 90% of lines and of branches | 99.8% and 99.2% | sign-off coverage check |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | sign-off mutants check |
+| Cells | ceiling of the size check from the limits | 66,749 (13,949 registers) | sign-off size check |
+| Starting utilization | 44% | 43.6% of a 3,202.52 x 2,001.92 um core | floorplan target check |
+| Setup, slow corner | 0 or better | +0.389 ns (func, ss_100C_1v60) | sign-off timing |
+| Hold, every mode and corner | 0 or better | +0.075 ns (shift, ff_n40C_1v95) | sign-off timing |
+| Clock insertion, skew | at most 3.5 ns, at most 0.6 ns | 3.14 ns, 0.47 ns (func) and 0.58 ns (shift) at ss; 1.22 ns, 0.31 ns at ff | clock report |
+| Clock pin slew, typical corner | at most 150 ps | 132 ps | sign-off clocks check |
 | Router markers, DRC, antennas | 0 | 0, clean, 0 | sign-off routing, drc and antenna checks |
-| Static IR drop | 3% per rail at 8 mW per macro | 0.12% | sign-off ir check |
+| Static IR drop | 3% per rail at 8 mW per macro, fed every 200 um a net | 0.49% (8.8 mV) | sign-off ir check |
 | LVS | clean | clean | sign-off lvs check |
+| Power at the workload's activity | reported | 194.1 mW (110.2 mW in the macros) | sign-off power check |
 | Routed-database rule audit | every rule clean | 0 in every rule | rule audit |
-| Scan shift and four-state check after reset | pass | pass on the final netlist, 8 chains | project checks |
-| Equivalence, netlists to RTL | proven | pass, with scan_en and test_mode at 0; the RTL check rests 112 of 42,276 compare points on 20,000 random cycles | sign-off equiv and rtl checks; CI proves the placed netlist register by register |
+| Scan shift and four-state check after reset | pass, no memory row collision | pass on the final netlist, 8 chains, no collision | project checks |
+| Equivalence, netlists to RTL | proven | pass with scan_en and test_mode at 0; the RTL check rests 103 of 42,789 compare points on 20,000 random cycles | sign-off equiv and rtl checks |
+| Record | within 2% of `runs/signoff.csv` | 19 of 19 items | sign-off record check |
 
 SRAM-dependent timing rests on the macros' typical-only Liberty with a 10%
-derate and is an estimate. The sign-off figures of run r11 are recorded in
-`runs/signoff.csv`, which `make signoff` writes through the sign-off's
-`--record` option.
+derate and is an estimate. `runs/signoff.csv` holds the recorded figures,
+renewed by `make record` from the layout of commit `dc3bdf0` in run r12; `make signoff`
+does not write it, so its record check compares each run with them.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification, interface, integration notes and review table (`doc/`).
-- Protocol models of the line protocol and the pipelines (`make model`,
-  outside CI), which found three faults in the plan and drove the rules of
-  the specification (`doc/model_checking.rst`).
+- Specification, interface, integration notes and review table (`doc/`),
+  with the closure review's rows CR-1 to CR-10, each fixed and covered.
+- Protocol models (`make model`, outside CI), now with the close model and
+  its counterexample runs (`doc/model_checking.rst`).
 - Full-size RTL with all ten macros, 40 write-buffer entries, 16 hazard
-  entries, 32 ECC lines and a 64-line read buffer, frozen at `83abf41`.
-- The self-checking testbench with twelve runs, written from the
-  specification, all passing, with coverage and mutants over their bars.
-- Constraints for modes `func` and `shift`, synthesis, scan flop swap,
-  floorplan, power grid, placement with SRAM input buffers, scan stitching
-  into eight chains, the clock trunk with tap twins, routing with SRAM pin
-  access inside the macros, antenna repair, the ECO stage and the GDS merge.
-- The whole sign-off from a clean checkout, SIGNOFF PASS (run r11).
+  entries, 32 ECC lines and a 64-line read buffer; SRAMs quiet in scan
+  shift; closes and flushes bounded under steady reads; no read-path
+  deadlock with a full read buffer.
+- The testbench, written from the specification, twelve runs with the new
+  cases for the closure review, all passing, coverage and mutants over their
+  bars; mutants 7 and 28 of run r11 are caught.
+- Constraints, synthesis, scan, floorplan, power grid, placement, clock
+  trunk, routing, the ECO stage (now repairing slew against a tighter limit)
+  and the GDS merge; the flow's hold figure at ff within 3 ps of the
+  sign-off's (run r12).
+- The whole sign-off from a clean checkout, SIGNOFF PASS, and the release
+  run (run r13); `make record` apart from `make signoff`.
+- The hand-off views and their read-back (`make handoff`).
 - CI: sign-off of lock, design, bench, coverage and mutants; the flow
   through global placement with its checks; equivalence of the placed
-  netlist with the RTL; the early sign-off on the placed DEF; the floorplan
-  and scan target check.
-- The project's own checks, each seen to fail on a bad input: scan shift
-  through every chain, the four-state check after reset, the clock report,
-  the routed-database rule audit and the ECO stage's input checks.
+  netlist; the early sign-off; the floorplan and scan target check.
 
-Open (in `signoff/pending` as a project row):
-
-- The block has about 1.76 times the 37,000 cells that the requirements
-  estimate (Size). The locked sign-off limits plan 74,000 cells, so the
-  size check passes against them while the estimate is missed.
-
-Known weaknesses are listed in the review table (`doc/design_review.rst`),
-among them a hold slack of 0.035 ns at the fast corner and an antenna check
-in the flow that is more lenient than the sign-off's on nets into macro pins.
+Open: nothing in `signoff/pending`. The requirements estimate about 37,000
+cells and the block has 66,749, which the Sizes section of the
+specification explains unit by unit. Known weaknesses are listed in the
+review table (`doc/design_review.rst`), among them the low-water case of the
+close hold (a listed miss of the close model), two directed sweeps that
+catch their faults only through the RTL's assertions, mutants 2, 25, 28, 98,
+100 and 104, and 1,482 cells that a synthesis with free registers saves.
 
 ## Using the repository
 
@@ -120,15 +147,18 @@ The test command is `bash .ci/run`, which runs `make ci`. Other targets:
 | `make eco` | the ECO stage on the routed database, into `build/pesaro_wcb/eco/` |
 | `make ci-flow` | the CI flow through global placement, which stops at any unexpected message |
 | `make check` | sign-off of lock, design and bench |
-| `make signoff` | the whole flow to GDS from a clean build, the whole sign-off and the project's own checks (about 35 minutes at 8 threads) |
+| `make signoff` | the whole flow to GDS from a clean build, the whole sign-off and the project's own checks (about 55 minutes at 8 threads) |
+| `make record` | renews `runs/signoff.csv` from the built layout (`ONLY=` for some groups) |
+| `make handoff` | the hand-off views of the built layout and their read-back, in `build/pesaro_wcb/handoff/` |
 | `make scan-shift NETLIST=...` | scan shift through every chain of a netlist |
 | `make xcheck NETLIST=...` | four-state check that no control output is unknown after reset |
 
-The tools and which step each runs are listed in `tools/README.rst`. The
-project needs the machine's `signoff` command, which is its sign-off; only
-SIGNOFF PASS counts as signed off. It also uses the sky130 PDK in
-`$PDK_ROOT`, the OpenROAD flow platform in `$FLOW_HOME`, Verilator and
-KLayout.
+The hand-off views, how each is written and what the chip must provide are
+in the integration notes (`doc/integration.rst`); the tools and the step that
+each runs are listed in `tools/README.rst`. The project needs the machine's
+`signoff` command, which is its sign-off; only SIGNOFF PASS counts as signed
+off. It also uses the sky130 PDK in `$PDK_ROOT`, the OpenROAD flow platform
+in `$FLOW_HOME`, Verilator and KLayout.
 
 ## Layout of the repository
 
@@ -138,9 +168,9 @@ KLayout.
 | `tb/` | testbench, reference model, SRAM models, scan shift and reset checks |
 | `model/` | protocol models |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | floorplan, power grid, placement, clock tree and routing scripts and their settings |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts and their settings |
 | `tools/` | synthesis script and make targets that name the tools |
-| `scripts/` | CI steps, floorplan target check, clock report, rule audit, scan chain trace, GDS merge, supply feed points, layout picture |
+| `scripts/` | CI steps, floorplan check, clock report, rule audit, scan chain trace, GDS merge, supply feed points, layout picture, hand-off views, pin table, unit sizes, worst paths |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, model checking |
 | `runs/` | table of runs and a record of each run that decided something |
