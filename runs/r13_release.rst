@@ -118,7 +118,13 @@ both modes at both corners). The read-back loaded the LEF and each model into Op
 one-instance wrapper and the GDS into KLayout. Its table differs from the block's own timing only by
 the constraints' uncertainty and derates, which the models leave out (integration notes, Read-back).
 
-The release run is recorded below once it ends.
+``signoff run signoff/pesaro_wcb.toml --release`` on the same build, with ``signoff/pending`` empty,
+took 46 minutes and ended in the same verdict::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pesaro_wcb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Commit ``2507bf3`` is release 1.0 (tag ``v1.0``).
 
 Open and unchecked
 ------------------
