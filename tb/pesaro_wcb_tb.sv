@@ -531,6 +531,7 @@ module pesaro_wcb_tb;
   longint     ecc_fills;
   bit         hold_return;
   longint     data_return_release;
+  longint     rmw_return_release;
   longint     data_read_cmds;
   bit [22:0]  held_line;
   longint     ecc_writeback_cycle[bit [22:0]];
@@ -572,6 +573,7 @@ module pesaro_wcb_tb;
     hold_return = 1'b0;
     held_line = '0;
     data_return_release = 0;
+    rmw_return_release = 0;
     data_read_cmds = 0;
     returns_ended = 0;
     return_end_cycle = 0;
@@ -711,10 +713,14 @@ module pesaro_wcb_tb;
           break;
         end
 
-    // data reads wait for their release cycle, fills and read-modify-write reads do not
+    // data reads and read-modify-write fills wait for their release cycles, check-byte fills never
     if (cycle < data_return_release)
       for (int i = candidates.size() - 1; i >= 0; i--)
         if (candidates[i].tag < 64)
+          candidates.delete(i);
+    if (cycle < rmw_return_release)
+      for (int i = candidates.size() - 1; i >= 0; i--)
+        if (candidates[i].tag >= 64 && candidates[i].tag < 80)
           candidates.delete(i);
 
     // read return, four beats back to back
@@ -1152,6 +1158,17 @@ module pesaro_wcb_tb;
         return;
       end
     end
+  endtask
+
+  // as wait_reads, for a case that reports its own failure
+  task automatic wait_reads_within(int limit, output bit done);
+    int n;
+    n = 0;
+    while (!reads_idle() && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    done = reads_idle();
   endtask
 
   task automatic wait_idle(int limit = 30000);
@@ -3403,6 +3420,361 @@ module pesaro_wcb_tb;
     end_checks(1);
   endtask
 
+  // Below the low-water mark a line idle two ticks closes ahead of seven lines idle one tick.
+  // Fifteen full lines closed while the scheduler takes no command leave room in the hazard
+  // table for one more close, so only the first choice is seen. The free-entry choice moves on
+  // every cycle from the core reset, so starting the writes one cycle later each round moves
+  // every line one entry on, and the waiting line sits in each of the 40 entries once.
+  task automatic case_low_water_every_entry(bit [31:0] base);
+    bit [31:0] young;
+    bit [31:0] x;
+    int low_water;
+    axi_burst b;
+    young = base + 32'h1000;
+    x = young + 7 * 64;
+    low_water = wcb_pkg::WB_LINES - 15 - 8 + 1;
+    reg_write(REG_EVICT, 0);
+    for (int shift = 0; shift < wcb_pkg::WB_LINES; shift++) begin
+      int first;
+      bit found;
+      string closed;
+      wait_idle();
+      flush();
+      core_reset();
+      repeat (8 + shift) @(posedge clk);
+
+      cmd_hold = 1'b1;
+      for (int n = 0; n < 15; n++)
+        write_line(base + n * 64, n % 4);
+      for (int n = 0; n < 8; n++) begin
+        b = make_burst(1, young + n * 64, 0, 4, INCR, n % 4);
+        b.strb[0] = 16'h00FF;
+        send(b);
+      end
+      wait_writes();
+      repeat (60) @(posedge clk);
+
+      // x idle two ticks, the others one
+      idle_window(64);
+      for (int n = 0; n < 7; n++) begin
+        b = make_burst(1, young + n * 64, 0, 4, INCR, n % 4);
+        b.strb[0] = 16'h0F00;
+        send(b);
+      end
+      wait_writes();
+      idle_window(64);
+
+      first = rmw_lines.size();
+      reg_write(REG_EVICT, low_water);
+      repeat (60) @(posedge clk);
+      reg_write(REG_EVICT, 0);
+      repeat (20) @(posedge clk);
+      cmd_hold = 1'b0;
+      drain_writes();
+
+      found = 1'b0;
+      closed = "";
+      for (int k = first; k < rmw_lines.size(); k++) begin
+        closed = {closed, $sformatf(" %06h", rmw_lines[k])};
+        if (rmw_lines[k] == x[28:6])
+          found = 1'b1;
+      end
+      if (!found)
+        fail($sformatf("low_water_every_entry: round %0d, line %06h idle two ticks was not closed first below the low-water mark (closed:%s)",
+                       shift, x[28:6], closed == "" ? " none" : closed));
+    end
+    reg_write(REG_EVICT, 32'h0040_0008);
+    flush();
+    check_dram();
+  endtask
+
+  // A full hit whose AR handshake comes before the cycle of the line's last data beat is served
+  // from the closed entry, and one in that cycle or later waits and reads DRAM. Two reads follow
+  // each other around that cycle. Each round starts its line one cycle later after a core reset,
+  // which puts it in each of the 40 entries once.
+  task automatic case_send_every_entry(bit [31:0] base);
+    for (int shift = 0; shift < wcb_pkg::WB_LINES; shift++) begin
+      bit [31:0] x;
+      bit [22:0] line;
+      axi_burst early;
+      axi_burst late;
+      int reads;
+      int expected;
+      int seen;
+      int waited;
+      longint release_at;
+      x = base + shift * 64;
+      line = x[28:6];
+      wait_idle();
+      flush();
+      core_reset();
+      repeat (8 + shift) @(posedge clk);
+
+      hold_wlast = 1'b1;
+      wlast_release = longint'(1) << 62;
+      ar_release = longint'(1) << 62;
+      write_line(x, shift % 4);
+      waited = 0;
+      while (!(dram_image.wdata_q.size() > 0 && dram_image.wdata_q[0].addr == line &&
+               dram_image.wdata_q[0].beats == 3 && sch_wvalid)) begin
+        @(posedge clk);
+        if (++waited > 500) begin
+          fail($sformatf("send_every_entry: last data beat of line %06h not presented", line));
+          break;
+        end
+      end
+      wait_writes();
+
+      reads = data_reads.exists(line) ? data_reads[line] : 0;
+      early = make_burst(0, x, 3, 4, INCR, 5);
+      late = make_burst(0, x, 3, 4, INCR, 6);
+      release_at = cycle + 2;
+      ar_release = release_at;
+      wlast_release = release_at + 1;
+      send(early);
+      send(late);
+      wait_reads();
+      waited = 0;
+      while (!wlast_cycle.exists(line) || wlast_cycle[line] < release_at) begin
+        @(posedge clk);
+        if (++waited > 500) begin
+          fail($sformatf("send_every_entry: last data beat of line %06h not taken", line));
+          break;
+        end
+      end
+      hold_wlast = 1'b0;
+      ar_release = 0;
+      wlast_release = 0;
+
+      expected = int'(early.ar_cycle >= wlast_cycle[line]) + int'(late.ar_cycle >= wlast_cycle[line]);
+      seen = (data_reads.exists(line) ? data_reads[line] : 0) - reads;
+      if (seen != expected)
+        fail($sformatf("send_every_entry: round %0d, reads of line %06h with AR at cycles %0d and %0d, last data beat at %0d, made %0d DRAM reads, expected %0d",
+                       shift, line, early.ar_cycle, late.ar_cycle, wlast_cycle[line], seen, expected));
+    end
+    flush();
+    check_dram();
+  endtask
+
+  // A read that visits 32 lines starts once the read buffer holds all of them. Misses with
+  // their returns held go ahead of it, so that it takes each of the 16 burst table entries once.
+  task automatic case_long_read_every_slot(bit [31:0] base);
+    bit [31:0] held;
+    held = base + 32'h1000;
+    for (int n = 0; n < 32; n++)
+      write_line(base + n * 64, n % 4);
+    for (int n = 0; n < wcb_pkg::RD_BURSTS; n++)
+      write_line(held + n * 64, n % 4);
+    wait_writes();
+    flush();
+    for (int ahead = 0; ahead < wcb_pkg::RD_BURSTS; ahead++) begin
+      longint issued;
+      bit done;
+      wait_reads();
+      data_return_release = longint'(1) << 62;
+      issued = data_read_cmds;
+      for (int n = 0; n < ahead; n++)
+        send(make_burst(0, held + n * 64, 0, 4, INCR, 7));
+      wait_data_reads(issued + ahead);
+      send(make_burst(0, base, 127, 4, INCR, 3));
+      wait_data_reads(issued + ahead + 32);
+      repeat (20) @(posedge clk);
+      data_return_release = 0;
+      wait_reads_within(2000, done);
+      if (!done) begin
+        fail($sformatf("long_read_every_slot: the 32-line read behind %0d held misses did not return within 2,000 cycles", ahead));
+        return;
+      end
+    end
+  endtask
+
+  // The two-line read of full_buffer_reads, here behind a second one-beat full hit that waits at
+  // the lookup for the last read-buffer line while the two-line read enters. Its second line must
+  // still wait for a line before the read starts. The 63 held lines are split over one to 13
+  // bursts, so that the two-line read takes burst table entries 3 to 15.
+  task automatic case_two_line_every_slot(bit [31:0] base);
+    bit [31:0] held;
+    held = base + 32'h0001_0000;
+    full_buffer_setup(base, held, wcb_pkg::RD_BURSTS - 3);
+    for (int ahead = 1; ahead <= wcb_pkg::RD_BURSTS - 3; ahead++) begin
+      bit [31:0] p;
+      longint issued;
+      int line;
+      bit done;
+      p = base + (ahead - 1) * 256;
+      single_write(p, 16'hFFFF);
+      single_write(p + 112, 16'hFFFF);
+      wait_writes();
+      data_return_release = longint'(1) << 62;
+      issued = data_read_cmds;
+      line = 0;
+      for (int n = 0; n < ahead; n++) begin
+        int lines;
+        lines = (wcb_pkg::RB_LINES - 1) / ahead + (n < (wcb_pkg::RB_LINES - 1) % ahead ? 1 : 0);
+        send(make_burst(0, held + line * 64, lines * 4 - 1, 4, INCR, 7));
+        line += lines;
+      end
+      wait_data_reads(issued + wcb_pkg::RB_LINES - 1);
+      send(make_burst(0, p, 0, 4, INCR, 2));
+      send(make_burst(0, p, 0, 4, INCR, 4));
+      send(make_burst(0, p + 112, 1, 4, INCR, 3));
+      repeat (80) @(posedge clk);
+      data_return_release = 0;
+      wait_reads_within(3000, done);
+      if (!done) begin
+        fail($sformatf("two_line_every_slot: reads behind %0d held bursts did not return within 3,000 cycles", ahead));
+        return;
+      end
+    end
+    reg_write(REG_EVICT, 32'h0040_0008);
+    flush();
+  endtask
+
+  task automatic test_send_every_entry();
+    case_send_every_entry(32'h0240_0000);
+    end_checks(1);
+  endtask
+
+  task automatic test_low_water_every_entry();
+    case_low_water_every_entry(32'h0660_0000);
+    end_checks(1);
+  endtask
+
+  task automatic test_read_room();
+    case_long_read_every_slot(32'h0260_0000);
+    case_two_line_every_slot(32'h0270_0000);
+    end_checks(1);
+  endtask
+
+  bit flicker_reading;
+  bit flicker_toggling;
+  bit flicker_toggled;
+
+  // Y (line 0 of a region) is idle three ticks and so always eligible, and X (line 1) idle two
+  // ticks is eligible only below the low-water mark. Steady reads of lines 2 to 7 hold back both
+  // closes. Sixteen partial lines with their fills held first fill the hazard table, so that
+  // close attempts start at X, the lower entry, once the fills return. LOW_WATER then moves above
+  // and below the free count every 48 cycles, so X's eligibility comes and goes while it holds
+  // the tracking. Y must be closed within flicker_bound cycles of the release of the held fills.
+  task automatic test_close_flicker();
+    int flicker_bound;
+    bit [31:0] region;
+    bit [31:0] held;
+    bit [22:0] waiting;
+    longint start;
+    longint closed;
+    longint reads_before;
+    int toggles;
+    axi_burst b;
+    if (!$value$plusargs("flicker_bound=%d", flicker_bound))
+      flicker_bound = 1000;
+    region = 32'h0E00_0000;
+    held = 32'h0E10_0000;
+    waiting = region[28:6];
+
+    for (int n = 0; n < 8; n++)
+      write_line(region + n * 64, n % 4);
+    for (int n = 0; n < 16; n++)
+      write_line(held + n * 64, n % 4);
+    wait_writes();
+    flush();
+    reg_write(REG_EVICT, 0);
+    core_reset();
+
+    // the sixteen lines, then X and Y, in that entry order from the reset
+    for (int n = 0; n < 16; n++) begin
+      b = make_burst(1, held + n * 64, 0, 4, INCR, n % 4);
+      b.strb[0] = 16'h00F0;
+      send(b);
+    end
+    b = make_burst(1, region + 64, 0, 4, INCR, 1);
+    b.strb[0] = 16'h0FF0;
+    send(b);
+    b = make_burst(1, region, 0, 4, INCR, 1);
+    b.strb[0] = 16'h0FF0;
+    send(b);
+    wait_writes();
+    read_line(region + 128, 1);
+    wait_reads();
+
+    // three ticks for the sixteen lines and Y, two for X. The sixteen close on the third.
+    idle_window(64);
+    b = make_burst(1, region + 64, 0, 4, INCR, 1);
+    b.strb[0] = 16'h00F0;
+    send(b);
+    wait_writes();
+    idle_window(64);
+    rmw_return_release = longint'(1) << 62;
+    idle_window(64);
+    repeat (100) @(posedge clk);
+    if (rmw_cmd_cycle.exists(waiting) || rmw_cmd_cycle.exists(waiting + 1))
+      fail("close_flicker: line 0 or line 1 of the region was closed before the reads started");
+
+    lat_min = 8;
+    lat_max = 24;
+    flicker_reading = 1'b1;
+    fork
+      begin
+        int n;
+        n = 0;
+        while (flicker_reading) begin
+          if (ar_q.size() < 2) begin
+            read_line(region + 64 * (2 + n % 6), n % 4);
+            n++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    repeat (200) @(posedge clk);
+
+    // a mark of 39 is above the free count with the region's two lines alone in the buffer
+    reg_write(REG_EVICT, {16'd0, 10'd0, 6'(wcb_pkg::WB_LINES - 1)});
+    reads_before = reads_answered;
+    toggles = 0;
+    flicker_toggling = 1'b1;
+    flicker_toggled = 1'b0;
+    fork
+      begin
+        longint next_move;
+        next_move = cycle;
+        while (flicker_toggling) begin
+          next_move += 24;
+          while (cycle < next_move)
+            @(posedge clk);
+          toggles++;
+          reg_write(REG_EVICT, toggles % 2 ? 0 : {16'd0, 10'd0, 6'(wcb_pkg::WB_LINES - 1)});
+        end
+        flicker_toggled = 1'b1;
+      end
+    join_none
+    start = cycle;
+    rmw_return_release = 0;
+
+    closed = -1;
+    while (closed < 0 && cycle - start < 2 * flicker_bound) begin
+      @(posedge clk);
+      if (rmw_cmd_cycle.exists(waiting))
+        closed = rmw_cmd_cycle[waiting];
+    end
+    flicker_toggling = 1'b0;
+    flicker_reading = 1'b0;
+    while (!flicker_toggled)
+      @(posedge clk);
+    $display("cycle %0d: close_flicker moved the low-water mark %0d times and answered %0d reads, fill of the partial line at %0d cycles",
+             cycle, toggles, reads_answered - reads_before, closed < 0 ? -1 : closed - start);
+    if (closed >= 0)
+      $display("FIGURE close_cycles_under_flicker %0d", closed - start);
+    if (closed < 0 || closed - start > flicker_bound)
+      fail($sformatf("close_flicker: partial line %06h, held back by reads of its check-byte line, was not closed within %0d cycles while the low-water eligibility of line %06h came and went",
+                     waiting, flicker_bound, waiting + 1));
+    wait_idle();
+    lat_min = 4;
+    lat_max = 12;
+    reg_write(REG_EVICT, 32'h0040_0008);
+    end_checks(1);
+  endtask
+
   // watchdog
   always @(posedge clk)
     if (cycle >= deadline && !finished)
@@ -3426,19 +3798,26 @@ module pesaro_wcb_tb;
 
     case (test_name)
       "workload":    test_workload();
-      "read_hit":    test_read_hit();
+      "read_hit": begin
+        test_read_hit();
+        test_send_every_entry();
+      end
       "partial_rmw": test_partial_rmw();
       // the sign-off allows twelve runs, so the later cases follow a run of their kind
       "evict_reads": begin
         test_evict_reads();
         test_starve();
         test_hold_writes();
+        if ($test$plusargs("close_flicker"))
+          test_close_flicker();
       end
       "ecc_errors":  test_ecc_errors();
       "alloc": begin
         test_alloc();
         test_ecc_slots();
         test_read_buffer_full();
+        test_read_room();
+        test_low_water_every_entry();
       end
       "csr":         test_csr();
       "reset_core":  test_reset_core();
