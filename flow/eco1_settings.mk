@@ -1,0 +1,15 @@
+# functional ECO of release 1.0 (fair close tracking)
+export ECO_RELEASE_DB = build/pesaro_wcb/eco/eco.odb
+# shift hold at ff had 0.075 ns at sign-off in the release, on input ports; the shift repair keeps the
+# functional margin there too
+export ECO_SHIFT_HOLD_MARGIN = 0.1
+# leaves hold up to 20 registers; more new sinks than this on one leaf are spread to the next nearest
+export ECO_LEAF_ADDS = 3
+# density of the spread of the new cells; at 0.6 they crowded the channel beside the tag CAM, where 440
+# violations were left after 40 rounds of detailed routing, and at 0.45 with a site of padding fewer
+export ECO_PLACE_DENSITY = 0.45
+export ECO_PLACE_PAD = 1
+# the first detailed route leaves a few hundred violations in the crowded channel; each marker round then
+# routes the nets that the markers name again, which closed 143 violations in three rounds
+export ECO_ROUTE_CALLS = 1
+export ECO_MARKER_ROUNDS = 5
