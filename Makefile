@@ -12,6 +12,7 @@ include tools/sim.mk
 include tools/dft.mk
 include tools/handoff.mk
 include mk/model.mk
+include tools/eco.mk
 
 .PHONY: help check mutants coverage early ci signoff record
 

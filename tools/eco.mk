@@ -1,0 +1,121 @@
+# functional ECO of release 1.0: the patch in eco/ is applied to a copy of the tree, the patched RTL is
+# synthesized, and its changed cones are brought into the routed database of 1.0
+include flow/eco1_settings.mk
+
+ECO1 = build/$(DESIGN)_eco1
+ECO1_TREE = $(ECO1)/tree
+ECO1_PATCH = eco/eco1.patch
+ECO1_SOURCES := $(shell git ls-files 2>/dev/null | grep -E '^(rtl|tb|design.json)' || find rtl tb design.json -type f)
+ECO1_SYNTH = $(ECO1)/synth/$(DESIGN).v
+ECO1_CONES = $(ECO1)/cones/patch.tcl
+ECO1_PATCHED_DB = $(ECO1)/patch/patched.odb
+ECO1_SHIFT_DB = $(ECO1)/shift/shift.odb
+ECO1_DB = $(ECO1)/eco/eco.odb
+ECO1_FINAL = $(ECO1)/final
+ECO1_DEF = $(ECO1_FINAL)/$(DESIGN).def
+ECO1_GDS = $(ECO1_FINAL)/$(DESIGN).gds
+ECO1_DESIGN = $(ECO1)/design.json
+CELL_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: eco1-tree eco1-synth eco1-cones eco1 eco1-gds
+
+eco1-tree: $(ECO1_DESIGN)
+eco1-synth: $(ECO1_SYNTH)
+eco1-cones: $(ECO1_CONES)
+eco1 eco1-gds: $(ECO1_GDS)
+
+# patched tree, and a design file that names its RTL and bench
+$(ECO1_DESIGN): $(ECO1_PATCH) $(ECO1_SOURCES) scripts/eco_design.py
+	rm -rf $(ECO1_TREE) && mkdir -p $(ECO1_TREE)
+	tar cf - $(ECO1_SOURCES) | tar xf - -C $(ECO1_TREE)
+	patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
+	python3 scripts/eco_design.py --tree $(ECO1_TREE) --output $@
+
+$(ECO1_SYNTH): $(ECO1_DESIGN) $(FUNC_SDC) tools/synth.tcl flow/settings.mk
+	mkdir -p $(ECO1)/synth
+	SYNTH_DIR=$(ECO1)/synth RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")" \
+	  gatesyn tools/synth.tcl > $(ECO1)/synth/synth.log 2>&1 || (tail -20 $(ECO1)/synth/synth.log; exit 1)
+	grep -E "^cells|worst slack" $(ECO1)/synth/synth.log
+
+$(ECO1_CONES): $(ECO1_SYNTH) $(SYNTH_NETLIST) $(ECO_DB) scripts/eco_cones.py
+	mkdir -p $(ECO1)/cones
+	python3 scripts/eco_cones.py --liberty $(CELL_LIBERTY) --released $(SYNTH_NETLIST) --patched $(ECO1_SYNTH) \
+	  --layout $(ECO_DIR)/$(DESIGN).v --output $@ --summary $(ECO1)/cones/summary.txt
+
+$(ECO1_PATCHED_DB): CORNERS = slow fast
+$(ECO1_PATCHED_DB): $(ECO1_CONES) $(ECO_DB) flow/setup.tcl flow/eco_patch.tcl flow/run_eco_patch.tcl flow/eco1_settings.mk \
+		flow/padding.tcl scripts/clock_network.tcl $(ROUTE_HOOKS)
+	mkdir -p $(ECO1)/patch
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_PATCH=$(ECO1_CONES) CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
+	  STAGE_DIR=$(ECO1)/patch LOAD_DB=$(ECO_RELEASE_DB) laypnr -exit flow/run_eco_patch.tcl > $(ECO1)/patch/patch.log 2>&1 \
+	  || (tail -20 $(ECO1)/patch/patch.log; exit 1)
+	grep "^eco patch:" $(ECO1)/patch/patch.log
+
+$(ECO1_SHIFT_DB): CORNERS = slow fast
+$(ECO1_SHIFT_DB): $(ECO1_PATCHED_DB) flow/eco_shift.tcl flow/run_eco_shift.tcl
+	mkdir -p $(ECO1)/shift
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
+	  STAGE_DIR=$(ECO1)/shift LOAD_DB=$(ECO1_PATCHED_DB) laypnr -exit flow/run_eco_shift.tcl > $(ECO1)/shift/shift.log 2>&1 \
+	  || (tail -20 $(ECO1)/shift/shift.log; exit 1)
+	grep "^eco shift:" $(ECO1)/shift/shift.log
+
+# the release's ECO stage then repairs what is left in func, routes the router's markers, repeats the
+# antenna repair and fills
+$(ECO1_DB): CORNERS = slow fast
+$(ECO1_DB): $(ECO1_SHIFT_DB) flow/eco.tcl flow/run_eco.tcl
+	mkdir -p $(ECO1)/eco
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/shift/reports/eco_shift/route_drc.rpt CORNERS="$(CORNERS)" \
+	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco LOAD_DB=$(ECO1_SHIFT_DB) laypnr -exit flow/run_eco.tcl > $(ECO1)/eco/eco.log 2>&1 \
+	  || (tail -20 $(ECO1)/eco/eco.log; exit 1)
+	grep "^eco:" $(ECO1)/eco/eco.log
+
+$(ECO1_GDS): $(ECO1_DB) scripts/gds_merge.py
+	mkdir -p $(ECO1_FINAL)
+	cp $(ECO1)/eco/$(DESIGN).def $(ECO1_DEF)
+	cp $(ECO1)/eco/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).v
+	cp $(ECO1)/eco/$(DESIGN).sdc $(ECO1_FINAL)/$(DESIGN).sdc
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO1_DEF) --tech $(PLATFORM_DIR)/sky130hd.lyt --top $(DESIGN) \
+	  --lef $(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)) \
+	  --gds $(CELL_GDS) $(SRAM_GDS) --output $@ > $(ECO1_FINAL)/gds_merge.log 2>&1 || (tail -20 $(ECO1_FINAL)/gds_merge.log; exit 1)
+	tail -2 $(ECO1_FINAL)/gds_merge.log
+
+# cells that the ECO changed, against the routed layout of 1.0, and the names that the frozen check passes
+# over; the configuration's list must equal the one written here
+ECO1_CHANGES = $(ECO1)/changes.txt
+.PHONY: eco1-changes
+eco1-changes: $(ECO1_GDS) scripts/eco_changes.py
+	python3 scripts/eco_changes.py --start $(FINAL_DEF) --final $(ECO1_DEF) --report $(ECO1_CHANGES) --frozen $(ECO1)/frozen.toml
+	diff signoff/pesaro_wcb_eco1.frozen.toml $(ECO1)/frozen.toml \
+	  || { echo "eco1: signoff/pesaro_wcb_eco1.frozen.toml differs from the ECO's changes; renew it from $(ECO1)/frozen.toml"; exit 1; }
+
+# whole sign-off of release 1.1: release 1.0 is built again from synthesis to GDS, the ECO is applied,
+# and the ECO's layout is signed off and given the project's own checks
+ECO1_CONFIG = signoff/pesaro_wcb_eco1.toml
+ECO1_SIGNOFF_OUT ?= build/signoff/$(DESIGN)-eco1-full
+.PHONY: full-signoff-eco1 eco1-checks
+full-signoff-eco1:
+	rm -rf $(BUILD)/synth $(VIEWS_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(ECO_DIR) $(FINAL_DIR) $(ECO1)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-gds
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-changes || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) -v --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-checks || status=1; \
+	exit $$status
+
+# the project's own checks on the ECO's layout; the layout targets run with the ECO's build folder, and with
+# its database and GDS taken as made, so that no stage of 1.0 is built there
+ECO1_AS_BUILD = BUILD=$(ECO1) VIEWS_DIR=$(VIEWS_DIR) -o $(ECO1_GDS) -o $(ECO1_DB)
+eco1-checks:
+	status=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift NETLIST=$(ECO1_FINAL)/$(DESIGN).v DFT_DIR=$(ECO1)/dft || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(ECO1_FINAL)/$(DESIGN).v DFT_DIR=$(ECO1)/dft || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report $(ECO1_AS_BUILD) CLOCK_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) rule-audit $(ECO1_AS_BUILD) || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan || status=1; \
+	exit $$status
+
+# hand-off views of release 1.1
+.PHONY: handoff-eco1
+handoff-eco1:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff $(ECO1_AS_BUILD) HANDOFF_RUN="$(HANDOFF_RUN)"
