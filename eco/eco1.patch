@@ -1,0 +1,92 @@
+--- a/rtl/wcb_evict.sv
++++ b/rtl/wcb_evict.sv
+@@ -101,6 +101,11 @@
+   logic                        wait_valid;
+   logic [WB_IDX_W-1:0]         wait_entry;
+   logic [6:0]                  wait_count;
++  logic                        wait_ends;
++  logic [WB_LINES-1:0]         waiting;
++  logic [WB_IDX_W-1:0]         track_pointer;
++  logic [WB_LINES-1:0]         passed_over;
++  logic                        track_start;
+ 
+   logic [HZ_ENTRIES-1:0]       releasable;
+   logic [HZ_IDX_W-1:0]         release_pick;
+@@ -210,34 +215,71 @@
+   assign insert_check_ready = acquire_sub_valid;
+   assign insert_slot = acquire_slot;
+ 
+-  // close held back by reads. the first entry refused only by reads of its ECC line (a read pin,
+-  // or a read of its line in R2 or R3) is tracked, and once it has waited CLOSE_HOLD_WAIT cycles
++  // close held back by reads. an entry refused only by reads of its ECC line (a read pin, or a read
++  // of its line in R2 or R3) is tracked as given below, and once it has waited CLOSE_HOLD_WAIT cycles
+   // R1 stops reads of that ECC line until the entry is closed, is no longer eligible or is refused
+   // by a write of its line
+   assign read_refused = try_valid & open_entries[try_entry] & insert_ready & ~write_overtakes &
+                         (read_overtakes | acquire_pinned);
+ 
++  // fair tracking. an entry whose last attempt was refused only by reads is waiting, and a tracking starts
++  // only for the first waiting entry counted from the one after the entry tracked last, so an entry whose
++  // eligibility comes and goes cannot keep the tracking from the others
++  always_comb begin
++    for (int entry = 0; entry < WB_LINES; entry++) begin
++      if (track_pointer <= try_entry) begin
++        passed_over[entry] = (WB_IDX_W'(entry) >= track_pointer) & (WB_IDX_W'(entry) < try_entry);
++      end else begin
++        passed_over[entry] = (WB_IDX_W'(entry) >= track_pointer) | (WB_IDX_W'(entry) < try_entry);
++      end
++    end
++  end
++
++  assign track_start = ~wait_valid & read_refused & ~|(waiting & passed_over);
++  assign wait_ends = ~open_entries[wait_entry] | ~eligible[wait_entry] |
++                     (try_valid & (try_entry == wait_entry) & write_overtakes);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      waiting <= '0;
++      track_pointer <= '0;
++    end else begin
++      // an attempt refused for want of an ECC cache slot leaves the bit as it was
++      for (int entry = 0; entry < WB_LINES; entry++) begin
++        if (~open_entries[entry] | ~eligible[entry] |
++            (try_valid & (try_entry == WB_IDX_W'(entry)) & (close_valid | write_overtakes))) begin
++          waiting[entry] <= 1'b0;
++        end else if (read_refused & (try_entry == WB_IDX_W'(entry))) begin
++          waiting[entry] <= 1'b1;
++        end
++      end
++      // the pointer is read only while nothing is tracked, so it follows the tracked entry throughout
++      if (wait_valid) begin
++        track_pointer <= (wait_entry == WB_IDX_W'(WB_LINES - 1)) ? '0 : wait_entry + WB_IDX_W'(1);
++      end
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       wait_valid <= 1'b0;
+       wait_count <= '0;
+     end else if (wait_valid) begin
+       // a write of its line in flight refuses it too, and holding reads cannot cure that
+-      if (~open_entries[wait_entry] | ~eligible[wait_entry] |
+-          (try_valid & (try_entry == wait_entry) & write_overtakes)) begin
++      if (wait_ends) begin
+         wait_valid <= 1'b0;
+       end
+       if (~read_hold) begin
+         wait_count <= wait_count + 7'd1;
+       end
+-    end else if (read_refused) begin
++    end else if (track_start) begin
+       wait_valid <= 1'b1;
+       wait_count <= '0;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (~wait_valid & read_refused) begin
++    if (track_start) begin
+       wait_entry <= try_entry;
+       read_hold_xline <= try_line[LINE_AW-1:3];
+     end
