@@ -47,13 +47,13 @@
 +      waiting <= '0;
 +      track_pointer <= '0;
 +    end else begin
-+      // an attempt refused for want of an ECC cache slot leaves the bit as it was
++      // any other outcome of an attempt clears the bit, since a bit kept by an entry that the ECC cache
++      // refuses would hold back every waiting entry after it
 +      for (int entry = 0; entry < WB_LINES; entry++) begin
-+        if (~open_entries[entry] | ~eligible[entry] |
-+            (try_valid & (try_entry == WB_IDX_W'(entry)) & (close_valid | write_overtakes))) begin
++        if (~open_entries[entry] | ~eligible[entry]) begin
 +          waiting[entry] <= 1'b0;
-+        end else if (read_refused & (try_entry == WB_IDX_W'(entry))) begin
-+          waiting[entry] <= 1'b1;
++        end else if (try_valid & (try_entry == WB_IDX_W'(entry))) begin
++          waiting[entry] <= read_refused;
 +        end
 +      end
 +      // the pointer is read only while nothing is tracked, so it follows the tracked entry throughout
