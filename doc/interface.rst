@@ -575,24 +575,63 @@ Closes under read traffic
 -------------------------
 
 A close of an entry can be held back by reads of the eight data lines that
-share its ECC line (see Requests that meet). When the first such refusal has
-lasted 64 cycles, reads of that ECC line are held before their lookup until
-the entry is closed, stops being eligible or is refused by a write of its own
-line that is still on its way into the buffer. Holding reads cannot cure the
-last case, so the hold ends and the count starts again at the next refusal by
-reads. Reads behind them in AR order
-wait as well. No read of that ECC line reaches the scheduler as a new command
-while the hold lasts, apart from reads looked up before it began.
+share its ECC line (see Requests that meet). An entry whose close attempt is
+refused only by such reads is waiting. It stops waiting at any other outcome
+of one of its attempts (a close, or a refusal by a write of its own line, by
+the hazard table or by the ECC cache), and whenever it is not open or not
+eligible.
 
-Take cycle 0 as the first refused attempt of an entry that stays eligible and
-is held back only by reads, and D as the number of cycles until the last
-``sch_rlast`` beat of the reads of its ECC line that were looked up before
-cycle 64. The entry is then closed by cycle 64 + D + 3 x 40 + 8, which is
-192 + D with the 40 entries of the build. Only one entry is tracked at a
-time, so a second entry held back in this way waits for the first to close
-first. In a flush every open entry stays eligible until it is closed, and an
-entry is closed within the bound above counted from the close of the entry
-tracked before it.
+One entry at a time is tracked. A refused attempt starts a tracking only
+while no entry is tracked, and only if no other waiting entry comes before
+its own in entry order, counted cyclically from the entry after the one
+tracked last (entry 0 after reset). When a tracking has lasted 64 cycles,
+reads of the tracked entry's ECC line are held before their lookup until the
+entry is closed, stops being eligible or is refused by a write of its own line
+that is still on its way into the buffer. Holding reads cannot cure the last
+case, so the tracking ends there as well. Because the next tracking goes to
+the waiting entries after the one just tracked, an entry that leaves and
+regains eligibility cannot keep the tracking from the others. Reads behind the
+held reads in AR order wait as well. No read of that ECC line reaches the
+scheduler as a new command while the hold lasts, apart from reads looked up
+before it began.
+
+Take cycle 0 as the first refused attempt of an entry Y that stays eligible
+and is held back only by reads. For each tracking, D is the number of cycles
+from the start of its hold to the last ``sch_rlast`` beat of the reads of its
+ECC line that were looked up before the hold, and in the bounds below D is the
+largest of these over the trackings involved. A tracking that starts with a
+refused attempt of an entry that stays eligible ends with its close within
+64 + D + 3 x 40 + 8 = 192 + D cycles, because the close pointer tries every
+eligible entry within one pass of 3 x 40 cycles. If no entry is tracked at
+cycle 0 and no other waiting entry comes before Y, Y is tracked from cycle 0
+and closed by cycle 192 + D.
+
+Otherwise let k be the number of other entries tracked before Y. The end of
+each tracking moves the start of the entry order past its own entry, so no
+entry is tracked twice before Y, and k is at most 39. If no entry is tracked
+at cycle 0, the first tracking starts within one pass of the close pointer
+(120 cycles). The next one starts within one pass after a tracking that ends
+at an attempt of its entry, and within two passes after one that ends because
+its entry is no longer eligible. In a flush every open entry stays eligible
+until it is closed, so every tracking ends at an attempt. Y is closed by the
+cycle given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Case
+     - Y closed by cycle
+     - Largest, with k = 39
+   * - Y tracked from cycle 0
+     - 192 + D
+     - 192 + D
+   * - k entries tracked before Y
+     - 120 + k x (192 + D + 240) + 192 + D = 312 + D + k x (432 + D)
+     - 17,160 + 40 x D
+   * - k entries tracked before Y, in a flush
+     - 120 + k x (192 + D + 120) + 192 + D = 312 + D + k x (312 + D)
+     - 12,480 + 40 x D
 
 The check bytes of returning read data are looked up on the same port of the
 ECC line store that loads a write-back register, and the lookup takes the
@@ -638,6 +677,12 @@ fill). With due returns taken oldest first, L is at most 24 + 4 x 66 = 288
 cycles, which gives 512 cycles to the fill command and 1,192 cycles to
 FLUSH_BUSY at 0. The testbench takes a due return at random, so this L is
 not a hard limit of its scheduler.
+
+The steps hold when the held entry is tracked from its first refused attempt.
+If k other entries are tracked before it, its close can come up to
+120 + k x (320 + L) cycles later, by the flush row of the table above with D
+at most L + 8. No bound on FLUSH_BUSY is stated for that case, because those
+entries can leave further dirty ECC lines, whose loads follow one another.
 
 The fixed terms are the pipeline and handshake cycles of each step with a
 margin, and they are checked by simulation only. In the testbench's starve

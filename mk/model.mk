@@ -4,7 +4,7 @@ MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
 # checked models: name, source and the constants set for that run
-model_pass := line pipe_write pipe_read pipe_lines pipe_merge close_flush close_low_water
+model_pass := line pipe_write pipe_read pipe_lines pipe_merge close_flush close_low_water close_flicker close_three
 
 line_src := model/wcb_line.m
 line_set :=
@@ -20,11 +20,15 @@ close_flush_src := model/wcb_close.m
 close_flush_set := FLUSH_RUN=true
 close_low_water_src := model/wcb_close.m
 close_low_water_set :=
+close_flicker_src := model/wcb_close.m
+close_flicker_set := FLICKER=true
+close_three_src := model/wcb_close.m
+close_three_set := ENTRIES=3 LINES=3 LATENCY=2 HOLD_WAIT=1 FLICKER=true STEADY_FROM=2 CHECKED_FROM=2 READ_BOUND=0 CLOSE_BOUND=101
 
 # each rule taken out again must give its counterexample
 model_fail := line_close line_pin line_fill pipe_choice pipe_clear pipe_forward pipe_release pipe_written \
   pipe_close_w1 pipe_close_r2 pipe_close_pin pipe_order pipe_order_full \
-  close_no_hold close_hold_r2 close_hold_r3 close_hold_end
+  close_no_hold close_hold_r2 close_hold_r3 close_hold_end close_unfair close_three_unfair
 
 line_close_src := model/wcb_line.m
 line_close_set := CLOSE_AFTER_READS=false
@@ -77,13 +81,15 @@ close_hold_r3_expect := held read asks for an ECC fill
 close_hold_end_src := model/wcb_close.m
 close_hold_end_set := HOLD_ENDS_INELIGIBLE=false
 close_hold_end_expect := read held past its bound
+close_unfair_src := model/wcb_close.m
+close_unfair_set := $(close_flicker_set) FAIR_TRACKING=false
+close_unfair_expect := close waits past its bound
+close_three_unfair_src := model/wcb_close.m
+close_three_unfair_set := $(close_three_set) FAIR_TRACKING=false
+close_three_unfair_expect := close waits past its bound
 
 # known misses of the design, which must still give their counterexample
-model_open := close_flicker
-
-close_flicker_src := model/wcb_close.m
-close_flicker_set := FLICKER=true
-close_flicker_expect := close waits past its bound
+model_open :=
 
 model_constants = $(foreach c,$($(1)_set),-e 's/^  $(word 1,$(subst =, ,$(c))): .*;/  $(word 1,$(subst =, ,$(c))): $(word 2,$(subst =, ,$(c)));/')
 

@@ -1,4 +1,4 @@
--- One firing of the cycle rule is one clock cycle. Both data lines share one
+-- One firing of the cycle rule is one clock cycle. All data lines share one
 -- ECC line, and entry n holds data line n. Every read has a read-buffer line
 -- as soon as one is free, and a return frees its line at once, as a master
 -- that takes every beat does. The ECC line stays in the cache with every
@@ -21,16 +21,23 @@ const
   FLICKER: false;
 
   -- bounds checked: cycles an eligible entry stays open, cycles a flush
-  -- stays busy, and cycles a read waits in R1 for a hold
+  -- stays busy, and cycles a read waits in R1 for a hold (0 leaves held
+  -- reads uncounted)
   CLOSE_BOUND: 40;
   FLUSH_BOUND: 60;
   READ_BOUND: 30;
+  -- the close wait is counted for entries from CHECKED_FROM up, and under
+  -- FLICKER entries from STEADY_FROM up stay eligible while open
+  CHECKED_FROM: 0;
+  STEADY_FROM: ENTRIES;
 
   -- design rules, each of which gives a counterexample when taken out.
   -- HOLD_STAGE is where a read of a held ECC line waits: 0 nowhere (the RTL
-  -- before the hold), 1 in R1, 2 in R2 and 3 in R3
+  -- before the hold), 1 in R1, 2 in R2 and 3 in R3. FAIR_TRACKING passes the
+  -- tracking on in entry order among the entries refused by reads
   HOLD_STAGE: 1;
   HOLD_ENDS_INELIGIBLE: true;
+  FAIR_TRACKING: true;
 
 type
   entry_t: 0..ENTRIES-1;
@@ -77,6 +84,11 @@ var
   wait_entry: entry_t;
   wait_count: 0..HOLD_WAIT;
 
+  -- entries whose last attempt was refused only by reads, and the entry after
+  -- the one tracked last
+  waiting: array [entry_t] of boolean;
+  wait_pointer: entry_t;
+
   flush: boolean;
   flush_age: 0..FLUSH_BOUND;
 
@@ -107,11 +119,23 @@ begin
   return HOLD_STAGE != 0 & wait_valid & wait_count = HOLD_WAIT;
 end;
 
+-- no other waiting entry comes first, counting on from the wait pointer
+function first_waiting(entry: entry_t): boolean;
+begin
+  for e: entry_t do
+    if waiting[e] & e != entry
+       & (e + ENTRIES - wait_pointer) % ENTRIES < (entry + ENTRIES - wait_pointer) % ENTRIES then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
 -- inputs of a cycle: a read entering R1 (0 none, then a DRAM read of each
 -- line, then a full hit of each line), the DRAM return of one read, the
 -- entries that the low-water rule makes eligible and a write that opens an
 -- entry
-ruleset read_in: 0..2*LINES; ret: 0..BUFFER_LINES; low_water: 0..3; write_in: 0..ENTRIES do
+ruleset read_in: 0..2*LINES; ret: 0..BUFFER_LINES; low_water: 0..(1 << ENTRIES) - 1; write_in: 0..ENTRIES do
 rule "cycle"
   (read_in > LINES -> entries[read_in - LINES - 1].open)
   & (ret != BUFFER_LINES -> outstanding[ret].valid)
@@ -120,6 +144,10 @@ rule "cycle"
                              | !exists s: slot_t do outstanding[s].valid & outstanding[s].age = LATENCY endexists))
   & (write_in != ENTRIES -> (!entries[write_in].open & !FLUSH_RUN))
   & (FLUSH_RUN -> low_water = 0)
+  -- under FLICKER the bit of a closed or steady entry changes nothing, so it
+  -- is held at 0 to save firings
+  & (FLICKER -> low_water < (1 << STEADY_FROM))
+  & (FLICKER -> forall e: entry_t do entries[e].open | ((low_water >> e) & 1) = 0 endforall)
 ==>
 var eligible: array [entry_t] of boolean;
     hold: boolean;
@@ -145,7 +173,7 @@ begin
     if flush then
       eligible[e] := entries[e].open;
     elsif FLICKER then
-      eligible[e] := entries[e].open & (low_water / (e + 1)) % 2 = 1;
+      eligible[e] := entries[e].open & (e >= STEADY_FROM | ((low_water >> e) & 1) = 1);
     else
       eligible[e] := entries[e].open & !entries[e].lost;
     endif;
@@ -224,7 +252,7 @@ begin
     r2.valid := false;
   endif;
 
-  if r1.valid & !r1_advance & hold then
+  if READ_BOUND > 0 & r1.valid & !r1_advance & hold then
     assert r1_waited < READ_BOUND "read held past its bound";
     r1_waited := r1_waited + 1;
   endif;
@@ -249,7 +277,7 @@ begin
     entries[try_entry].open := false;
   endif;
   for e: entry_t do
-    if !eligible[e] | !entries[e].open then
+    if !eligible[e] | !entries[e].open | e < CHECKED_FROM then
       entries[e].waited := 0;
     else
       assert entries[e].waited < CLOSE_BOUND "close waits past its bound";
@@ -258,7 +286,7 @@ begin
   endfor;
   if !FLICKER then
     for e: entry_t do
-      if (low_water / (e + 1)) % 2 = 1 then
+      if ((low_water >> e) & 1) = 1 then
         entries[e].lost := true;
       endif;
     endfor;
@@ -278,13 +306,28 @@ begin
       wait_count := wait_count + 1;
     endif;
     if !wait_valid then
+      if FAIR_TRACKING then
+        wait_pointer := (wait_entry + 1) % ENTRIES;
+      endif;
       undefine wait_entry;
       wait_count := 0;
     endif;
-  elsif read_refused then
+  elsif read_refused & (!FAIR_TRACKING | first_waiting(try_entry)) then
     wait_valid := true;
     wait_count := 0;
     wait_entry := try_entry;
+  endif;
+
+  -- waiting entries
+  if FAIR_TRACKING then
+    if try_valid then
+      waiting[try_entry] := read_refused;
+    endif;
+    for e: entry_t do
+      if !open_at_start[e] | !eligible[e] then
+        waiting[e] := false;
+      endif;
+    endfor;
   endif;
 
   -- attempt pipeline
@@ -340,6 +383,10 @@ begin
   wait_valid := false;
   undefine wait_entry;
   wait_count := 0;
+  for e: entry_t do
+    waiting[e] := false;
+  endfor;
+  wait_pointer := 0;
   flush := FLUSH_RUN;
   flush_age := 0;
 end;
