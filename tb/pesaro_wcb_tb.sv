@@ -3647,29 +3647,35 @@ module pesaro_wcb_tb;
   endtask
 
   bit flicker_reading;
-  bit flicker_toggling;
-  bit flicker_toggled;
 
   // Y (line 0 of a region) is idle three ticks and so always eligible, and X (line 1) idle two
   // ticks is eligible only below the low-water mark. Steady reads of lines 2 to 7 hold back both
-  // closes. Sixteen partial lines with their fills held first fill the hazard table, so that
-  // close attempts start at X, the lower entry, once the fills return. LOW_WATER then moves above
-  // and below the free count every 48 cycles, so X's eligibility comes and goes while it holds
-  // the tracking. Y must be closed within flicker_bound cycles of the release of the held fills.
-  task automatic test_close_flicker();
-    int flicker_bound;
-    bit [31:0] region;
-    bit [31:0] held;
+  // closes. Sixteen partial lines are closed first and the last beat of their line writes is
+  // held, so the hazard table stays full and close attempts start at X once one is let go.
+  // LOW_WATER sits one above the free count after that first release. Every later release is
+  // followed in the next cycle by the allocation of a new full line, so X drops out of
+  // eligibility for one cycle every 51 cycles. Each period adds one close attempt, of the new
+  // line, which keeps the drop at one phase of the alternating attempts on X and Y, and the case
+  // is run at six offsets of the train to cover every phase.
+  //
+  // Y's read-modify-write fill command must be presented within flicker_bound cycles of the
+  // sch_wlast handshake of the first released line write. The tracking of X can come first, so
+  // the default of 1000 allows two closes of 192 + D each, with D at most L + 8 and L at most
+  // 288 for this scheduler, plus 19 cycles for the release, the attempts and the fill command.
+  task automatic case_close_flicker(int phase, int flicker_bound, bit [31:0] region, bit [31:0] held,
+                                    bit [31:0] spare);
+    localparam int TRAIN_PERIOD = 51;
+    // a W beat allocates four cycles after its handshake and a release comes two cycles after
+    // the last data beat, so the W handshake goes one cycle before the released beat
+    localparam int ALLOC_LEAD = -1;
     bit [22:0] waiting;
     longint start;
     longint closed;
     longint reads_before;
-    int toggles;
+    longint next_release;
+    int releases;
+    int spare_line;
     axi_burst b;
-    if (!$value$plusargs("flicker_bound=%d", flicker_bound))
-      flicker_bound = 1000;
-    region = 32'h0E00_0000;
-    held = 32'h0E10_0000;
     waiting = region[28:6];
 
     for (int n = 0; n < 8; n++)
@@ -3695,6 +3701,11 @@ module pesaro_wcb_tb;
     send(b);
     wait_writes();
     read_line(region + 128, 1);
+    wait_reads();
+
+    // check bytes of the new lines, so that their closes never wait for a fill
+    for (int n = 0; n < 4; n++)
+      read_line(spare + n * 512, n % 4);
     wait_reads();
 
     // three ticks for the sixteen lines and Y, two for X. The sixteen close on the third.
@@ -3726,52 +3737,65 @@ module pesaro_wcb_tb;
         end
       end
     join_none
-    repeat (200) @(posedge clk);
-
-    // a mark of 39 is above the free count with the region's two lines alone in the buffer
-    reg_write(REG_EVICT, {16'd0, 10'd0, 6'(wcb_pkg::WB_LINES - 1)});
-    reads_before = reads_answered;
-    toggles = 0;
-    flicker_toggling = 1'b1;
-    flicker_toggled = 1'b0;
-    fork
-      begin
-        longint next_move;
-        next_move = cycle;
-        while (flicker_toggling) begin
-          next_move += 24;
-          while (cycle < next_move)
-            @(posedge clk);
-          toggles++;
-          reg_write(REG_EVICT, toggles % 2 ? 0 : {16'd0, 10'd0, 6'(wcb_pkg::WB_LINES - 1)});
-        end
-        flicker_toggled = 1'b1;
-      end
-    join_none
-    start = cycle;
+    reg_write(REG_EVICT, {16'd0, 10'd0, 6'(wcb_pkg::WB_LINES - 16)});
+    hold_wlast = 1'b1;
+    wlast_release = longint'(1) << 62;
     rmw_return_release = 0;
+    repeat (200) @(posedge clk);
+    if (dram_image.wdata_q.size() == 0 || dram_image.wdata_q[0].beats != 3 ||
+        dram_image.wdata_q[0].addr[22:4] != held[28:10])
+      fail("close_flicker: the first held line write is not waiting for its last beat");
 
+    // first release alone, then a release and an allocation every period
+    reads_before = reads_answered;
+    wlast_release = cycle;
+    start = cycle + 1;
+    next_release = start + phase + TRAIN_PERIOD;
+    releases = 1;
+    spare_line = 0;
     closed = -1;
-    while (closed < 0 && cycle - start < 2 * flicker_bound) begin
+    while (closed < 0 && cycle - start <= flicker_bound) begin
       @(posedge clk);
+      if (cycle == start)
+        wlast_release = longint'(1) << 62;
+      if (cycle == next_release - 12) begin
+        b = make_burst(1, spare + 64 * spare_line, 3, 4, INCR, 2);
+        w_release = next_release + ALLOC_LEAD;
+        send(b);
+        spare_line = (spare_line + 1) % 32;
+      end
+      if (cycle == next_release - 4)
+        wlast_release = next_release;
+      if (cycle == next_release + 1) begin
+        wlast_release = longint'(1) << 62;
+        next_release += TRAIN_PERIOD;
+        releases++;
+      end
       if (rmw_cmd_cycle.exists(waiting))
         closed = rmw_cmd_cycle[waiting];
     end
-    flicker_toggling = 1'b0;
+    hold_wlast = 1'b0;
     flicker_reading = 1'b0;
-    while (!flicker_toggled)
-      @(posedge clk);
-    $display("cycle %0d: close_flicker moved the low-water mark %0d times and answered %0d reads, fill of the partial line at %0d cycles",
-             cycle, toggles, reads_answered - reads_before, closed < 0 ? -1 : closed - start);
+    $display("cycle %0d: close_flicker at offset %0d released %0d line writes and answered %0d reads, fill of the partial line at %0d cycles",
+             cycle, phase, releases, reads_answered - reads_before, closed < 0 ? -1 : closed - start);
     if (closed >= 0)
-      $display("FIGURE close_cycles_under_flicker %0d", closed - start);
+      $display("FIGURE close_cycles_under_flicker_%0d %0d", phase, closed - start);
     if (closed < 0 || closed - start > flicker_bound)
-      fail($sformatf("close_flicker: partial line %06h, held back by reads of its check-byte line, was not closed within %0d cycles while the low-water eligibility of line %06h came and went",
-                     waiting, flicker_bound, waiting + 1));
+      fail($sformatf("close_flicker: partial line %06h, held back by reads of its check-byte line, was not closed within %0d cycles at offset %0d while the low-water eligibility of line %06h dropped for one cycle every %0d cycles",
+                     waiting, flicker_bound, phase, waiting + 1, TRAIN_PERIOD));
     wait_idle();
     lat_min = 4;
     lat_max = 12;
     reg_write(REG_EVICT, 32'h0040_0008);
+  endtask
+
+  task automatic test_close_flicker();
+    int flicker_bound;
+    if (!$value$plusargs("flicker_bound=%d", flicker_bound))
+      flicker_bound = 1000;
+    for (int phase = 0; phase < 6; phase++)
+      case_close_flicker(phase, flicker_bound, 32'h0E00_0000 + phase * 32'h1000, 32'h0E10_0000 + phase * 32'h1000,
+                         32'h0E20_0000 + phase * 32'h1000);
     end_checks(1);
   endtask
 
