@@ -90,3 +90,14 @@
        wait_entry <= try_entry;
        read_hold_xline <= try_line[LINE_AW-1:3];
      end
+--- a/design.json
++++ b/design.json
+@@ -40,7 +40,7 @@
+       "+test=workload",
+       "+test=read_hit",
+       "+test=partial_rmw",
+-      "+test=evict_reads +flush_bound=1192 +close_bound=512 +read_bound=480",
++      "+test=evict_reads +flush_bound=1192 +close_bound=512 +read_bound=480 +close_flicker +flicker_bound=1000",
+       "+test=ecc_errors",
+       "+test=alloc",
+       "+test=csr",
