@@ -31,7 +31,14 @@ $(ECO1_DESIGN): $(ECO1_PATCH) $(ECO1_SOURCES) scripts/eco_design.py
 	patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
 	python3 scripts/eco_design.py --tree $(ECO1_TREE) --output $@
 
-$(ECO1_SYNTH): $(ECO1_DESIGN) $(FUNC_SDC) tools/synth.tcl flow/settings.mk
+# the digest of the patched RTL is renewed only when it changes, so that a change of the bench alone in the
+# patch does not synthesize and lay out the ECO again
+ECO1_RTL_DIGEST = $(ECO1)/rtl.sha256
+$(ECO1_RTL_DIGEST): $(ECO1_DESIGN)
+	python3 -c "import json; print('\n'.join(json.load(open('$(ECO1_DESIGN)'))['files']))" | xargs sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
+$(ECO1_SYNTH): $(ECO1_RTL_DIGEST) $(FUNC_SDC) tools/synth.tcl flow/settings.mk
 	mkdir -p $(ECO1)/synth
 	SYNTH_DIR=$(ECO1)/synth RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")" \
 	  gatesyn tools/synth.tcl > $(ECO1)/synth/synth.log 2>&1 || (tail -20 $(ECO1)/synth/synth.log; exit 1)
@@ -89,7 +96,7 @@ eco1-changes: $(ECO1_GDS) scripts/eco_changes.py
 	  || { echo "eco1: signoff/pesaro_wcb_eco1.frozen.toml differs from the ECO's changes; renew it from $(ECO1)/frozen.toml"; exit 1; }
 
 # whole sign-off of release 1.1: release 1.0 is built again from synthesis to GDS, the ECO is applied,
-# and the ECO's layout is signed off and given the project's own checks
+# and the ECO's layout is signed off at the release bars, with nothing open, and given the project's own checks
 ECO1_CONFIG = signoff/pesaro_wcb_eco1.toml
 ECO1_SIGNOFF_OUT ?= build/signoff/$(DESIGN)-eco1-full
 .PHONY: full-signoff-eco1 eco1-checks
@@ -99,7 +106,7 @@ full-signoff-eco1:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-gds
 	status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-changes || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) -v --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) -v --release --out $(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco1-checks || status=1; \
 	exit $$status
 
@@ -119,3 +126,22 @@ eco1-checks:
 .PHONY: handoff-eco1
 handoff-eco1:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff $(ECO1_AS_BUILD) HANDOFF_RUN="$(HANDOFF_RUN)"
+
+# the close_flicker case of the patched bench must fail on the release RTL and pass on the patched RTL
+ECO1_FLICKER = build/flicker
+ECO1_FLICKER_RUN = $(shell python3 -c "import json; print([r for r in json.load(open('$(ECO1_DESIGN)'))['bench']['plusargs'] if 'close_flicker' in r][0])" 2>/dev/null)
+.PHONY: eco1-flicker
+eco1-flicker: $(ECO1_DESIGN)
+	$(MAKE) -f tools/sim.mk bench-build SIM_BUILD=$(ECO1_FLICKER)/release
+	$(MAKE) -f tools/sim.mk bench-build SIM_BUILD=$(ECO1_FLICKER)/patched \
+	  RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")" \
+	  BENCH_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['bench']['files']))")"
+	test -n "$(ECO1_FLICKER_RUN)"
+	$(ECO1_FLICKER)/release/verilator/pesaro_wcb_tb $(ECO1_FLICKER_RUN) +period_ns=13.333 > $(ECO1_FLICKER)/release.log 2>&1 || true
+	$(ECO1_FLICKER)/patched/verilator/pesaro_wcb_tb $(ECO1_FLICKER_RUN) +period_ns=13.333 > $(ECO1_FLICKER)/patched.log 2>&1 || true
+	grep -h "close_flicker\|^BENCH" $(ECO1_FLICKER)/release.log $(ECO1_FLICKER)/patched.log
+	grep -q "ERROR.*close_flicker: partial line .* was not closed" $(ECO1_FLICKER)/release.log && grep -q "^BENCH FAIL" $(ECO1_FLICKER)/release.log \
+	  || { echo "eco1-flicker: the case did not fail on the release RTL"; exit 1; }
+	grep -q "^BENCH PASS" $(ECO1_FLICKER)/patched.log && ! grep -q "^BENCH FAIL" $(ECO1_FLICKER)/patched.log \
+	  || { echo "eco1-flicker: the case did not pass on the patched RTL"; exit 1; }
+	@echo "eco1-flicker: fails on the release RTL, passes on the patched RTL"
