@@ -285,6 +285,97 @@ and CR-5.
      - read-buffer-full case of bench run test=alloc (failed on the RTL of
        run r11, passes since)
 
+Release 1.1 review
+==================
+
+The fair tracking of release 1.1 (interface, Closes under read traffic) was
+first put into the close model and then read against the requirements and
+the plan by a reviewer who had no part in it, before its RTL was written.
+The reviewer ran the close model with changed constants, and read no RTL.
+Each finding is a row below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - Entry 3 waits on reads of region P, then P's reads stop. Entry 5,
+       held back by region Q, is refused at cycle 0 but cannot start a
+       tracking, because entry 3 comes first, until entry 3's next attempt
+       about one pass later. Entry 5 is then closed by about 306 + D, not
+       192 + D.
+     - moderate
+     - The interface bound counts one pass for the first tracking (312 + D
+       for an entry with nobody tracked ahead of it).
+     - derivation only; the close model has one ECC line, where a pass is
+       six cycles, and no bench case drives it
+   * - FR-2
+     - An entry behind 39 others that take the tracking in turn waits up to
+       about 40 x (312 + D) cycles.
+     - moderate
+     - The interface states 312 + D + k x (432 + D), 17,160 + 40 x D at
+       k = 39, and 12,480 + 40 x D in a flush.
+     - close model run close_three (three entries, two flickering), which
+       passes at its derived bound of 101 cycles; the 40-entry figure is
+       derived
+   * - FR-3
+     - ``make model`` still expected close_flicker to give its
+       counterexample, which the fair rule removes.
+     - minor
+     - close_flicker is a run that must pass, and close_unfair keeps the
+       counterexample with the rule taken out.
+     - ``make model``, 28 runs with their expected verdicts
+   * - FR-4
+     - A close refused because the ECC cache has no slot to give is refused
+       neither by reads nor by a write. A master that keeps 32 other regions
+       read round robin holds every slot pinned, so an entry of a 33rd
+       region is never closed, not even by a flush, and a tracked entry
+       whose ECC line is not cached keeps the tracking for good. Release 1.0
+       has the same fault.
+     - serious
+     - Open. The suggested fix counts a miss with no slot to give as a
+       refusal by reads and stops new data reads while such an entry is
+       held; it is not in release 1.1.
+     - nothing; found by reasoning, no bench case or model run drives it
+   * - FR-5
+     - An attempt refused by the ECC cache or the hazard table clears the
+       entry's waiting bit, which can cost the entry one more pass.
+     - minor
+     - Kept as specified, because a bit kept by an entry that the ECC cache
+       refuses would hold back every waiting entry after it.
+     - derivation only; the close model has neither refusal
+   * - FR-6
+     - The close model's close bound of 40 cycles does not grow with the
+       number of entries.
+     - minor
+     - The three-entry run close_three checks its own derived bound.
+     - close model runs close_three and close_three_unfair
+   * - FR-7
+     - A refused attempt of an entry that lost its eligibility after its
+       pick starts a tracking that ends in the next cycle. A write refusal
+       sends the entry behind the others (CR-4). A set and a clear of one
+       waiting bit in the same cycle, the reset of the mask and pointer and
+       the pointer's wrap after entry 39 must follow the model.
+     - minor
+     - The one-cycle tracking only moves the pointer past that entry. The
+       RTL clears before it sets, resets both with ``rst_n`` and wraps the
+       pointer at 39.
+     - RTL of the patch; bench run test=evict_reads with the close_flicker
+       case
+   * - FR-8
+     - The rule adds 40 waiting flops, a 6-bit pointer and a cyclic priority
+       test beside the release's worst path (0.389 ns from the close
+       attempt's line into the tag-CAM clock gates).
+     - moderate
+     - The priority test reads registers only, and the pointer follows the
+       tracked entry in every tracked cycle rather than at its end.
+     - timing of the ECO's layout in run r14
+
 Open risks
 ==========
 
@@ -304,11 +395,13 @@ These were found by reasoning, by probing the testbench or by the
 independent reading of the closure changes. None has a failing case on the
 design as it stands.
 
-- The hold of CR-3 tracks one entry at a time. Under the low-water rule an
-  entry whose eligibility comes and goes can take the tracking back at each
-  of its attempts, so another entry held back by reads is never tracked
-  (close model run close_flicker, a listed miss). In a flush and for full
-  entries eligibility cannot drop, and the bounds hold.
+- Release 1.0 tracks the first entry refused by reads. Under the low-water
+  rule an entry whose eligibility comes and goes can take the tracking back
+  at each of its attempts, so another entry held back by reads is never
+  tracked (close model run close_unfair). Release 1.1 passes the tracking
+  on in entry order (FR-1 to FR-8).
+- A close refused because the ECC cache has no slot to give is not tracked
+  at all (FR-4, open, in both releases).
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is
@@ -361,10 +454,13 @@ design as it stands.
 - The sign-off's check of the final netlist against the RTL is not a full
   proof: in run r13, 103 of 42,789 compare points (check bytes in the ECC
   cache's queue) rest on 20,000 random cycles.
-- Mutants 2, 25, 28, 98, 100 and 104 survive run r13 (the bars are met).
-  Mutants 98 and 104 change the line count of the read-buffer rule of CR-10,
-  so that a burst is held longer or the rule never holds it, and mutants 2
-  and 100 change which entry the low-water rule or the drain takes. No test
-  was written for them yet.
+- Mutants 2, 98, 100 and 104 of run r13 have bench cases now, each seen
+  failing on a copy of the RTL with that mutation (the low-water choice of
+  every entry, long and two-line reads behind held misses in every burst
+  slot, and the drain of every entry at its last beat). The sweeps rely on
+  the entry choice stepping every cycle after reset, which the ports do not
+  show, and the catches of 98 and 104 are time-outs (2,000 and 3,000
+  cycles), since the interface gives no bound for misses. The two-line case
+  covers burst slots 3 to 15 only.
 - Hold slack at sign-off is 0.075 ns (shift, ff) in run r13, on input ports
   whose budgets count from a register near the mean clock arrival.

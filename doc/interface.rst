@@ -743,8 +743,8 @@ outcome.
        merged, so the read-modify-write fill and the line write come after
        the read's return. A read-modify-write of one of those lines holds
        back the close in the same way until its check bytes are stored.
-       Reads that keep the close waiting are held after 64 cycles, as given
-       under Closes under read traffic.
+       Reads that keep the close waiting are held after 64 cycles of that
+       entry's tracking, as given under Closes under read traffic.
    * - Read returns and the load of an ECC write-back register
      - The check-byte lookup of a returning beat is served first. No new data
        read is presented until the load has issued all sixteen row reads, as

@@ -242,14 +242,21 @@ line into the hazard table in the same cycle.
 
 Reads alone could keep an entry open without end, because a steady stream of
 reads over one 512-byte region keeps its ECC line pinned, or keeps the
-entry's line in R2 or R3 at every attempt. ``wcb_evict`` therefore tracks the
-first entry whose attempt fails only because of reads (a read pin, or its
-line in R2 or R3, with no write of the line in W2 to W4). When that entry has
-waited ``CLOSE_HOLD_WAIT`` cycles (64) from the failed attempt, R1 stops
-handing reads of its ECC line to R2. The reads already looked up finish and
-unpin, and the entry closes at its next attempt. The hold ends in the cycle
-after the tracked entry is closed or stops being eligible, and only one entry
-is tracked at a time. Reads are held in R1 rather than R2 or R3 because a read
+entry's line in R2 or R3 at every attempt. ``wcb_evict`` therefore tracks one
+entry whose attempt fails only because of reads (a read pin, or its line in
+R2 or R3, with no write of the line in W2 to W4). Such an entry is waiting
+(``waiting``, one bit for each entry) until another outcome of one of its
+attempts or the loss of its eligibility clears the bit. A failed attempt
+starts a tracking only while none runs, and only if no other waiting entry
+comes before its own in cyclic entry order from ``track_pointer``, which
+holds the entry after the one tracked last. An entry whose low-water
+eligibility comes and goes therefore cannot keep the tracking from the
+others (release 1.0 tracked the first entry that failed, and could). When the
+tracked entry has waited ``CLOSE_HOLD_WAIT`` cycles (64) from the failed
+attempt, R1 stops handing reads of its ECC line to R2. The reads already
+looked up finish and unpin, and the entry closes at its next attempt. The
+hold ends in the cycle after the tracked entry is closed or stops being
+eligible, and only one entry is tracked at a time. Reads are held in R1 rather than R2 or R3 because a read
 of the entry's own line in R2 or R3 would block the close it waits for, and a
 read held in R3 without a grant would request an ECC fill. Reads of other
 ECC lines behind a held read wait as well, since lookups stay in AR order.
