@@ -14,7 +14,7 @@ include tools/handoff.mk
 include mk/model.mk
 include tools/eco.mk
 
-.PHONY: help check mutants coverage early ci signoff record
+.PHONY: help check mutants coverage early ci signoff signoff-1.0 record
 
 help:
 	@echo "bench      run every testbench run on the RTL"
@@ -24,7 +24,10 @@ help:
 	@echo "place      full placement with timing repair"
 	@echo "check      sign-off of design and bench"
 	@echo "ci         what CI runs"
-	@echo "signoff    rebuild everything to GDS, run the whole sign-off and the project's own checks"
+	@echo "signoff    rebuild 1.0 to GDS, apply the ECO of 1.1, sign it off at the release bars with the project's own checks"
+	@echo "signoff-1.0 rebuild 1.0 to GDS and sign it off as released, with the project's own checks"
+	@echo "eco1       the ECO of release 1.1 on the routed layout of 1.0, to GDS, in build/pesaro_wcb_eco1/"
+	@echo "handoff-eco1 the hand-off views of release 1.1"
 	@echo "record     renew runs/signoff.csv from the built layout (ONLY=groups for a part)"
 	@echo "scan-shift scan shift through every chain of NETLIST"
 	@echo "xcheck     four-state check after reset of NETLIST"
@@ -46,8 +49,13 @@ early: $(BUILD)/place/placed.def
 ci:
 	bash scripts/ci_steps.sh
 
-# the whole flow from a clean build to GDS, the sign-off and the project's own checks
+# release 1.1: release 1.0 from a clean build to GDS, the functional ECO on its routed layout, the ECO's
+# sign-off at the release bars and the project's own checks on its layout
 signoff:
+	$(MAKE) full-signoff-eco1
+
+# release 1.0 as released: the whole flow from a clean build to GDS, its sign-off and the project's own checks
+signoff-1.0:
 	$(MAKE) full-signoff
 
 # the record check compares each sign-off with runs/signoff.csv; after a change that moves the
