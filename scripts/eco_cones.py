@@ -369,6 +369,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="cell library with the cells' functions")
     parser.add_argument("--vectors", type=int, default=1024, help="random vectors in each of three blocks")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--exact", action="store_true",
+                        help="take nets from the layout by equal structure only, not by equal values")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--output", required=True, help="patch for the ECO stage, as Tcl lists")
     parser.add_argument("--summary", required=True)
@@ -454,11 +456,13 @@ def main():
     # differ
     def rare(value):
         ones = bin(value).count("1")
-        return min(ones, 3 * args.vectors - ones) < 3 * args.vectors // 100
+        return min(ones, 3 * args.vectors - ones) < 3 * args.vectors // 10
 
     available = {}
     complements = {}
     same_structure = {}
+    layout_cones = Signatures(layout, functions, args.vectors, args.seed)
+    disagree = 0
     for net, (cell, pin) in released.drivers.items():
         if cell == "":
             available.setdefault(old_cones.value(net), ("port", pin))
@@ -469,12 +473,30 @@ def main():
             continue
         if TIE.match(released.cells[cell][0]):
             continue
+        # the layout's repair moves inverters through gates and keeps their names, so a gate of the layout
+        # can carry the complement of the synthesized gate of its name; it serves only where it agrees
+        if layout_cones.value(layout.cells[cell][1][pin]) != old_cones.value(net):
+            disagree += 1
+            continue
         same_structure.setdefault(old_structure.digest(net), ("pin", cell, pin))
         value = old_cones.value(net)
         if rare(value):
             continue
         available.setdefault(value, ("pin", cell, pin))
         complements.setdefault(~value & old_cones.mask, ("pin", cell, pin))
+
+    # every match is checked again on vectors of another seed, since two nets that are seldom 1 can agree
+    # on every vector of one set
+    check_new = Signatures(patched, functions, args.vectors, args.seed + "+check")
+    check_layout = Signatures(layout, functions, args.vectors, args.seed + "+check")
+
+    def agrees(net, reference, inverted):
+        if reference[0] == "port":
+            theirs = check_layout.value(reference[1])
+        else:
+            theirs = check_layout.value(layout.cells[reference[1]][1][reference[2]])
+        ours = check_new.value(net)
+        return ours == ((~theirs & check_new.mask) if inverted else theirs)
 
     # cones to copy
     cells = {}
@@ -501,11 +523,17 @@ def main():
             nets[net] = ("pin", cell, pin)
             return nets[net]
         if not reads_added(net) and not TIE.match(master):
-            found = same_structure.get(new_structure.digest(net)) or available.get(new_cones.value(net))
-            if found is not None:
+            found = same_structure.get(new_structure.digest(net))
+            if found is not None and agrees(net, found, False):
                 nets[net] = found
                 return found
-            found = complements.get(new_cones.value(net))
+            found = None if args.exact else available.get(new_cones.value(net))
+            if found is not None and agrees(net, found, False):
+                nets[net] = found
+                return found
+            found = None if args.exact else complements.get(new_cones.value(net))
+            if found is not None and not agrees(net, found, True):
+                found = None
             if found is not None:
                 name = args.prefix + "n" + str(len(nets))
                 nets[net] = ("new", name)
@@ -560,7 +588,7 @@ def main():
     lines.append("set eco_cells {")
     for cell in order:
         master, pins = patched.cells[cell]
-        name = cell if cell in added_state else cells[cell]
+        name = cell.replace("[", "\\[").replace("]", "\\]") if cell in added_state else cells[cell]
         if cell in added_state:
             kind = function(master).split("__")[1]
             if kind not in SCAN_TWIN:
@@ -614,7 +642,7 @@ def main():
     summary = [
         f"eco cones: {len(changed)} endpoints with a new cone, {len(added_state)} registers added, "
         f"{len(removed_state)} removed, {len(order) - len(added_state)} gates copied, {len(inverters)} inverters "
-        f"on old nets",
+        f"on old nets; {disagree} gates of the layout disagree with the synthesized gate of their name",
     ]
     by_cell = defaultdict(int)
     for cell, pin in changed:
