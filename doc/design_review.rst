@@ -402,6 +402,13 @@ design as it stands.
   on in entry order (FR-1 to FR-8).
 - A close refused because the ECC cache has no slot to give is not tracked
   at all (FR-4, open, in both releases).
+- The ECO of release 1.1 finds unchanged logic in the layout by random
+  values and by structure. Values can agree on every vector of two seeds and
+  still differ (one net of this patch did on a third seed), so only the
+  equivalence proof of the patched layout settles a match. The ECO's repair
+  resized start cells that the legalizer then moved (278 in run r14), which
+  the frozen table lists by name, and its routing moved a clock trunk wire
+  onto met2, which the rule audit fails.
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is

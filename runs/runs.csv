@@ -23,3 +23,4 @@ r12,RTL of 83abf41 (65255 cells),trial t1 routed (constraints after parasitics; 
 r12,RTL of b8efcc7 (65486 cells),working tree routed (SRAMs quiet in shift; read and load holds),0,0,0.357 router,0.068 router,0 edges,,,r12_closure.rst
 r12,RTL of dc3bdf0 (66749 cells),working tree routed; make record (slew fixed by ECO; leaves split past 300 um),0,0,0.389 sign-off,0.075 sign-off,0 edges,,899513,r12_closure.rst
 r13,RTL of dc3bdf0 (66749 cells),whole sign-off from a clean checkout of 2507bf3 (SIGNOFF PASS); release run; hand-off,0,0,0.389 sign-off,0.075 sign-off,0 edges,0 router / 0 drc,899513,r13_release.rst
+r14,RTL of dc3bdf0 with eco/eco1.patch (66755 cells synthesized),ECO of the 1.0 layout in the development checkout of 4147e8e; sign-off of pesaro_wcb-eco1 (SIGNOFF FAIL),-0.184,-1.986,-0.184 sign-off,,,0 router / 0 drc,,r14_eco1.rst

@@ -21,25 +21,40 @@ channel; the empty northeast keep-out. Each macro is labelled with its
 wrapper's instance. It is drawn by `scripts/layout_image.tcl` from the routed
 DEF, without the supply wires and reserved-track blockages.
 
-**Status: signed off, release 1.0.** `make signoff` from a clean checkout of
-commit `2507bf3` rebuilt the layout from synthesis to GDS and ended in
-SIGNOFF PASS (30 checks passed, run r13), `signoff run
-signoff/pesaro_wcb.toml --release` passed on the same build, the project's
-own checks passed, and `make handoff` wrote every hand-off view. Nothing is
-open in `signoff/pending`. Later commits change documents only.**
+**Status: release 1.0 is signed off; release 1.1 is not.** Release 1.0
+(commit `2507bf3`) ended in SIGNOFF PASS from a clean checkout with `make
+signoff` as it then was (run r13), and `make signoff-1.0` still builds and
+signs it off from unchanged files. Release 1.1, a functional ECO of the
+release's routed layout that makes the close tracking fair, is built by the
+flow of this commit, but its sign-off in run r14 failed nine checks, all
+listed in `signoff/pending` with their figures and causes: the ECO's
+layout took 55 inputs from gates that the release's repair had inverted, so
+74 registers of `u_evict` differ from the patched RTL; setup at ss misses by
+0.184 ns on the release's worst path; 169 nets lost parasitics to unescaped
+register names, which also stopped the power and IR checks; and clock pin
+slew and slew limits are missed where the ECO routed clock leaves again. The cone script has been corrected since, and the
+ECO has not been signed off again. The figures below are from run r13 unless
+a row names run r14.
 
-## Release
+## Releases
 
-Release 1.0 is commit `2507bf3` (tag `v1.0`), with the RTL of commit
-`dc3bdf0`. Its views are built by `make handoff` into
-`build/pesaro_wcb/handoff/`: the GDS that the sign-off judged, the abstract
-LEF, Liberty models at ss_100C_1v60 and ff_n40C_1v95, the final netlist with
-and without supply pins, SPEF at both corners, self-contained SDC for `func`
-and `shift`, the rule audit and the clock report, each read back once
-(integration notes, Hand-off views). The integration notes give the pin
-table, clock insertion, resets, scan chains, supplies and the met5 pitch that
-the IR sign-off assumes, the reserved tracks, the keep-out and every timing
-exception, from run r13.
+Each release is named by its commit; the repository carries no tags.
+
+| Release | Commit | RTL | Run | What changed |
+|---|---|---|---|---|
+| 1.0 | `2507bf3` | `dc3bdf0` | r13 | first signed-off layout of the full design |
+| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14 (failed) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
+
+The views of a release are built by `make handoff` into
+`build/pesaro_wcb/handoff/` (1.0) or `make handoff-eco1` into
+`build/pesaro_wcb_eco1/handoff/` (1.1): the GDS that the sign-off judged, the
+abstract LEF, Liberty models at ss_100C_1v60 and ff_n40C_1v95, the final
+netlist with and without supply pins, SPEF at both corners, self-contained
+SDC for `func` and `shift`, the rule audit and the clock report, each read
+back once (integration notes, Hand-off views). The integration notes give
+the pin table, clock insertion, resets, scan chains, supplies and the met5
+pitch that the IR sign-off assumes, the reserved tracks, the keep-out and
+every timing exception.
 
 ## RTL and outline
 
@@ -94,6 +109,21 @@ All figures are from run r13 (`make signoff` from a clean checkout of `2507bf3`)
 | Equivalence, netlists to RTL | proven | pass with scan_en and test_mode at 0; the RTL check rests 103 of 42,789 compare points on 20,000 random cycles | sign-off equiv and rtl checks |
 | Record | within 2% of `runs/signoff.csv` | 19 of 19 items | sign-off record check |
 
+Release 1.1 in run r14, the sign-off of the ECO's layout built in the
+development checkout of commit `4147e8e` (not a clean checkout):
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| close_flicker case | fails on 1.0, passes on 1.1 | fails at offsets 1 and 3 on 1.0; closed within 160 to 213 of 1,000 cycles on 1.1 | `make eco1-flicker` |
+| Bench, coverage, mutants on the patched RTL | as for 1.0 | 12 of 12 runs, 99.8% and 99.3%, 28 of 30 and 20 of 20 in control logic (mutants 2, 98, 100 and 104 of run r13 caught) | sign-off bench, coverage and mutants checks, also in CI |
+| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | pass, with 181 removed cells, 46 new registers and 278 moved start cells listed | sign-off frozen check |
+| ECO size | goals from the patch's size | 2,788 cells added, 181 removed, 2,252 resized, 278 moved, 16,695 nets routed again, within the goals | goals check |
+| Equivalence to the patched RTL | proven | fails: 74 registers of `u_evict` | sign-off equiv check, pending |
+| Setup, slow corner | 0 or better | -0.184 ns (27 ends) | sign-off slack check, pending |
+| Clock pin slew, typical corner | at most 150 ps | 190 ps (109 pins) | sign-off clocks check, pending |
+| Scan shift and four-state check | pass, no collision | pass, 8 chains of 1,743 to 1,787 flops, no collision | project checks |
+| Routed-database rule audit | every rule clean | fails: a clock trunk net on met2 away from its pins | rule audit |
+
 SRAM-dependent timing rests on the macros' typical-only Liberty with a 10%
 derate and is an estimate. `runs/signoff.csv` holds the recorded figures,
 renewed by `make record` from the layout of commit `dc3bdf0` in run r12; `make signoff`
@@ -125,13 +155,32 @@ Closed:
   through global placement with its checks; equivalence of the placed
   netlist; the early sign-off; the floorplan and scan target check.
 
-Open: nothing in `signoff/pending`. The requirements estimate about 37,000
-cells and the block has 66,749, which the Sizes section of the
-specification explains unit by unit. Known weaknesses are listed in the
-review table (`doc/design_review.rst`), among them the low-water case of the
-close hold (a listed miss of the close model), two directed sweeps that
-catch their faults only through the RTL's assertions, mutants 2, 25, 28, 98,
-100 and 104, and 1,482 cells that a synthesis with free registers saves.
+- Release 1.1 as far as it goes: the fair tracking, checked in the close
+  model (close_flicker passes, close_unfair keeps the counterexample) and
+  read by an independent reviewer (review rows FR-1 to FR-8); the patch
+  `eco/eco1.patch` with the close_flicker bench case, shown failing on the
+  release RTL and passing on the patched RTL (`make eco1-flicker`, in CI);
+  bench cases that catch mutants 2, 98, 100 and 104 of run r13; the ECO
+  stages (`make eco1`), its configuration `signoff/pesaro_wcb_eco1.toml`
+  with its frozen table and goals, and `make signoff` for release 1.1.
+
+Open:
+
+- Release 1.1 is not signed off (`signoff/pending`, ten rows for
+  `pesaro_wcb-eco1`, and run r14). `make signoff` of this commit, which
+  builds 1.0 again and applies the ECO, was not run from a clean checkout,
+  so no release run or hand-off views of 1.1 exist.
+- The rule audit of the ECO's layout fails on one clock trunk net.
+- Review finding FR-4, a close refused for want of an ECC cache slot, is
+  open in both releases.
+- The requirements estimate about 37,000 cells and the block has 66,749,
+  which the Sizes section of the specification explains unit by unit.
+
+Known weaknesses are listed in the review table (`doc/design_review.rst`),
+among them mutants 25 and 28, which change only timing that the interface
+leaves free, two directed sweeps that catch their faults only through the
+RTL's assertions, and 1,482 cells that a synthesis with free registers
+saves.
 
 ## Using the repository
 
@@ -147,7 +196,12 @@ The test command is `bash .ci/run`, which runs `make ci`. Other targets:
 | `make eco` | the ECO stage on the routed database, into `build/pesaro_wcb/eco/` |
 | `make ci-flow` | the CI flow through global placement, which stops at any unexpected message |
 | `make check` | sign-off of lock, design and bench |
-| `make signoff` | the whole flow to GDS from a clean build, the whole sign-off and the project's own checks (about 55 minutes at 8 threads) |
+| `make signoff` | release 1.1: release 1.0 from a clean build to GDS, the ECO on its routed layout, the ECO's sign-off at the release bars and the project's own checks on its layout |
+| `make signoff-1.0` | release 1.0 as released: the whole flow to GDS from a clean build, its sign-off and the project's own checks (about 55 minutes at 8 threads) |
+| `make eco1` | the ECO of release 1.1 on the routed layout of 1.0, to GDS, in `build/pesaro_wcb_eco1/` |
+| `make eco1-flicker` | the close_flicker case on the release RTL (must fail) and on the patched RTL (must pass) |
+| `make eco1-changes` | the cells that the ECO changed, and the check that the frozen table matches them |
+| `make handoff-eco1` | the hand-off views of release 1.1 |
 | `make record` | renews `runs/signoff.csv` from the built layout (`ONLY=` for some groups) |
 | `make handoff` | the hand-off views of the built layout and their read-back, in `build/pesaro_wcb/handoff/` |
 | `make scan-shift NETLIST=...` | scan shift through every chain of a netlist |
@@ -171,7 +225,8 @@ in `$FLOW_HOME`, Verilator and KLayout.
 | `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and hand-off scripts and their settings |
 | `tools/` | synthesis script and make targets that name the tools |
 | `scripts/` | CI steps, floorplan check, clock report, rule audit, scan chain trace, GDS merge, supply feed points, layout picture, hand-off views, pin table, unit sizes, worst paths |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of both releases, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, model checking |
 | `runs/` | table of runs and a record of each run that decided something |
+| `eco/` | the patch of release 1.1, applied by make to a copy of the tree |
 | `tests/cases/` | inputs and bad-input scripts that the project's checks use |
