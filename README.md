@@ -23,8 +23,9 @@ DEF, without the supply wires and reserved-track blockages.
 
 **Status: release 1.0 is signed off; release 1.1 is not.** Release 1.0
 (commit `2507bf3`) ended in SIGNOFF PASS from a clean checkout with `make
-signoff` as it then was (run r13), and `make signoff-1.0` still builds and
-signs it off from unchanged files. Release 1.1, a functional ECO of the
+signoff` as it then was (run r13). `make signoff-1.0` builds and signs it
+off from files that release 1.1 does not change; its layout was built again
+in run r14, not signed off again. Release 1.1, a functional ECO of the
 release's routed layout that makes the close tracking fair, is built by the
 flow of this commit, but its sign-off in run r14 failed nine checks, all
 listed in `signoff/pending` with their figures and causes: the ECO's
