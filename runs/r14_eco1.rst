@@ -113,7 +113,31 @@ every net it takes from the layout against the layout's own gates on random valu
 nets that are nearly constant under random values, and escapes the brackets; a run of the stages with it
 gave 936 gates and 174 inverters copied, and the ECO has not been signed off again.
 
-The project's own checks on this layout: scan shift passed (8 chains of 1,743, 1,744, 1,746, 1,787,
+A second layout, built with the corrected cone script of commit ``9cadb0f`` in a fresh clone (the 1.0
+layout copied in, the ECO stages by ``make eco1``), copied 936 gates and 174 inverters; the router's
+setup after the two ECO rounds was +0.011 ns with 6 slew misses against 0.675 ns. Its sign-off (``signoff
+run signoff/pesaro_wcb_eco1.toml -j 8 -v``, with the pending list emptied) passed parasitics, power
+(194.7 mW), IR (0.49% on VDD), electrical, frozen, gatesim (all twelve bench runs on the final netlist,
+with the close_flicker case) and the rest, and failed three checks::
+
+    FAIL  slack        fail setup/func/ss_100C_1v60: -0.15782 ns, u_evict.try_line[9]$_DFF_P_/Q to
+                         u_tag_cam.g_entry[30].u_gate.u_cell/GATE; 27 of 28534 endpoints miss
+    FAIL  equiv        fail registers: 74 of 13995 registers' next states differ from the synthesised
+                         netlist (the same registers of u_evict as on the first layout)
+    FAIL  rtl          fail registers: 35 of 13956 registers' next states differ from the RTL
+    FAIL  clocks       fail slew/func/tt_025C_1v80: 220.64 ps (at most 150); 135 of 13995 pins over
+
+The same registers still differ, although the bench passes on the netlist, so the inverted gates were
+not the whole cause. One explanation not yet checked is that the release's synthesis and the patched one
+give different values to the reads past the end of a 40-entry vector (``open_entries[try_entry]`` for
+``try_entry`` from 40 to 63, which synthesis flags as free), and that the copied cones mix the two; the
+register-paired proof compares every state, reachable or not. The run ended in SIGNOFF FAIL, 25 checks passed (DRC, LVS, routing and
+goals among them) and equiv, rtl, slack, clocks and record failed (record for want of recorded figures of
+this configuration); the lock check was not applicable in the clone. Its frozen figures were within the
+goals: 2,049 cells added, 183 removed, 3,274 resized, 305 moved and 16,894 nets routed again, and the
+frozen table of the configuration is now the one written from this layout.
+
+The project's own checks on the first layout: scan shift passed (8 chains of 1,743, 1,744, 1,746, 1,787,
 1,744, 1,743, 1,744 and 1,744 flops, 13,995 in all, no memory row collision), the four-state check after
 reset passed, and the rule audit failed in one rule (below). The clock report was not run, since the
 sign-off's parasitics of this layout are incomplete.

@@ -27,15 +27,14 @@ signoff` as it then was (run r13). `make signoff-1.0` builds and signs it
 off from files that release 1.1 does not change; its layout was built again
 in run r14, not signed off again. Release 1.1, a functional ECO of the
 release's routed layout that makes the close tracking fair, is built by the
-flow of this commit, but its sign-off in run r14 failed nine checks, all
-listed in `signoff/pending` with their figures and causes: the ECO's
-layout took 55 inputs from gates that the release's repair had inverted, so
-74 registers of `u_evict` differ from the patched RTL; setup at ss misses by
-0.184 ns on the release's worst path; 169 nets lost parasitics to unescaped
-register names, which also stopped the power and IR checks; and clock pin
-slew and slew limits are missed where the ECO routed clock leaves again. The cone script has been corrected since, and the
-ECO has not been signed off again. The figures below are from run r13 unless
-a row names run r14.
+flow of this commit. In run r14 its second layout, made with the corrected
+cone script, passed 25 checks of the sign-off, DRC and LVS among them, and
+failed five, which stand in `signoff/pending` with their figures and causes: 74 registers of `u_evict`
+differ from the patched RTL in the register-paired proof (the bench passes
+on the final netlist, and the cause is not found), setup at ss misses by
+0.158 ns on the release's worst path, which the patch loads, clock pin slew
+reaches 221 ps on leaves that the ECO routed again, and no record is
+written for the configuration. The figures below are from run r13 unless a row names run r14.
 
 ## Releases
 
@@ -110,8 +109,10 @@ All figures are from run r13 (`make signoff` from a clean checkout of `2507bf3`)
 | Equivalence, netlists to RTL | proven | pass with scan_en and test_mode at 0; the RTL check rests 103 of 42,789 compare points on 20,000 random cycles | sign-off equiv and rtl checks |
 | Record | within 2% of `runs/signoff.csv` | 19 of 19 items | sign-off record check |
 
-Release 1.1 in run r14, the sign-off of the ECO's layout built in the
-development checkout of commit `4147e8e` (not a clean checkout):
+Release 1.1 in run r14. The rows come from the first ECO layout (the
+development checkout of commit `4147e8e`) unless they name the second (a
+fresh clone of commit `9cadb0f`); neither was a clean-checkout `make
+signoff`:
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -119,9 +120,11 @@ development checkout of commit `4147e8e` (not a clean checkout):
 | Bench, coverage, mutants on the patched RTL | as for 1.0 | 12 of 12 runs, 99.8% and 99.3%, 28 of 30 and 20 of 20 in control logic (mutants 2, 98, 100 and 104 of run r13 caught) | sign-off bench, coverage and mutants checks, also in CI |
 | Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | pass, with 181 removed cells, 46 new registers and 278 moved start cells listed | sign-off frozen check |
 | ECO size | goals from the patch's size | 2,788 cells added, 181 removed, 2,252 resized, 278 moved, 16,695 nets routed again, within the goals | goals check |
-| Equivalence to the patched RTL | proven | fails: 74 registers of `u_evict` | sign-off equiv check, pending |
-| Setup, slow corner | 0 or better | -0.184 ns (27 ends) | sign-off slack check, pending |
-| Clock pin slew, typical corner | at most 150 ps | 190 ps (109 pins) | sign-off clocks check, pending |
+| Equivalence to the patched RTL | proven | fails on both layouts: 74 registers of `u_evict` | sign-off equiv check, pending |
+| Bench on the final netlist | all runs pass | 12 of 12 on the second layout | sign-off gatesim check |
+| Setup, slow corner | 0 or better | -0.158 ns (27 ends) on the second layout, -0.184 ns on the first | sign-off slack check, pending |
+| Clock pin slew, typical corner | at most 150 ps | 221 ps (135 pins) on the second layout | sign-off clocks check, pending |
+| Power, IR drop | reported, at most 3% | 194.7 mW, 0.49% on the second layout | sign-off power and ir checks |
 | Scan shift and four-state check | pass, no collision | pass, 8 chains of 1,743 to 1,787 flops, no collision | project checks |
 | Routed-database rule audit | every rule clean | fails: a clock trunk net on met2 away from its pins | rule audit |
 
@@ -167,11 +170,12 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off (`signoff/pending`, ten rows for
+- Release 1.1 is not signed off (`signoff/pending`, five rows for
   `pesaro_wcb-eco1`, and run r14). `make signoff` of this commit, which
   builds 1.0 again and applies the ECO, was not run from a clean checkout,
   so no release run or hand-off views of 1.1 exist.
-- The rule audit of the ECO's layout fails on one clock trunk net.
+- The rule audit fails on one clock trunk net of the first ECO layout; it
+  was not run on the second.
 - Review finding FR-4, a close refused for want of an ECC cache slot, is
   open in both releases.
 - The requirements estimate about 37,000 cells and the block has 66,749,
