@@ -3,8 +3,12 @@ export ECO_RELEASE_DB = build/pesaro_wcb/eco/eco.odb
 # shift hold at ff had 0.075 ns at sign-off in the release, on input ports; the shift repair keeps the
 # functional margin there too
 export ECO_SHIFT_HOLD_MARGIN = 0.1
-# leaves hold up to 20 registers; more new sinks than this on one leaf are spread to the next nearest
-export ECO_LEAF_ADDS = 3
+# leaves hold up to 20 registers, and the release's worst clock pin slew was 132 ps against 150 at the
+# typical corner; more new sinks than this on one leaf are spread to the next nearest
+export ECO_LEAF_ADDS = 2
+# old nets within this setup slack (ns, slow corner) give their new loads to a buffer beside their driver
+export ECO_ISOLATE_SLACK = 1.0
+export ECO_ISOLATE_CELL = sky130_fd_sc_hd__buf_2
 # density of the spread of the new cells; at 0.6 they crowded the channel beside the tag CAM, where 440
 # violations were left after 40 rounds of detailed routing, and at 0.45 with a site of padding fewer
 export ECO_PLACE_DENSITY = 0.45

@@ -342,6 +342,46 @@ foreach inst $new_cells {
 }
 puts "eco patch: $moved_inputs new inputs taken from a nearer branch of a buffered net"
 
+# load isolation
+# an old net whose setup slack at its driver is under ECO_ISOLATE_SLACK gives all its new loads, on every
+# branch of its buffer tree, to one buffer beside that driver, so that the release's paths through it see
+# one small input more and no new wire; in the first ECO layouts the copied close-attempt compares loaded
+# u_evict.try_line, the start of the release's worst path, and took 0.55 ns from it
+set isolated 0
+dict for {key family} $families {
+  set root [$block findNet $key]
+  if {$root eq "NULL"} continue
+  set driver [$root getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set pin_name "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} { error "eco patch: timing finds no pin $pin_name" }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack >= $::env(ECO_ISOLATE_SLACK)} continue
+  set loads {}
+  foreach member $family {
+    foreach iterm [$member getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+  }
+  if {[llength $loads] == 0} continue
+  incr isolated
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_ISOLATE_CELL)] ${eco_prefix}isolate$isolated]
+  set output [odb::dbNet_create $block ${eco_prefix}isolated$isolated]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  dict set new_names [$buffer getName] 1
+  puts "eco patch: [llength $loads] new loads of $key (setup slack [format %.3f $slack] ns) behind [$buffer getName]"
+}
+puts "eco patch: $isolated nets give their new loads to a buffer"
+
 # clock and scan of new registers
 # each new register takes the clock leaf of the nearest register on the same clock whose leaf has taken
 # fewer than ECO_LEAF_ADDS new registers, and joins that register's scan chain just ahead of it; a leaf that
@@ -369,6 +409,10 @@ foreach entry $new_registers {
   }
   if {$best eq ""} { error "eco patch: no scan register on clock $clock for [$inst getName]" }
   set leaf [[$best findITerm CLK] getNet]
+  # the new register goes beside the register whose leaf it takes, so that the leaf's wire grows by a few
+  # microns; placed at its logic, three new registers stretched one leaf from 430 to 760 um and its clock
+  # pin slew from 133 to 220 ps at the typical corner
+  $inst setLocation {*}[$best getLocation]
   [$inst findITerm CLK] connect $leaf
   dict incr leaf_adds [$leaf getName]
   [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]

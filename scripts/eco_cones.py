@@ -178,6 +178,9 @@ def function(master):
     return re.sub(r"_\d+$", "", master)
 
 
+EXPRESSIONS = {}
+
+
 def cell_functions(liberty):
     """output functions of every combinational cell, as Python expressions over its input pins"""
     text = open(liberty).read()
@@ -223,6 +226,7 @@ def cell_functions(liberty):
             if found and re.search(r"\bdirection\s*:\s*\"?output", flat):
                 expression = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                 outputs[pin.group(2)] = compile(expression, pin.group(2), "eval")
+                EXPRESSIONS[(match.group(2), pin.group(2))] = expression
             position = pin_end
         functions[match.group(2)] = outputs
     return functions
@@ -345,6 +349,107 @@ class Signatures:
         return self.memo[net]
 
 
+class ProofCones:
+    """the cone of a net down to registers, macros, clock gates, ports and ties, as Verilog assignments over
+    the cells' functions; both sides of a proof name their leaves alike, so that a tool can compare them"""
+
+    def __init__(self, netlist, tag):
+        self.netlist = netlist
+        self.tag = tag
+        self.lines = []
+        self.done = set()
+        self.inputs = set()
+
+    @staticmethod
+    def name(text):
+        return "\\" + text + " "
+
+    def wire(self, net):
+        return self.name(f"{self.tag}:{net}")
+
+    def leaf(self, net):
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            return ("input", f"none:{net}")
+        cell, pin = driver
+        if cell == "":
+            return ("input", f"port:{pin}")
+        master = self.netlist.cells[cell][0]
+        if TIE.match(master):
+            return ("constant", "1'b1" if pin == "HI" else "1'b0")
+        if REGISTER.match(master) or CLOCK_GATE.match(master) or MACRO.match(master):
+            if pin == "Q_N":
+                return ("inverted", f"state:{cell}.Q")
+            return ("input", f"state:{cell}.{pin}")
+        return None
+
+    def add(self, net):
+        stack = [net]
+        while stack:
+            top = stack.pop()
+            if top in self.done:
+                continue
+            self.done.add(top)
+            leaf = self.leaf(top)
+            if leaf is not None:
+                kind, text = leaf
+                if kind == "constant":
+                    self.lines.append(f"  assign {self.wire(top)} = {text};")
+                else:
+                    self.inputs.add(text)
+                    invert = "~" if kind == "inverted" else ""
+                    self.lines.append(f"  assign {self.wire(top)} = {invert}{self.name('in:' + text)};")
+                continue
+            cell, pin = self.netlist.drivers[top]
+            master, pins = self.netlist.cells[cell]
+            expression = EXPRESSIONS.get((master, pin))
+            if expression is None:
+                sys.exit(f"eco cones: no function for {master} pin {pin}")
+
+            def operand(match):
+                net = pins.get(match.group(0))
+                if net is None:
+                    return "1'b0"
+                stack.append(net)
+                return self.wire(net)
+
+            text = re.sub(r"\b[A-Z][A-Z0-9_]*\b", operand, expression)
+            self.lines.append(f"  assign {self.wire(top)} = {text};")
+        return self.wire(net)
+
+
+def write_proof(directory, pairs, patched, layout):
+    """the golden side holds the patched netlist's nets that the patch takes from the layout, the candidate
+    side the layout's nets (or their complements) that stand for them; output m<i> is pair i"""
+    import os
+    os.makedirs(directory, exist_ok=True)
+    golden = ProofCones(patched, "g")
+    candidate = ProofCones(layout, "c")
+    golden_outputs = []
+    candidate_outputs = []
+    for index, (net, reference, inverted) in enumerate(pairs):
+        golden_outputs.append(f"  assign m{index} = {golden.add(net)};")
+        if reference[0] == "port":
+            theirs = candidate.add(reference[1])
+        else:
+            theirs = candidate.add(layout.cells[reference[1]][1][reference[2]])
+        candidate_outputs.append(f"  assign m{index} = {'~' if inverted else ''}{theirs};")
+    inputs = sorted(golden.inputs | candidate.inputs)
+    for side, module, outputs in ((golden, "eco_golden", golden_outputs), (candidate, "eco_candidate", candidate_outputs)):
+        ports = [ProofCones.name("in:" + text) for text in inputs] + [f"m{i}" for i in range(len(pairs))]
+        body = [f"module {module} ({', '.join(ports)});"]
+        body += [f"  input {ProofCones.name('in:' + text)};" for text in inputs]
+        body += [f"  output m{i};" for i in range(len(pairs))]
+        body += [f"  wire {line.split('=')[0].split('assign', 1)[1].strip()} ;" for line in side.lines]
+        body += side.lines + outputs + ["endmodule", ""]
+        with open(os.path.join(directory, module + ".v"), "w") as handle:
+            handle.write("// generated by scripts/eco_cones.py; do not edit\n" + "\n".join(body))
+    with open(os.path.join(directory, "pairs.txt"), "w") as handle:
+        handle.write("# generated by scripts/eco_cones.py: output, net of the patched netlist, reference in the layout\n")
+        for index, (net, reference, inverted) in enumerate(pairs):
+            handle.write(f"m{index} {net} {' '.join(reference[1:])}{' inverted' if inverted else ''}\n")
+
+
 def endpoints(netlist):
     """every input that the patch must give the new netlist's value: register, clock-gate and macro
     inputs other than clocks and scan, and output ports"""
@@ -374,8 +479,15 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--output", required=True, help="patch for the ECO stage, as Tcl lists")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--refuse", help="nets of the patched netlist that are never taken from the layout, one a line")
+    parser.add_argument("--proof", help="folder for the two sides of the proof of every net taken from the layout")
     args = parser.parse_args()
 
+    refused = set()
+    if args.refuse:
+        for line in open(args.refuse):
+            if line.strip() and not line.startswith("#"):
+                refused.add(line.split()[0])
     released = Netlist(args.released)
     patched = Netlist(args.patched)
     layout = Netlist(args.layout)
@@ -503,6 +615,7 @@ def main():
     nets = {}
     order = []
     inverters = []
+    taken = []
 
     def source(net):
         """a reference for the net in the patched layout"""
@@ -522,14 +635,16 @@ def main():
         if REGISTER.match(master) or CLOCK_GATE.match(master) or MACRO.match(master):
             nets[net] = ("pin", cell, pin)
             return nets[net]
-        if not reads_added(net) and not TIE.match(master):
+        if not reads_added(net) and not TIE.match(master) and net not in refused:
             found = same_structure.get(new_structure.digest(net))
             if found is not None and agrees(net, found, False):
                 nets[net] = found
+                taken.append((net, found, False))
                 return found
             found = None if args.exact else available.get(new_cones.value(net))
             if found is not None and agrees(net, found, False):
                 nets[net] = found
+                taken.append((net, found, False))
                 return found
             found = None if args.exact else complements.get(new_cones.value(net))
             if found is not None and not agrees(net, found, True):
@@ -538,6 +653,7 @@ def main():
                 name = args.prefix + "n" + str(len(nets))
                 nets[net] = ("new", name)
                 inverters.append((args.prefix + "inv" + str(len(inverters)), found, name))
+                taken.append((net, found, True))
                 return nets[net]
         nets[net] = ("new", args.prefix + "n" + str(len(nets)))
         return nets[net]
@@ -635,6 +751,8 @@ def main():
     lines.append("}")
     lines.append("set eco_removed_registers {" + " ".join("{" + n + "}" for n in removed_state) + "}")
     open(args.output, "w").write("\n".join(lines) + "\n")
+    if args.proof:
+        write_proof(args.proof, taken, patched, layout)
 
     counts = defaultdict(int)
     for cell in order:
@@ -642,7 +760,8 @@ def main():
     summary = [
         f"eco cones: {len(changed)} endpoints with a new cone, {len(added_state)} registers added, "
         f"{len(removed_state)} removed, {len(order) - len(added_state)} gates copied, {len(inverters)} inverters "
-        f"on old nets; {disagree} gates of the layout disagree with the synthesized gate of their name",
+        f"on old nets; {disagree} gates of the layout disagree with the synthesized gate of their name; "
+        f"{len(taken)} nets taken from the layout, {len(refused)} refused by the proof",
     ]
     by_cell = defaultdict(int)
     for cell, pin in changed:
