@@ -45,10 +45,14 @@ $(ECO1_SYNTH): $(ECO1_RTL_DIGEST) $(FUNC_SDC) tools/synth.tcl flow/settings.mk
 	  gatesyn tools/synth.tcl > $(ECO1)/synth/synth.log 2>&1 || (tail -20 $(ECO1)/synth/synth.log; exit 1)
 	grep -E "^cells|worst slack" $(ECO1)/synth/synth.log
 
-$(ECO1_CONES): $(ECO1_SYNTH) $(SYNTH_NETLIST) $(ECO_DB) scripts/eco_cones.py
-	mkdir -p $(ECO1)/cones
-	python3 scripts/eco_cones.py --liberty $(CELL_LIBERTY) --released $(SYNTH_NETLIST) --patched $(ECO1_SYNTH) \
-	  --layout $(ECO_DIR)/$(DESIGN).v --output $@ --summary $(ECO1)/cones/summary.txt
+# every net that the cones take from the layout is proved equal by eqcheck; a net that differs is refused
+# and its cone copied, round by round, until all that are taken are proved
+$(ECO1_CONES): $(ECO1_SYNTH) $(SYNTH_NETLIST) $(ECO_DB) scripts/eco_cones.py tools/eco_proof.py
+	rm -rf $(ECO1)/cones && mkdir -p $(ECO1)/cones
+	python3 tools/eco_proof.py --folder $(ECO1)/cones/proof --threads $(THREADS) -- \
+	  --liberty $(CELL_LIBERTY) --released $(SYNTH_NETLIST) --patched $(ECO1_SYNTH) \
+	  --layout $(ECO_DIR)/$(DESIGN).v --output $@.new --summary $(ECO1)/cones/summary.txt
+	mv $@.new $@
 
 $(ECO1_PATCHED_DB): CORNERS = slow fast
 $(ECO1_PATCHED_DB): $(ECO1_CONES) $(ECO_DB) flow/setup.tcl flow/eco_patch.tcl flow/run_eco_patch.tcl flow/eco1_settings.mk \
