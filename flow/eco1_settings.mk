@@ -16,4 +16,6 @@ export ECO_PLACE_PAD = 1
 # the first detailed route leaves a few hundred violations in the crowded channel; each marker round then
 # routes the nets that the markers name again, which closed 143 violations in three rounds
 export ECO_ROUTE_CALLS = 1
-export ECO_MARKER_ROUNDS = 5
+export ECO_MARKER_ROUNDS = 6
+# a round that does not lower the count widens the next by the nets with a pin this near a marker (um)
+export ECO_MARKER_HALO = 3

@@ -93,6 +93,19 @@ foreach hook [expr {[info exists ::env(ROUTE_HOOKS)] ? $::env(ROUTE_HOOKS) : {}}
 }
 global_route -start_incremental
 
+# setup slack of every driver at the start, for the load isolation below
+set start_slacks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set pin [get_pins -quiet "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
+  if {[llength $pin] != 1} continue
+  set slack [get_property $pin slack_max]
+  if {$slack ne "" && $slack < $::env(ECO_ISOLATE_SLACK)} { dict set start_slacks [$net getName] $slack }
+}
+puts "eco patch: [dict size $start_slacks] nets have under $::env(ECO_ISOLATE_SLACK) ns of setup slack at the start"
+
 # patch
 source $::env(ECO_PATCH)
 
@@ -343,21 +356,18 @@ foreach inst $new_cells {
 puts "eco patch: $moved_inputs new inputs taken from a nearer branch of a buffered net"
 
 # load isolation
-# an old net whose setup slack at its driver is under ECO_ISOLATE_SLACK gives all its new loads, on every
-# branch of its buffer tree, to one buffer beside that driver, so that the release's paths through it see
-# one small input more and no new wire; in the first ECO layouts the copied close-attempt compares loaded
-# u_evict.try_line, the start of the release's worst path, and took 0.55 ns from it
+# an old net whose setup slack at its driver was under ECO_ISOLATE_SLACK at the start gives all its new
+# loads, on every branch of its buffer tree, to one buffer beside that driver, so that the release's paths
+# through it see one small input more and no new wire; in the first ECO layouts the copied close-attempt
+# compares loaded u_evict.try_line, the start of the release's worst path, and took 0.55 ns from it
 set isolated 0
 dict for {key family} $families {
+  if {![dict exists $start_slacks $key]} continue
+  set slack [dict get $start_slacks $key]
   set root [$block findNet $key]
   if {$root eq "NULL"} continue
   set driver [$root getFirstOutput]
   if {$driver eq "NULL"} continue
-  set pin_name "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"
-  set pin [get_pins -quiet $pin_name]
-  if {[llength $pin] != 1} { error "eco patch: timing finds no pin $pin_name" }
-  set slack [get_property $pin slack_max]
-  if {$slack eq "" || $slack >= $::env(ECO_ISOLATE_SLACK)} continue
   set loads {}
   foreach member $family {
     foreach iterm [$member getITerms] {
@@ -503,12 +513,7 @@ foreach net $clock_nets {
 
 # detailed route
 # a call that leaves violations is called again from its wires while the count falls
-proc route_markers {file} {
-  set report [open $file]
-  set count [regexp -all {violation type:} [read $report]]
-  close $report
-  return $count
-}
+source $flow/eco_markers.tcl
 set markers -1
 for {set call 0} {$call < $::env(ECO_ROUTE_CALLS)} {incr call} {
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
@@ -519,32 +524,7 @@ for {set call 0} {$call < $::env(ECO_ROUTE_CALLS)} {incr call} {
   set markers $left
 }
 
-# what is left is routed again with the wires of every net that a marker names taken off
-proc marker_nets {file} {
-  set report [open $file]
-  set names {}
-  foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
-    if {[string match net:* $name] || $name in {VDD VSS}} continue
-    dict set names $name 1
-  }
-  close $report
-  return [dict keys $names]
-}
-for {set round 0} {$round < $::env(ECO_MARKER_ROUNDS) && $left > 0} {incr round} {
-  global_route -start_incremental
-  set names [marker_nets $reports/route_drc.rpt]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental -congestion_report_file $reports/congestion_markers.rpt
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-  set before $left
-  set left [route_markers $reports/route_drc.rpt]
-  puts "eco patch: marker round $round routes [llength $names] nets again, $before -> $left violations"
-  if {$left >= $before} break
-}
+set left [marker_rounds $reports $left "eco patch"]
 
 # cells changed
 set added {}
