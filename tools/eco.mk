@@ -55,7 +55,7 @@ $(ECO1_CONES): $(ECO1_SYNTH) $(SYNTH_NETLIST) $(ECO_DB) scripts/eco_cones.py too
 	mv $@.new $@
 
 $(ECO1_PATCHED_DB): CORNERS = slow fast
-$(ECO1_PATCHED_DB): $(ECO1_CONES) $(ECO_DB) flow/setup.tcl flow/eco_patch.tcl flow/run_eco_patch.tcl flow/eco1_settings.mk \
+$(ECO1_PATCHED_DB): $(ECO1_CONES) $(ECO_DB) flow/setup.tcl flow/eco_patch.tcl flow/eco_markers.tcl flow/run_eco_patch.tcl flow/eco1_settings.mk \
 		flow/padding.tcl scripts/clock_network.tcl $(ROUTE_HOOKS)
 	mkdir -p $(ECO1)/patch
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_PATCH=$(ECO1_CONES) CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
