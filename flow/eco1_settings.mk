@@ -17,5 +17,7 @@ export ECO_PLACE_PAD = 1
 # routes the nets that the markers name again, which closed 143 violations in three rounds
 export ECO_ROUTE_CALLS = 1
 export ECO_MARKER_ROUNDS = 6
-# a round that does not lower the count widens the next by the nets with a pin this near a marker (um)
-export ECO_MARKER_HALO = 3
+# a round that does not lower the count can widen the next by the nets with a pin this near a marker
+# (um); at 3 um the rounds of run r15 took 560 and 3,601 nets and went from 95 to 2,293 and 3,862
+# violations, while the marker nets alone went from 95 to 22 and 0
+export ECO_MARKER_HALO = 0

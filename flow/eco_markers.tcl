@@ -1,9 +1,10 @@
 # marker rounds of an ECO's detailed route
-# what a detailed route leaves is routed again with the wires of every net that a marker names taken off;
-# a round that does not lower the count takes off, in the next round, the wires of every net with a pin
-# within ECO_MARKER_HALO um of a marker too, twice that after a second such round, and the rounds end after
-# three rounds without a new low. In run r15 one round of the marker nets alone went from 91 to 95
-# violations in a crowded corner of u_evict, where run r14 had closed 223 in two rounds.
+# what a detailed route leaves is routed again with the wires of every net that a marker names taken off,
+# and the rounds end after three rounds without a new low. In run r15 one round went from 91 to 95
+# violations in a crowded corner of u_evict, where the stage had stopped before; from there the marker nets
+# alone went to 22 and 0. A round that does not lower the count can take off, in the next round, the wires
+# of every net with a pin within ECO_MARKER_HALO um of a marker too (twice that after a second such
+# round), which made things worse at 3 um.
 
 proc route_markers {file} {
   set report [open $file]
