@@ -278,15 +278,67 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# clock and scan of new registers
+# each new register takes the clock leaf of the register on the same clock nearest to its first place whose
+# leaf has taken fewer than ECO_LEAF_ADDS new registers, and joins that register's scan chain just ahead of
+# it; a leaf that takes many more sinks than its neighbours arrives late and spends the skew of the mode.
+# The new register is then held beside that register while its logic is spread, so that its logic follows
+# it. In run r15 the new registers were moved there only after the spreading; the patched layout stood at
+# -5.9 ns of setup (-3.0 ns in run r14), and the repair resized 7,316 cells and took out 432 of the
+# release's buffers
+set leaf_adds {}
+set scan_joins {}
+foreach entry $new_registers {
+  lassign $entry inst clock
+  if {![dict exists $eco_clock_peers $clock]} { error "eco patch: no register of the layout is clocked by $clock" }
+  lassign [$inst getLocation] x y
+  set ranked {}
+  foreach name [dict get $eco_clock_peers $clock] {
+    set peer [$block findInst $name]
+    if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL"} continue
+    lassign [$peer getLocation] px py
+    lappend ranked [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
+  }
+  set best ""
+  foreach pair [lsort -real -index 0 $ranked] {
+    set peer [lindex $pair 1]
+    set leaf [[$peer findITerm CLK] getNet]
+    if {[dict exists $leaf_adds [$leaf getName]] && [dict get $leaf_adds [$leaf getName]] >= $::env(ECO_LEAF_ADDS)} continue
+    set best $peer
+    break
+  }
+  if {$best eq ""} { error "eco patch: no scan register on clock $clock for [$inst getName]" }
+  set leaf [[$best findITerm CLK] getNet]
+  # the new register goes beside the register whose leaf it takes, so that the leaf's wire grows by a few
+  # microns; placed at its logic, three new registers stretched one leaf from 430 to 760 um and its clock
+  # pin slew from 133 to 220 ps at the typical corner
+  $inst setLocation {*}[$best getLocation]
+  [$inst findITerm CLK] connect $leaf
+  dict incr leaf_adds [$leaf getName]
+  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  set chain_in [$best findITerm SCD]
+  set previous [$chain_in getNet]
+  [$inst findITerm SCD] connect $previous
+  $chain_in disconnect
+  $chain_in connect [[$inst findITerm Q] getNet]
+  lappend scan_joins [list [$inst getName] [$best getName]]
+}
+dict for {leaf count} $leaf_adds {
+  puts "eco patch: clock leaf $leaf takes $count new registers"
+}
+
+
 # spreading
 # at the means the new cells crowd the channel beside the write buffer's control, where global routing then
 # asked for more than three times its tracks; a global placement of the new cells alone, with every other
 # cell fixed, spreads them by density and congestion
 set new_names {}
 foreach inst $new_cells { dict set new_names [$inst getName] 1 }
+set new_register_names {}
+foreach entry $new_registers { dict set new_register_names [[lindex $entry 0] getName] 1 }
 set held_places {}
 foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]]} continue
+  if {[dict exists $new_names [$inst getName]] && ![dict exists $new_register_names [$inst getName]]} continue
   set status [$inst getPlacementStatus]
   if {$status in {PLACED LOCKED}} {
     lappend held_places $inst $status
@@ -392,51 +444,6 @@ dict for {key family} $families {
 }
 puts "eco patch: $isolated nets give their new loads to a buffer"
 
-# clock and scan of new registers
-# each new register takes the clock leaf of the nearest register on the same clock whose leaf has taken
-# fewer than ECO_LEAF_ADDS new registers, and joins that register's scan chain just ahead of it; a leaf that
-# takes many more sinks than its neighbours arrives late and spends the skew of the mode
-set leaf_adds {}
-set scan_joins {}
-foreach entry $new_registers {
-  lassign $entry inst clock
-  if {![dict exists $eco_clock_peers $clock]} { error "eco patch: no register of the layout is clocked by $clock" }
-  lassign [$inst getLocation] x y
-  set ranked {}
-  foreach name [dict get $eco_clock_peers $clock] {
-    set peer [$block findInst $name]
-    if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL"} continue
-    lassign [$peer getLocation] px py
-    lappend ranked [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
-  }
-  set best ""
-  foreach pair [lsort -real -index 0 $ranked] {
-    set peer [lindex $pair 1]
-    set leaf [[$peer findITerm CLK] getNet]
-    if {[dict exists $leaf_adds [$leaf getName]] && [dict get $leaf_adds [$leaf getName]] >= $::env(ECO_LEAF_ADDS)} continue
-    set best $peer
-    break
-  }
-  if {$best eq ""} { error "eco patch: no scan register on clock $clock for [$inst getName]" }
-  set leaf [[$best findITerm CLK] getNet]
-  # the new register goes beside the register whose leaf it takes, so that the leaf's wire grows by a few
-  # microns; placed at its logic, three new registers stretched one leaf from 430 to 760 um and its clock
-  # pin slew from 133 to 220 ps at the typical corner
-  $inst setLocation {*}[$best getLocation]
-  [$inst findITerm CLK] connect $leaf
-  dict incr leaf_adds [$leaf getName]
-  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
-  set chain_in [$best findITerm SCD]
-  set previous [$chain_in getNet]
-  [$inst findITerm SCD] connect $previous
-  $chain_in disconnect
-  $chain_in connect [[$inst findITerm Q] getNet]
-  lappend scan_joins [list [$inst getName] [$best getName]]
-}
-dict for {leaf count} $leaf_adds {
-  puts "eco patch: clock leaf $leaf takes $count new registers"
-}
-
 legalize $cells_before
 
 # nets whose pins changed lose their wires and are routed globally, so that every net is timed on its global
@@ -490,7 +497,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 0 -cap_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again -skip_last_gasp
+# the setup repair neither takes out the release's buffers nor sizes its cells down, which the frozen
+# figures would count as removed and resized start cells
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again -skip_last_gasp \
+  -skip_buffer_removal -skip_size_down
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_last_gasp
 foreach object $held {
   $object setDoNotTouch 0
