@@ -6,6 +6,8 @@ export ECO_SHIFT_HOLD_MARGIN = 0.1
 # leaves hold up to 20 registers, and the release's worst clock pin slew was 132 ps against 150 at the
 # typical corner; more new sinks than this on one leaf are spread to the next nearest
 export ECO_LEAF_ADDS = 2
+# a new register looks for its leaf among the registers this far (um) beyond the nearest one on its clock
+export ECO_LEAF_REACH = 100
 # old nets within this setup slack (ns, slow corner) give their new loads to a buffer beside their driver
 export ECO_ISOLATE_SLACK = 1.0
 export ECO_ISOLATE_CELL = sky130_fd_sc_hd__buf_2

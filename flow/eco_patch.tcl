@@ -106,6 +106,28 @@ foreach net [$block getNets] {
 }
 puts "eco patch: [dict size $start_slacks] nets have under $::env(ECO_ISOLATE_SLACK) ns of setup slack at the start"
 
+# clock leaves at the start: the slew at each leaf buffer's output (slow corner), and the leaves that clock
+# a register whose output is under ECO_ISOLATE_SLACK of setup slack, since a sink more on such a leaf
+# launches that register's paths later; in run r15 the worst path started at u_evict.try_line[4], on a
+# leaf that had taken two new registers, and missed by 0.160 ns at ss
+source $flow/../scripts/clock_network.tcl
+set leaf_slews {}
+set critical_leaves {}
+foreach net [lindex [clock_network $block {clk clk_cfg}] 1] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set pin [get_pins -quiet "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
+  if {[llength $pin] != 1} { error "eco patch: timing finds no driver pin of the clock leaf [$net getName]" }
+  dict set leaf_slews [$net getName] [get_property $pin slew_max]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [[$iterm getInst] findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[dict exists $start_slacks [[$output getNet] getName]]} { dict set critical_leaves [$net getName] 1 }
+  }
+}
+puts "eco patch: [dict size $leaf_slews] clock leaves, [dict size $critical_leaves] of them clock registers under $::env(ECO_ISOLATE_SLACK) ns"
+
 # patch
 source $::env(ECO_PATCH)
 
@@ -279,9 +301,9 @@ foreach inst $new_cells {
 }
 
 # clock and scan of new registers
-# each new register takes the clock leaf of the register on the same clock nearest to its first place whose
-# leaf has taken fewer than ECO_LEAF_ADDS new registers, and joins that register's scan chain just ahead of
-# it; a leaf that takes many more sinks than its neighbours arrives late and spends the skew of the mode.
+# each new register takes the clock leaf of a register on the same clock near its first place, chosen as
+# below, and joins that register's scan chain just ahead of it; a leaf that takes many more sinks than its
+# neighbours arrives late and spends the skew of the mode.
 # The new register is then held beside that register while its logic is spread, so that its logic follows
 # it. In run r15 the new registers were moved there only after the spreading; the patched layout stood at
 # -5.9 ns of setup (-3.0 ns in run r14), and the repair resized 7,316 cells and took out 432 of the
@@ -299,13 +321,34 @@ foreach entry $new_registers {
     lassign [$peer getLocation] px py
     lappend ranked [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
   }
+  # among the registers within ECO_LEAF_REACH um of the nearest, the one whose leaf had the least slew at the
+  # start, has taken fewer than ECO_LEAF_ADDS new registers and clocks no register near missing setup
   set best ""
-  foreach pair [lsort -real -index 0 $ranked] {
-    set peer [lindex $pair 1]
+  set best_slew 1e9
+  set reach [expr {$::env(ECO_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set ranked [lsort -real -index 0 $ranked]
+  set nearest [lindex $ranked 0 0]
+  foreach pair $ranked {
+    lassign $pair distance peer
+    if {$distance > $nearest + $reach} break
     set leaf [[$peer findITerm CLK] getNet]
-    if {[dict exists $leaf_adds [$leaf getName]] && [dict get $leaf_adds [$leaf getName]] >= $::env(ECO_LEAF_ADDS)} continue
-    set best $peer
-    break
+    set name [$leaf getName]
+    if {[dict exists $leaf_adds $name] && [dict get $leaf_adds $name] >= $::env(ECO_LEAF_ADDS)} continue
+    if {[dict exists $critical_leaves $name] || ![dict exists $leaf_slews $name]} continue
+    if {[dict get $leaf_slews $name] < $best_slew} {
+      set best $peer
+      set best_slew [dict get $leaf_slews $name]
+    }
+  }
+  if {$best eq ""} {
+    foreach pair $ranked {
+      set peer [lindex $pair 1]
+      set name [[[$peer findITerm CLK] getNet] getName]
+      if {[dict exists $leaf_adds $name] && [dict get $leaf_adds $name] >= $::env(ECO_LEAF_ADDS)} continue
+      set best $peer
+      puts "eco patch: no leaf within reach of [$inst getName] is free of critical registers; it takes $name"
+      break
+    }
   }
   if {$best eq ""} { error "eco patch: no scan register on clock $clock for [$inst getName]" }
   set leaf [[$best findITerm CLK] getNet]
