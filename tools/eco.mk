@@ -72,22 +72,22 @@ $(ECO1_SHIFT_DB): $(ECO1_PATCHED_DB) flow/eco_shift.tcl flow/run_eco_shift.tcl
 	grep "^eco shift:" $(ECO1)/shift/shift.log
 
 # the release's ECO stage then repairs what is left in func, routes the router's markers, repeats the
-# antenna repair and fills
+# antenna repair and fills, with every register held in its repair (flow/run_eco1_round.tcl)
 $(ECO1_FIRST_DB): CORNERS = slow fast
-$(ECO1_FIRST_DB): $(ECO1_SHIFT_DB) flow/eco.tcl flow/run_eco.tcl
+$(ECO1_FIRST_DB): $(ECO1_SHIFT_DB) flow/eco.tcl flow/run_eco1_round.tcl
 	mkdir -p $(ECO1)/eco
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/shift/reports/eco_shift/route_drc.rpt CORNERS="$(CORNERS)" \
-	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco LOAD_DB=$(ECO1_SHIFT_DB) laypnr -exit flow/run_eco.tcl > $(ECO1)/eco/eco.log 2>&1 \
+	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco LOAD_DB=$(ECO1_SHIFT_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco/eco.log 2>&1 \
 	  || (tail -20 $(ECO1)/eco/eco.log; exit 1)
 	grep "^eco:" $(ECO1)/eco/eco.log
 
 # a second round of the same stage: the first left setup at -0.231 ns with 48 failing ends in the router's
 # extraction, the second -0.035 ns with 8, which the router reads about 0.13 ns below the sign-off at ss
 $(ECO1_DB): CORNERS = slow fast
-$(ECO1_DB): $(ECO1_FIRST_DB) flow/eco.tcl flow/run_eco.tcl
+$(ECO1_DB): $(ECO1_FIRST_DB) flow/eco.tcl flow/run_eco1_round.tcl
 	mkdir -p $(ECO1)/eco2
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
-	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco2 LOAD_DB=$(ECO1_FIRST_DB) laypnr -exit flow/run_eco.tcl > $(ECO1)/eco2/eco.log 2>&1 \
+	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco2 LOAD_DB=$(ECO1_FIRST_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco2/eco.log 2>&1 \
 	  || (tail -20 $(ECO1)/eco2/eco.log; exit 1)
 	grep "^eco:" $(ECO1)/eco2/eco.log
 
