@@ -5,9 +5,14 @@ export ECO_RELEASE_DB = build/pesaro_wcb/eco/eco.odb
 export ECO_SHIFT_HOLD_MARGIN = 0.1
 # leaves hold up to 20 registers, and the release's worst clock pin slew was 132 ps against 150 at the
 # typical corner; more new sinks than this on one leaf are spread to the next nearest
-export ECO_LEAF_ADDS = 2
-# a new register looks for its leaf among the registers this far (um) beyond the nearest one on its clock
+# at two, a leaf of run r15 reached 151.5 ps at the typical corner
+export ECO_LEAF_ADDS = 1
+# a new register looks for its leaf among the registers this far (um) beyond the nearest one on its clock,
+# and passes over leaves that clock a register under this setup slack at the start (ns, slow corner)
 export ECO_LEAF_REACH = 100
+export ECO_LEAF_SLACK = 0.7
+# the patch stage's setup repair aims this far above zero on global routes (ns)
+export ECO_SETUP_MARGIN = 0.3
 # old nets within this setup slack (ns, slow corner) give their new loads to a buffer beside their driver
 export ECO_ISOLATE_SLACK = 1.0
 export ECO_ISOLATE_CELL = sky130_fd_sc_hd__buf_2

@@ -107,9 +107,10 @@ foreach net [$block getNets] {
 puts "eco patch: [dict size $start_slacks] nets have under $::env(ECO_ISOLATE_SLACK) ns of setup slack at the start"
 
 # clock leaves at the start: the slew at each leaf buffer's output (slow corner), and the leaves that clock
-# a register whose output is under ECO_ISOLATE_SLACK of setup slack, since a sink more on such a leaf
+# a register whose output is under ECO_LEAF_SLACK of setup slack, since a sink more on such a leaf
 # launches that register's paths later; in run r15 the worst path started at u_evict.try_line[4], on a
-# leaf that had taken two new registers, and missed by 0.160 ns at ss
+# leaf that had taken two new registers, and missed by 0.160 ns at ss. At 1 ns, 101 leaves counted, and
+# every new register found only such leaves within reach
 source $flow/../scripts/clock_network.tcl
 set leaf_slews {}
 set critical_leaves {}
@@ -123,10 +124,13 @@ foreach net [lindex [clock_network $block {clk clk_cfg}] 1] {
     if {![$iterm isInputSignal]} continue
     set output [[$iterm getInst] findITerm Q]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {[dict exists $start_slacks [[$output getNet] getName]]} { dict set critical_leaves [$net getName] 1 }
+    set name [[$output getNet] getName]
+    if {[dict exists $start_slacks $name] && [dict get $start_slacks $name] < $::env(ECO_LEAF_SLACK)} {
+      dict set critical_leaves [$net getName] 1
+    }
   }
 }
-puts "eco patch: [dict size $leaf_slews] clock leaves, [dict size $critical_leaves] of them clock registers under $::env(ECO_ISOLATE_SLACK) ns"
+puts "eco patch: [dict size $leaf_slews] clock leaves, [dict size $critical_leaves] of them clock registers under $::env(ECO_LEAF_SLACK) ns"
 
 # patch
 source $::env(ECO_PATCH)
@@ -542,8 +546,10 @@ repair_design -slew_margin 0 -cap_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # the setup repair neither takes out the release's buffers nor sizes its cells down, which the frozen
 # figures would count as removed and resized start cells
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again -skip_last_gasp \
-  -skip_buffer_removal -skip_size_down
+# it aims ECO_SETUP_MARGIN above zero on global routes: in run r15 a layout read +0.364 ns there, and
+# -0.160 ns at the sign-off after the two repair rounds of the release's ECO stage
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves \
+  -skip_placing_again -skip_last_gasp -skip_buffer_removal -skip_size_down
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_last_gasp
 foreach object $held {
   $object setDoNotTouch 0
