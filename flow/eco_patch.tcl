@@ -344,13 +344,17 @@ foreach entry $new_registers {
       set best_slew [dict get $leaf_slews $name]
     }
   }
-  if {$best eq ""} {
+  # beyond that reach, the nearest leaf with room that clocks no register near missing setup, and only
+  # then the nearest leaf with room
+  foreach critical_too {0 1} {
+    if {$best ne ""} break
     foreach pair $ranked {
       set peer [lindex $pair 1]
       set name [[[$peer findITerm CLK] getNet] getName]
       if {[dict exists $leaf_adds $name] && [dict get $leaf_adds $name] >= $::env(ECO_LEAF_ADDS)} continue
+      if {!$critical_too && [dict exists $critical_leaves $name]} continue
       set best $peer
-      puts "eco patch: no leaf within reach of [$inst getName] is free of critical registers; it takes $name"
+      puts "eco patch: [$inst getName] takes $name, [format %.1f [expr {([lindex $pair 0] - $nearest) / 1000.0}]] um beyond the nearest register[expr {$critical_too ? {, a leaf of critical registers} : {}}]"
       break
     }
   }
