@@ -374,7 +374,7 @@ Each finding is a row below.
      - moderate
      - The priority test reads registers only, and the pointer follows the
        tracked entry in every tracked cycle rather than at its end.
-     - timing of the ECO's layout in run r14
+     - timing of the ECO's layouts in runs r14 and r15, which miss setup at ss by 0.158 and 0.160 ns on this path (open, ``signoff/pending``)
 
 Open risks
 ==========
@@ -403,12 +403,18 @@ design as it stands.
 - A close refused because the ECC cache has no slot to give is not tracked
   at all (FR-4, open, in both releases).
 - The ECO of release 1.1 finds unchanged logic in the layout by random
-  values and by structure. Values can agree on every vector of two seeds and
-  still differ (one net of this patch did on a third seed), so only the
-  equivalence proof of the patched layout settles a match. The ECO's repair
-  resized start cells that the legalizer then moved (278 in run r14), which
-  the frozen table lists by name, and its routing moved a clock trunk wire
-  onto met2, which the rule audit fails.
+  values and by structure. Values agreed on every vector of two seeds for
+  nets that differ behind a rare compare (in run r14, the next state of an
+  ECC cache pin count against its present state), which left 74 registers
+  unequal. Since run r15 every net taken from the layout is proved equal by
+  the equivalence checker and refused otherwise (129 of 933 on run r15's
+  inputs), but the two sides of that proof are written by the project's own
+  cone script from the cells' Liberty functions, so a fault in that script
+  would reach both; the sign-off's equivalence check of the final layout is
+  the independent one. The ECO's repair resizes start cells that the
+  legalizer then moves, which the frozen table lists by name, and in run r14
+  its routing moved a clock trunk wire onto met2, which the rule audit
+  fails.
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is
@@ -452,7 +458,10 @@ design as it stands.
 - The ECO stage routes again every net that a router marker names. On the
   layout of run r09, with 174 markers at SRAM pins, that cleared the one
   short but made another, so the stage is proven only on layouts with few
-  markers. It repairs hold in the functional mode only.
+  markers. It repairs hold in the functional mode only. The patch stage of
+  release 1.1 needs several such rounds in a crowded corner of ``u_evict``
+  (91, 95, 50 and 0 violations in run r15), and taking the nets near the
+  markers along made it diverge (2,293 and 3,862).
 - For an output delay with a reference pin, the router's timer takes the
   reference register's late arrival for hold where the sign-off takes the
   early one, so the flow reads about 110 ps of hold pessimism on 33 shift

@@ -24,17 +24,19 @@ DEF, without the supply wires and reserved-track blockages.
 **Status: release 1.0 is signed off; release 1.1 is not.** Release 1.0
 (commit `2507bf3`) ended in SIGNOFF PASS from a clean checkout with `make
 signoff` as it then was (run r13). `make signoff-1.0` builds and signs it
-off from files that release 1.1 does not change; its layout was built again
-in run r14, not signed off again. Release 1.1, a functional ECO of the
-release's routed layout that makes the close tracking fair, is built by the
-flow of this commit. In run r14 its second layout, made with the corrected
-cone script, passed 25 checks of the sign-off, DRC and LVS among them, and
-failed five, which stand in `signoff/pending` with their figures and causes: 74 registers of `u_evict`
-differ from the patched RTL in the register-paired proof (the bench passes
-on the final netlist, and the cause is not found), setup at ss misses by
-0.158 ns on the release's worst path, which the patch loads, clock pin slew
-reaches 221 ps on leaves that the ECO routed again, and no record is
-written for the configuration. The figures below are from run r13 unless a row names run r14.
+off from files that release 1.1 does not change; in run r15 `make signoff`
+from a clean clone rebuilt its routed DEF byte for byte, but 1.0 was not
+signed off again. Release 1.1, a functional ECO of the release's routed
+layout that makes the close tracking fair, is not signed off. In run r15
+the ECO's cones are proved net by net by the equivalence checker, and its
+layout A (commit `7a327c1`) passed the sign-off's equiv and rtl checks,
+which failed in run r14, with DRC, LVS, gatesim, power and IR; it failed
+setup at ss by 0.160 ns, clock pin slew by 1.5 ps (151.5 ps) and three goals
+on the frozen figures, and no record is written. The flow of this commit
+(layout E) stops in the second repair round of the ECO, so `make signoff`
+of this commit does not reach a sign-off. The open items stand in
+`signoff/pending` with their figures and causes, and in run r15. The
+figures below are from run r13 unless a row names run r15.
 
 ## Releases
 
@@ -43,7 +45,7 @@ Each release is named by its commit; the repository carries no tags.
 | Release | Commit | RTL | Run | What changed |
 |---|---|---|---|---|
 | 1.0 | `2507bf3` | `dc3bdf0` | r13 | first signed-off layout of the full design |
-| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14 (failed) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
+| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14, r15 (failed) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
 
 The views of a release are built by `make handoff` into
 `build/pesaro_wcb/handoff/` (1.0) or `make handoff-eco1` into
@@ -109,24 +111,28 @@ All figures are from run r13 (`make signoff` from a clean checkout of `2507bf3`)
 | Equivalence, netlists to RTL | proven | pass with scan_en and test_mode at 0; the RTL check rests 103 of 42,789 compare points on 20,000 random cycles | sign-off equiv and rtl checks |
 | Record | within 2% of `runs/signoff.csv` | 19 of 19 items | sign-off record check |
 
-Release 1.1 in run r14. The rows come from the first ECO layout (the
-development checkout of commit `4147e8e`) unless they name the second (a
-fresh clone of commit `9cadb0f`); neither was a clean-checkout `make
-signoff`:
+Release 1.1 in run r15, layout A: `make eco1-gds` at commit `7a327c1` on
+the 1.0 layout that `make signoff` rebuilt from a clean clone of `59b22aa`,
+and `signoff run signoff/pesaro_wcb_eco1.toml` with the frozen table that
+`make eco1-changes` wrote for that layout. Not a clean-checkout `make
+signoff` of one commit; the project's own checks were not run on it.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| close_flicker case | fails on 1.0, passes on 1.1 | fails at offsets 1 and 3 on 1.0; closed within 160 to 213 of 1,000 cycles on 1.1 | `make eco1-flicker` |
-| Bench, coverage, mutants on the patched RTL | as for 1.0 | 12 of 12 runs, 99.8% and 99.3%, 28 of 30 and 20 of 20 in control logic (mutants 2, 98, 100 and 104 of run r13 caught) | sign-off bench, coverage and mutants checks, also in CI |
-| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | pass, with 181 removed cells, 46 new registers and 278 moved start cells listed | sign-off frozen check |
-| ECO size | goals from the patch's size | 2,788 cells added, 181 removed, 2,252 resized, 278 moved, 16,695 nets routed again, within the goals | goals check |
-| Equivalence to the patched RTL | proven | fails on both layouts: 74 registers of `u_evict` | sign-off equiv check, pending |
-| Bench on the final netlist | all runs pass | 12 of 12 on the second layout | sign-off gatesim check |
-| Setup, slow corner | 0 or better | -0.158 ns (27 ends) on the second layout, -0.184 ns on the first | sign-off slack check, pending |
-| Clock pin slew, typical corner | at most 150 ps | 221 ps (135 pins) on the second layout | sign-off clocks check, pending |
-| Power, IR drop | reported, at most 3% | 194.7 mW, 0.49% on the second layout | sign-off power and ir checks |
-| Scan shift and four-state check | pass, no collision | pass, 8 chains of 1,743 to 1,787 flops, no collision | project checks |
-| Routed-database rule audit | every rule clean | fails: a clock trunk net on met2 away from its pins | rule audit |
+| close_flicker case | fails on 1.0, passes on 1.1 | fails at offsets 1 and 3 on 1.0; closed within 160 to 213 of 1,000 cycles on 1.1 (run r14) | `make eco1-flicker`, in CI |
+| Bench, coverage, mutants on the patched RTL | as for 1.0 | 12 of 12 runs; coverage and mutants pass (28 of 30 and 20 of 20 in control logic in run r14; mutants 2, 98, 100 and 104 of run r13 caught) | sign-off bench, coverage and mutants checks, also in CI |
+| Nets taken from the layout | each proved | 804 proved, 129 refused and copied, in 8 rounds | the ECO's cone proof |
+| Equivalence to the patched netlist and RTL | proven | pass: all 13,995 registers, 370 outputs, 572 macro inputs; the RTL check rests 103 compare points on random cycles | sign-off equiv and rtl checks |
+| Bench on the final netlist | all runs pass | 24 of 24 items | sign-off gatesim check |
+| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | pass, with that layout's own table | sign-off frozen check |
+| ECO size | goals from the patch's size | 3,011 added, 449 removed (goal 250), 3,800 resized, 652 moved (goal 400), 20,077 nets routed again (goal 20,000) | goals check, pending |
+| Setup, slow corner | 0 or better | -0.160 ns (31 ends) | sign-off slack check, pending |
+| Hold, every mode and corner | 0 or better | +0.103 ns (func, ff); +0.142 ns in shift at ff | sign-off slack check |
+| Clock pin slew, typical corner | at most 150 ps | 151.5 ps (4 pins) | sign-off clocks check, pending |
+| Power, IR drop | reported, at most 3% | 194.6 mW, 0.49% (8.8 mV) | sign-off power and ir checks |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs and antenna checks |
+
+![Layout A of release 1.1](doc/images/pesaro_wcb_eco1_r15a_routed.png)
 
 SRAM-dependent timing rests on the macros' typical-only Liberty with a 10%
 derate and is an estimate. `runs/signoff.csv` holds the recorded figures,
@@ -166,16 +172,21 @@ Closed:
   release RTL and passing on the patched RTL (`make eco1-flicker`, in CI);
   bench cases that catch mutants 2, 98, 100 and 104 of run r13; the ECO
   stages (`make eco1`), its configuration `signoff/pesaro_wcb_eco1.toml`
-  with its frozen table and goals, and `make signoff` for release 1.1.
+  with its frozen table and goals, and `make signoff` for release 1.1;
+  since run r15 every net that the ECO takes from the layout is proved by
+  the equivalence checker, and its layout passes the equiv and rtl checks.
 
 Open:
 
-- Release 1.1 is not signed off (`signoff/pending`, five rows for
-  `pesaro_wcb-eco1`, and run r14). `make signoff` of this commit, which
-  builds 1.0 again and applies the ECO, was not run from a clean checkout,
-  so no release run or hand-off views of 1.1 exist.
-- The rule audit fails on one clock trunk net of the first ECO layout; it
-  was not run on the second.
+- Release 1.1 is not signed off (`signoff/pending`, four rows for
+  `pesaro_wcb-eco1`, and run r15): setup at ss, clock pin slew and three
+  goals on layout A, and no record. The flow of this commit stops in the
+  ECO's second repair round (the release's ECO stage refuses a change on a
+  clock leaf), so neither `make signoff`, the release run nor the hand-off
+  views of 1.1 exist. The committed frozen table is still run r14's.
+- The project's own checks (scan shift, four-state check, clock report,
+  rule audit) were not run on an ECO layout of run r15; the rule audit
+  failed on one clock trunk net of run r14's first ECO layout.
 - Review finding FR-4, a close refused for want of an ECC cache slot, is
   open in both releases.
 - The requirements estimate about 37,000 cells and the block has 66,749,
