@@ -5,8 +5,9 @@ export ECO_RELEASE_DB = build/pesaro_wcb/eco/eco.odb
 export ECO_SHIFT_HOLD_MARGIN = 0.1
 # leaves hold up to 20 registers, and the release's worst clock pin slew was 132 ps against 150 at the
 # typical corner; more new sinks than this on one leaf are spread to the next nearest
-# at two, a leaf of run r15 reached 151.5 ps at the typical corner
-export ECO_LEAF_ADDS = 1
+# at two, a leaf of run r15 reached 151.5 ps at the typical corner (layout A); at one, 43 of 46 new
+# registers found no free leaf within reach and lay up to 267 um from their logic (layout E, -0.835 ns at ss)
+export ECO_LEAF_ADDS = 2
 # a new register looks for its leaf among the registers this far (um) beyond the nearest one on its clock,
 # and passes over leaves that clock a register under this setup slack at the start (ns, slow corner)
 export ECO_LEAF_REACH = 100
@@ -28,3 +29,6 @@ export ECO_MARKER_ROUNDS = 6
 # (um); at 3 um the rounds of run r15 took 560 and 3,601 nets and went from 95 to 2,293 and 3,862
 # violations, while the marker nets alone went from 95 to 22 and 0
 export ECO_MARKER_HALO = 0
+# the repair rounds aim this far above zero in their extraction, which takes the kit's maximum RC rules at
+# the slow corner as the sign-off does (ns)
+export ECO1_SETUP_MARGIN = 0.05

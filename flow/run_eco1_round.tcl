@@ -1,4 +1,5 @@
-# the ECO stage of release 1.1: run_eco.tcl of the release with every register held in its repair
+# the ECO stage of release 1.1: run_eco.tcl of the release with every register held in its repair, and
+# with the repair round of flow/eco1_round.tcl in place of the release's flow/eco.tcl
 set flow [file dirname [info script]]
 set out $::env(STAGE_DIR)
 source $flow/setup.tcl
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
   lappend held_registers $inst
 }
 puts "eco: [llength $held_registers] registers and clock gates held"
-source $flow/eco.tcl
+source $flow/eco1_round.tcl
 foreach inst $held_registers {
   $inst setDoNotTouch 0
 }

@@ -1,0 +1,316 @@
+# the repair round of the ECO of release 1.1, made from the release's ECO stage (eco.tcl, which release
+# 1.0 keeps as it was). It differs in three ways:
+# - the slow corner is extracted with the kit's maximum RC rules and the fast one with its minimum rules,
+#   as the sign-off extracts them; the release's stage took the platform's pattern rules at the slow
+#   corner, and read setup about 0.13 ns better than the sign-off did on layout A of run r15
+# - the repair's options come from ECO1_SETUP_OPTIONS and ECO1_HOLD_OPTIONS, and ECO1_OPT_CONFIG steers
+#   it, so that it moves no cell that it does not change, leaves the clock tree as it is and goes on where
+#   more area buys slack; in run r15 a repair of the release's stage moved a held register by one site,
+#   which the clock-net check below refused, and twice gave up with area to spare
+# - it aims ECO1_SETUP_MARGIN above zero
+proc extract_corners {} {
+  set tech [ord::get_db_tech]
+  if {![info exists ::process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner X
+  }
+  set kept {}
+  foreach {layer ohms} $::env(CUT_OHMS) {
+    set cut [$tech findLayer $layer]
+    lappend kept $cut [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  foreach corner $::env(CORNERS) {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get {slow max fast min} $corner].calibre
+    extract_parasitics -ext_model_file $rules
+    write_spef $::out/$::env(DESIGN)_$corner.spef
+    read_spef -corner $corner $::out/$::env(DESIGN)_$corner.spef
+  }
+  foreach {cut ohms} $kept {
+    $cut setResistance $ohms
+  }
+}
+foreach name {ECO1_SETUP_OPTIONS ECO1_HOLD_OPTIONS ECO1_OPT_CONFIG ECO1_SETUP_MARGIN} {
+  if {![info exists ::env($name)]} { error "eco1 round: $name is not set" }
+}
+
+# corners
+if {![info exists ::env(CORNERS)] || "slow" ni $::env(CORNERS) || "fast" ni $::env(CORNERS)} {
+  error "eco: the slow and fast corners must both be loaded (CORNERS=\"slow fast\")"
+}
+
+# routed input
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted > 0} {
+  error "eco: $::env(LOAD_DB) is not routed, $unrouted signal nets have no detailed wiring"
+}
+
+# nets in the router's markers
+# the route stage can leave a few markers, among them shorts between two nets, which also stop the
+# extraction; every net that a marker names is routed again
+set marker_nets {}
+if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
+  if {![file readable $::env(ECO_MARKERS)]} {
+    error "eco: the router's marker report $::env(ECO_MARKERS) cannot be read"
+  }
+  set report [open $::env(ECO_MARKERS)]
+  foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {[string match net:* $name]} continue
+    if {$name in {VDD VSS}} continue
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco: the marker report names $name, which is no net of the design"
+    }
+    dict set marker_nets $name 1
+  }
+  close $report
+  set marker_nets [dict keys $marker_nets]
+}
+
+# parasitics
+# the edited layout is compared with the router's extraction of its input. Where ECO_SPEF_DIR names the
+# sign-off's SPEF files, these decide what is left and drive the repair.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+set spef_files {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef}
+foreach {corner file} $spef_files {
+  if {$spef_dir ne "" && ![file readable $spef_dir/$file]} {
+    error "eco: ECO_SPEF_DIR has no readable $file ($spef_dir/$file)"
+  }
+}
+
+proc eco_figures {} {
+  dict create \
+    setup [worst_slack -max] setup_ends [sta::endpoint_violation_count max] \
+    hold [worst_slack -min] hold_ends [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count] antennas [check_antennas]
+}
+
+proc figure_line {figures} {
+  format "setup %.3f ns (%d ends), hold %.3f ns (%d ends), slew %d, capacitance %d, fanout %d, antennas %d" \
+    {*}[dict values $figures]
+}
+
+# the constraints after the tree are read once the first parasitics are in, since the register that the
+# port budgets count from is chosen then
+proc constrain_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  if {[info exists ::env(ECO_MAX_SLEW)]} {
+    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+  }
+}
+
+set extracted {}
+if {![catch extract_corners message]} {
+  constrain_tree
+  set extracted [eco_figures]
+  puts "eco: before, from the router's extraction: [figure_line $extracted]"
+} elseif {$spef_dir eq ""} {
+  estimate_parasitics -placement
+  constrain_tree
+  set extracted [eco_figures]
+  puts "eco: the router's extraction failed ($message), so the figures before are estimated from placement: [figure_line $extracted]"
+} else {
+  puts "eco: the router's extraction of $::env(LOAD_DB) failed ($message), so only the sign-off's SPEF files are read"
+}
+set before $extracted
+if {$spef_dir ne ""} {
+  foreach {corner file} $spef_files {
+    read_spef -corner $corner $spef_dir/$file
+  }
+  if {[dict size $extracted] == 0} { constrain_tree }
+  set before [eco_figures]
+  puts "eco: before, from the sign-off's SPEF in $spef_dir: [figure_line $before]"
+}
+
+# what is left
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
+report_checks -path_delay min_max -format end -group_path_count 20 -digits 3 > $reports/ends_before.rpt
+
+set left [expr {[dict get $before setup] < $::env(ECO1_SETUP_MARGIN) || [dict get $before hold] < 0}]
+foreach check {slew capacitance fanout antennas} {
+  if {[dict get $before $check] > 0} { set left 1 }
+}
+if {[llength $marker_nets] > 0} {
+  puts "eco: [llength $marker_nets] nets in the router's markers"
+  set left 1
+}
+
+if {!$left} {
+  puts "eco: nothing to repair"
+  set added {}
+  set resized {}
+  set removed {}
+  return
+}
+
+# cells and pins before the edits
+proc cell_places {} {
+  set places {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [lsort [concat \
+      [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] \
+      [lmap bterm [$net getBTerms] {$bterm getName}]]]
+  }
+  return $pins
+}
+
+# legalization
+# only cells that are new or changed may move; the others are locked for the legalizer and released after it,
+# while taps, macros and anything already fixed keep their own status
+proc legalize {places} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $places $name]} continue
+    if {[dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+remove_fillers
+set cells_before [cell_places]
+set pins_before [net_pins]
+
+# global route
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer $::env(ROUTE_ADJUST_[string toupper $layer])
+}
+foreach hook [expr {[info exists ::env(ROUTE_HOOKS)] ? $::env(ROUTE_HOOKS) : {}}] {
+  source $hook
+}
+global_route -start_incremental
+
+# clock network
+# the repair may neither buffer nor size anything on the clock nets or their drivers, so both are held
+# for it and released after it (the clk_tree_* cells are held already)
+source $flow/../scripts/clock_network.tcl
+lassign [clock_network $block {clk clk_cfg}] trunk leaves
+set clock_nets [concat $trunk $leaves]
+set held {}
+foreach net $clock_nets {
+  set objects [list $net]
+  if {[$net getFirstOutput] ne "NULL"} { lappend objects [[$net getFirstOutput] getInst] }
+  foreach object $objects {
+    if {[$object isDoNotTouch]} continue
+    $object setDoNotTouch 1
+    lappend held $object
+  }
+}
+
+# repair
+# no pin swaps and no rebuilt logic, since the scan chains are traced through cells
+set_dont_use $::env(DONT_USE_CELLS)
+source $flow/padding.tcl
+if {$::env(ECO1_OPT_CONFIG) ne ""} {
+  set_opt_config {*}$::env(ECO1_OPT_CONFIG)
+}
+# each repair runs only for a miss, since the earlier stages already keep their margins
+if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 0 -cap_margin $::env(SLEW_MARGIN)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+if {[dict get $before setup] < $::env(ECO1_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) {*}$::env(ECO1_SETUP_OPTIONS)
+}
+if {[dict get $before hold] < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO1_HOLD_OPTIONS)
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+legalize $cells_before
+
+# nets to route again
+set changed_cells {}
+dict for {name place} [cell_places] {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} { lappend changed_cells $name }
+}
+set changed_nets {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed_nets $name 1 }
+}
+foreach name $changed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] 1 }
+  }
+}
+foreach net $clock_nets {
+  if {[dict exists $changed_nets [$net getName]]} {
+    error "eco: the repair changed the clock net [$net getName]"
+  }
+}
+foreach name $marker_nets {
+  dict set changed_nets $name 1
+}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $changed_cells] cells new or changed, [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# detailed route
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# antennas
+# a round that cures nothing ends the repair, since the nets left then are mostly those into the macros,
+# where no diode finds room
+set violations [check_antennas]
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && $violations > 0} {incr round} {
+  set cells [cell_places]
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
+  legalize $cells
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  set remaining [check_antennas]
+  puts "eco: antenna round $round, $violations -> $remaining nets over their ratio"
+  if {$remaining >= $violations} break
+  set violations $remaining
+}
+
+# cells changed
+set added {}
+set resized {}
+dict for {name place} [cell_places] {
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $place 0]} {
+    lappend resized $name
+  }
+}
+set removed {}
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} { lappend removed $name }
+}
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
