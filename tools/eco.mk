@@ -2,6 +2,14 @@
 # synthesized, and its changed cones are brought into the routed database of 1.0
 include flow/eco1_settings.mk
 
+# options of the repair in the ECO's repair rounds (flow/eco1_round.tcl): no pin swaps, copied gates or
+# removed buffers; no cell moved that the repair does not change, no placing again and no last gasp, which
+# would change the clock tree (in run r15 a repair moved a held register by one site); and more area for
+# slack than the default price allows, since the repair of run r15 stopped with two thirds of the core free
+export ECO1_SETUP_OPTIONS = -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_buffer_removal
+export ECO1_HOLD_OPTIONS = -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_last_gasp
+export ECO1_OPT_CONFIG = -area_per_period 20
+
 ECO1 = build/$(DESIGN)_eco1
 ECO1_TREE = $(ECO1)/tree
 ECO1_PATCH = eco/eco1.patch
@@ -74,7 +82,7 @@ $(ECO1_SHIFT_DB): $(ECO1_PATCHED_DB) flow/eco_shift.tcl flow/run_eco_shift.tcl
 # the release's ECO stage then repairs what is left in func, routes the router's markers, repeats the
 # antenna repair and fills, with every register held in its repair (flow/run_eco1_round.tcl)
 $(ECO1_FIRST_DB): CORNERS = slow fast
-$(ECO1_FIRST_DB): $(ECO1_SHIFT_DB) flow/eco.tcl flow/run_eco1_round.tcl
+$(ECO1_FIRST_DB): $(ECO1_SHIFT_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/shift/reports/eco_shift/route_drc.rpt CORNERS="$(CORNERS)" \
 	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco LOAD_DB=$(ECO1_SHIFT_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco/eco.log 2>&1 \
@@ -84,7 +92,7 @@ $(ECO1_FIRST_DB): $(ECO1_SHIFT_DB) flow/eco.tcl flow/run_eco1_round.tcl
 # a second round of the same stage: the first left setup at -0.231 ns with 48 failing ends in the router's
 # extraction, the second -0.035 ns with 8, which the router reads about 0.13 ns below the sign-off at ss
 $(ECO1_DB): CORNERS = slow fast
-$(ECO1_DB): $(ECO1_FIRST_DB) flow/eco.tcl flow/run_eco1_round.tcl
+$(ECO1_DB): $(ECO1_FIRST_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco2
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
 	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco2 LOAD_DB=$(ECO1_FIRST_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco2/eco.log 2>&1 \
