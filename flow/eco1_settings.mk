@@ -7,7 +7,11 @@ export ECO_SHIFT_HOLD_MARGIN = 0.1
 # typical corner; more new sinks than this on one leaf are spread to the next nearest
 # at two, a leaf of run r15 reached 151.5 ps at the typical corner (layout A); at one, 43 of 46 new
 # registers found no free leaf within reach and lay up to 267 um from their logic (layout E, -0.835 ns at ss)
-export ECO_LEAF_ADDS = 2
+# at two and three, the registers still lay 100 to 180 um away, since the full leaves near their logic were
+# used up, while leaves beside them held one to nine sinks; a leaf now takes new registers up to
+# ECO_LEAF_ADDS and up to ECO_LEAF_SINKS sinks in all, the release's largest leaf
+export ECO_LEAF_ADDS = 10
+export ECO_LEAF_SINKS = 20
 # a new register looks for its leaf among the registers this far (um) beyond the nearest one on its clock,
 # and passes over leaves that clock a register under this setup slack at the start (ns, slow corner)
 export ECO_LEAF_REACH = 100

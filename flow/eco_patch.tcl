@@ -314,6 +314,11 @@ foreach inst $new_cells {
 # release's buffers
 set leaf_adds {}
 set scan_joins {}
+proc leaf_has_room {leaf} {
+  set adds [expr {[dict exists $::leaf_adds [$leaf getName]] ? [dict get $::leaf_adds [$leaf getName]] : 0}]
+  # the leaf's sinks, new ones included, are its pins less the driver's
+  expr {$adds < $::env(ECO_LEAF_ADDS) && [$leaf getITermCount] - 1 < $::env(ECO_LEAF_SINKS)}
+}
 foreach entry $new_registers {
   lassign $entry inst clock
   if {![dict exists $eco_clock_peers $clock]} { error "eco patch: no register of the layout is clocked by $clock" }
@@ -326,7 +331,9 @@ foreach entry $new_registers {
     lappend ranked [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
   }
   # among the registers within ECO_LEAF_REACH um of the nearest, the one whose leaf had the least slew at the
-  # start, has taken fewer than ECO_LEAF_ADDS new registers and clocks no register near missing setup
+  # start, has room (fewer than ECO_LEAF_ADDS new registers and fewer than ECO_LEAF_SINKS sinks in all) and
+  # clocks no register near missing setup; the release's leaves hold up to 20 sinks, and some near the
+  # ECO's logic hold one or two
   set best ""
   set best_slew 1e9
   set reach [expr {$::env(ECO_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -337,7 +344,7 @@ foreach entry $new_registers {
     if {$distance > $nearest + $reach} break
     set leaf [[$peer findITerm CLK] getNet]
     set name [$leaf getName]
-    if {[dict exists $leaf_adds $name] && [dict get $leaf_adds $name] >= $::env(ECO_LEAF_ADDS)} continue
+    if {![leaf_has_room $leaf]} continue
     if {[dict exists $critical_leaves $name] || ![dict exists $leaf_slews $name]} continue
     if {[dict get $leaf_slews $name] < $best_slew} {
       set best $peer
@@ -351,7 +358,7 @@ foreach entry $new_registers {
     foreach pair $ranked {
       set peer [lindex $pair 1]
       set name [[[$peer findITerm CLK] getNet] getName]
-      if {[dict exists $leaf_adds $name] && [dict get $leaf_adds $name] >= $::env(ECO_LEAF_ADDS)} continue
+      if {![leaf_has_room [[$peer findITerm CLK] getNet]]} continue
       if {!$critical_too && [dict exists $critical_leaves $name]} continue
       set best $peer
       puts "eco patch: [$inst getName] takes $name, [format %.1f [expr {([lindex $pair 0] - $nearest) / 1000.0}]] um beyond the nearest register[expr {$critical_too ? {, a leaf of critical registers} : {}}]"
