@@ -36,3 +36,6 @@ export ECO_MARKER_HALO = 0
 # the repair rounds aim this far above zero in their extraction, which takes the kit's maximum RC rules at
 # the slow corner as the sign-off does (ns)
 export ECO1_SETUP_MARGIN = 0.05
+# new registers get clock leaves of their own, of at most this many sinks each, beside the release's
+# leaves (0: they join the release's leaves by the rules above)
+export ECO_NEW_LEAF_SINKS = 16

@@ -319,6 +319,8 @@ proc leaf_has_room {leaf} {
   # the leaf's sinks, new ones included, are its pins less the driver's
   expr {$adds < $::env(ECO_LEAF_ADDS) && [$leaf getITermCount] - 1 < $::env(ECO_LEAF_SINKS)}
 }
+set new_leaf_sinks [expr {[info exists ::env(ECO_NEW_LEAF_SINKS)] ? $::env(ECO_NEW_LEAF_SINKS) : 0}]
+set leaf_groups {}
 foreach entry $new_registers {
   lassign $entry inst clock
   if {![dict exists $eco_clock_peers $clock]} { error "eco patch: no register of the layout is clocked by $clock" }
@@ -329,6 +331,21 @@ foreach entry $new_registers {
     if {$peer eq "NULL" || [$peer findITerm SCD] eq "NULL"} continue
     lassign [$peer getLocation] px py
     lappend ranked [list [expr {abs($px - $x) + abs($py - $y)}] $peer]
+  }
+  # with ECO_NEW_LEAF_SINKS, the new registers stay at their logic and get clock leaves of their own (below);
+  # each joins the scan chain of the nearest register
+  if {$new_leaf_sinks > 0} {
+    set best [lindex [lsort -real -index 0 $ranked] 0 1]
+    if {$best eq ""} { error "eco patch: no scan register on clock $clock for [$inst getName]" }
+    dict lappend leaf_groups $clock $inst
+    [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+    set chain_in [$best findITerm SCD]
+    set previous [$chain_in getNet]
+    [$inst findITerm SCD] connect $previous
+    $chain_in disconnect
+    $chain_in connect [[$inst findITerm Q] getNet]
+    lappend scan_joins [list [$inst getName] [$best getName]]
+    continue
   }
   # among the registers within ECO_LEAF_REACH um of the nearest, the one whose leaf had the least slew at the
   # start, has room (fewer than ECO_LEAF_ADDS new registers and fewer than ECO_LEAF_SINKS sinks in all) and
@@ -383,6 +400,87 @@ foreach entry $new_registers {
 }
 dict for {leaf count} $leaf_adds {
   puts "eco patch: clock leaf $leaf takes $count new registers"
+}
+
+# new clock leaves
+# the leaves beside the patch's logic hold 18 to 20 sinks or clock registers near missing setup, and on
+# them the new registers lay 100 to 290 um from their logic. So the new registers of each clock are split
+# into groups of at most ECO_NEW_LEAF_SINKS by their places (k-means), and each group gets a leaf buffer
+# of the release's leaf cell at its centre, driven from the net that drives the release's leaf buffer
+# nearest to it, so that it sits at the same depth of the tree as its neighbours
+set new_leaves {}
+set clock_peer_sets {}
+dict for {clock group} $leaf_groups {
+  set count [expr {int(ceil([llength $group] / double($new_leaf_sinks)))}]
+  set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $group]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [[lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]] getLocation]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      set best 0
+      set best_distance 1e18
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance && [llength [lindex $members $k]] < $new_leaf_sinks} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $inst]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set xs [lmap inst [lindex $members $k] {lindex [$inst getLocation] 0}]
+      set ys [lmap inst [lindex $members $k] {lindex [$inst getLocation] 1}]
+      if {[llength $xs] == 0} continue
+      lset centres $k [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+  for {set k 0} {$k < $count} {incr k} {
+    if {[llength [lindex $members $k]] == 0} continue
+    lassign [lindex $centres $k] cx cy
+    # the release's leaf buffer nearest to the centre, on this clock
+    set sibling ""
+    set best_distance 1e18
+    if {![dict exists $clock_peer_sets $clock]} {
+      dict set clock_peer_sets $clock [dict create {*}[concat {*}[lmap name [dict get $eco_clock_peers $clock] {list $name 1}]]]
+    }
+    set peer_set [dict get $clock_peer_sets $clock]
+    foreach leaf [dict keys $leaf_slews] {
+      set net [$block findNet $leaf]
+      set driver [[$net getFirstOutput] getInst]
+      set sink ""
+      foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { set sink [$iterm getInst]; break } }
+      if {$sink eq "" || ![dict exists $peer_set [$sink getName]]} continue
+      lassign [$driver getLocation] lx ly
+      set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
+      if {$distance < $best_distance} {
+        set sibling $driver
+        set best_distance $distance
+      }
+    }
+    if {$sibling eq ""} { error "eco patch: no clock leaf of $clock to stand beside" }
+    set index [expr {[llength $new_leaves] + 1}]
+    set buffer [odb::dbInst_create $block [$sibling getMaster] ${eco_prefix}clk_leaf_$index]
+    set output [odb::dbNet_create $block ${eco_prefix}clk_net_leaf_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+    [$buffer findITerm X] connect $output
+    foreach inst [lindex $members $k] {
+      [$inst findITerm CLK] connect $output
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    lappend new_leaves $buffer
+    puts "eco patch: new clock leaf [$output getName] of [llength [lindex $members $k]] registers at\
+[format {%.1f %.1f} [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]] um, driven beside [$sibling getName]\
+([format %.1f [expr {$best_distance / 1000.0}]] um away) from [[[$sibling findITerm A] getNet] getName]"
+  }
 }
 
 
