@@ -456,7 +456,8 @@ dict for {clock group} $leaf_groups {
       set driver [[$net getFirstOutput] getInst]
       set sink ""
       foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { set sink [$iterm getInst]; break } }
-      if {$sink eq "" || ![dict exists $peer_set [$sink getName]]} continue
+      # the patch names registers without the escapes that the database shows
+      if {$sink eq "" || ![dict exists $peer_set [string map {\\ {}} [$sink getName]]]} continue
       lassign [$driver getLocation] lx ly
       set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
       if {$distance < $best_distance} {
