@@ -658,9 +658,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # figures would count as removed and resized start cells
 # it aims ECO_SETUP_MARGIN above zero on global routes: in run r15 a layout read +0.364 ns there, and
 # -0.160 ns at the sign-off after the two repair rounds of the release's ECO stage
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves \
-  -skip_placing_again -skip_last_gasp -skip_buffer_removal -skip_size_down
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_last_gasp
+# the repairs' options come from the make settings (ECO1_PATCH_SETUP_OPTIONS, ECO1_HOLD_OPTIONS): no pin swaps
+# or copied gates, no cell moved that the repair does not change, and the clock tree as it is
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO1_PATCH_SETUP_OPTIONS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO1_HOLD_OPTIONS)
 foreach object $held {
   $object setDoNotTouch 0
 }

@@ -48,7 +48,7 @@ foreach net [concat $trunk $leaves] {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 source $flow/padding.tcl
-repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN) {*}$::env(ECO1_HOLD_OPTIONS)
 foreach object $held {
   $object setDoNotTouch 0
 }
