@@ -9,6 +9,9 @@ include flow/eco1_settings.mk
 export ECO1_SETUP_OPTIONS = -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_buffer_removal
 export ECO1_HOLD_OPTIONS = -skip_pin_swap -skip_cell_moves -skip_placing_again -skip_last_gasp
 export ECO1_OPT_CONFIG = -area_per_period 20
+# the patch stage's setup repair also sizes no cell down, which the frozen figures would count as resized
+# start cells; its hold repair and the shift stage's take the hold options above
+export ECO1_PATCH_SETUP_OPTIONS = $(ECO1_SETUP_OPTIONS) -skip_size_down
 
 ECO1 = build/$(DESIGN)_eco1
 ECO1_TREE = $(ECO1)/tree
@@ -64,7 +67,7 @@ $(ECO1_CONES): $(ECO1_SYNTH) $(SYNTH_NETLIST) $(ECO_DB) scripts/eco_cones.py too
 
 $(ECO1_PATCHED_DB): CORNERS = slow fast
 $(ECO1_PATCHED_DB): $(ECO1_CONES) $(ECO_DB) flow/setup.tcl flow/eco_patch.tcl flow/eco_markers.tcl flow/run_eco_patch.tcl flow/eco1_settings.mk \
-		flow/padding.tcl scripts/clock_network.tcl $(ROUTE_HOOKS)
+		flow/padding.tcl scripts/clock_network.tcl $(ROUTE_HOOKS) tools/eco.mk
 	mkdir -p $(ECO1)/patch
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_PATCH=$(ECO1_CONES) CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
 	  STAGE_DIR=$(ECO1)/patch LOAD_DB=$(ECO_RELEASE_DB) laypnr -exit flow/run_eco_patch.tcl > $(ECO1)/patch/patch.log 2>&1 \
@@ -72,7 +75,7 @@ $(ECO1_PATCHED_DB): $(ECO1_CONES) $(ECO_DB) flow/setup.tcl flow/eco_patch.tcl fl
 	grep "^eco patch:" $(ECO1)/patch/patch.log
 
 $(ECO1_SHIFT_DB): CORNERS = slow fast
-$(ECO1_SHIFT_DB): $(ECO1_PATCHED_DB) flow/eco_shift.tcl flow/run_eco_shift.tcl
+$(ECO1_SHIFT_DB): $(ECO1_PATCHED_DB) flow/eco_shift.tcl flow/run_eco_shift.tcl tools/eco.mk
 	mkdir -p $(ECO1)/shift
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
 	  STAGE_DIR=$(ECO1)/shift LOAD_DB=$(ECO1_PATCHED_DB) laypnr -exit flow/run_eco_shift.tcl > $(ECO1)/shift/shift.log 2>&1 \
