@@ -374,7 +374,7 @@ Each finding is a row below.
      - moderate
      - The priority test reads registers only, and the pointer follows the
        tracked entry in every tracked cycle rather than at its end.
-     - timing of the ECO's layouts in runs r14 and r15, which miss setup at ss by 0.158 and 0.160 ns on this path (open, ``signoff/pending``)
+     - timing of the ECO's layouts in runs r14, r15 and r16, which miss setup at ss by 0.158, 0.160 and (run r16) 0.275 to 0.571 ns, in r16 on paths from the close attempt's line into the new tracking's registers (open, ``signoff/pending``)
 
 Open risks
 ==========
@@ -415,6 +415,16 @@ design as it stands.
   legalizer then moves, which the frozen table lists by name, and in run r14
   its routing moved a clock trunk wire onto met2, which the rule audit
   fails.
+- The patched synthesis builds the close attempt's address compares again
+  inside the patch's cones, 42 stages from ``u_evict.try_line`` to the new
+  tracking's registers, since the release's synthesis folded them into
+  other gates and the cone proof finds no release net of their function to
+  take (run r16). Synthesis reads the patched RTL 0.74 ns deeper than the
+  release's. No repair round of the ECO closed these paths.
+- Since run r16 the ECO's new registers hang on three clock leaf buffers of
+  their own, driven from a tap net of the release's tree; the tap net is
+  routed again with its new load, which the frozen clock-tree check passes
+  with the new buffers listed, and the clock report was not run on it.
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is

@@ -30,13 +30,16 @@ signed off again. Release 1.1, a functional ECO of the release's routed
 layout that makes the close tracking fair, is not signed off. In run r15
 the ECO's cones are proved net by net by the equivalence checker, and its
 layout A (commit `7a327c1`) passed the sign-off's equiv and rtl checks,
-which failed in run r14, with DRC, LVS, gatesim, power and IR; it failed
-setup at ss by 0.160 ns, clock pin slew by 1.5 ps (151.5 ps) and three goals
-on the frozen figures, and no record is written. The flow of this commit
-(layout E) stops in the second repair round of the ECO, so `make signoff`
-of this commit does not reach a sign-off. The open items stand in
-`signoff/pending` with their figures and causes, and in run r15. The
-figures below are from run r13 unless a row names run r15.
+which failed in run r14, with DRC, LVS, gatesim, power and IR. In run r16
+the new registers get clock leaves of their own (layout F3, commit
+`b6bf15e`, the flow of this commit): the sign-off's frozen, clocks and
+goals checks pass on it, and setup at ss fails by 0.571 ns, because the
+patch's synthesized logic rebuilds the close attempt's compares 42 stages
+deep ahead of the new tracking terms; the ECO's repair rounds do not close
+that. `make signoff` of this commit therefore ends in SIGNOFF FAIL on
+setup, with no record. The open items stand in `signoff/pending` with their
+figures and causes, and in runs r15 and r16. The figures below are from run
+r13 unless a row names run r15 or r16.
 
 ## Releases
 
@@ -45,7 +48,7 @@ Each release is named by its commit; the repository carries no tags.
 | Release | Commit | RTL | Run | What changed |
 |---|---|---|---|---|
 | 1.0 | `2507bf3` | `dc3bdf0` | r13 | first signed-off layout of the full design |
-| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14, r15 (failed) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
+| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14, r15, r16 (failed) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
 
 The views of a release are built by `make handoff` into
 `build/pesaro_wcb/handoff/` (1.0) or `make handoff-eco1` into
@@ -115,7 +118,10 @@ Release 1.1 in run r15, layout A: `make eco1-gds` at commit `7a327c1` on
 the 1.0 layout that `make signoff` rebuilt from a clean clone of `59b22aa`,
 and `signoff run signoff/pesaro_wcb_eco1.toml` with the frozen table that
 `make eco1-changes` wrote for that layout. Not a clean-checkout `make
-signoff` of one commit; the project's own checks were not run on it.
+signoff` of one commit; the project's own checks were not run on it. Rows
+marked r16 are from layout F3 of run r16 (`make eco1-gds` at commit
+`b6bf15e` on the same 1.0 layout, `signoff run ... --only
+frozen,clocks,slack,goals` with that layout's frozen table).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -124,15 +130,20 @@ signoff` of one commit; the project's own checks were not run on it.
 | Nets taken from the layout | each proved | 804 proved, 129 refused and copied, in 8 rounds | the ECO's cone proof |
 | Equivalence to the patched netlist and RTL | proven | pass: all 13,995 registers, 370 outputs, 572 macro inputs; the RTL check rests 103 compare points on random cycles | sign-off equiv and rtl checks |
 | Bench on the final netlist | all runs pass | 24 of 24 items | sign-off gatesim check |
-| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | pass, with that layout's own table | sign-off frozen check |
-| ECO size | goals from the patch's size | 3,011 added, 449 removed (goal 250), 3,800 resized, 652 moved (goal 400), 20,077 nets routed again (goal 20,000) | goals check, pending |
-| Setup, slow corner | 0 or better | -0.160 ns (31 ends) | sign-off slack check, pending |
-| Hold, every mode and corner | 0 or better | +0.103 ns (func, ff); +0.142 ns in shift at ff | sign-off slack check |
-| Clock pin slew, typical corner | at most 150 ps | 151.5 ps (4 pins) | sign-off clocks check, pending |
+| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | pass, with that layout's own table; r16: pass, 46 new registers and 3 new leaf buffers listed | sign-off frozen check |
+| ECO size | goals from the patch's size | r16: 2,458 added, 183 removed, 787 resized, 235 moved, 14,520 nets routed again, all within their goals (r15: 449 removed, 652 moved, 20,077 nets, over) | goals check |
+| Setup, slow corner | 0 or better | r16: -0.571 ns (87 ends); -0.275 ns on layout F1 (two new registers a leaf); r15: -0.160 ns (31 ends) | sign-off slack check, pending |
+| Hold, every mode and corner | 0 or better | r16: +0.100 ns (func, ff); +0.144 ns in shift at ff | sign-off slack check |
+| Clock pin slew, port skew | at most 150 ps; skew within the limits | r16: 146.6 ps, every skew item passes (r15: 151.5 ps) | sign-off clocks check |
 | Power, IR drop | reported, at most 3% | 194.6 mW, 0.49% (8.8 mV) | sign-off power and ir checks |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs and antenna checks |
 
 ![Layout A of release 1.1](doc/images/pesaro_wcb_eco1_r15a_routed.png)
+
+![Layout F3 of release 1.1](doc/images/pesaro_wcb_eco1_r16f3_routed.png)
+
+Layout A of run r15 (top) and layout F3 of run r16 (bottom), drawn by
+`scripts/layout_image.tcl` from their final DEFs.
 
 SRAM-dependent timing rests on the macros' typical-only Liberty with a 10%
 derate and is an estimate. `runs/signoff.csv` holds the recorded figures,
@@ -178,15 +189,20 @@ Closed:
 
 Open:
 
-- Release 1.1 is not signed off (`signoff/pending`, four rows for
-  `pesaro_wcb-eco1`, and run r15): setup at ss, clock pin slew and three
-  goals on layout A, and no record. The flow of this commit stops in the
-  ECO's second repair round (the release's ECO stage refuses a change on a
-  clock leaf), so neither `make signoff`, the release run nor the hand-off
-  views of 1.1 exist. The committed frozen table is still run r14's.
+- Release 1.1 is not signed off (`signoff/pending`, two rows for
+  `pesaro_wcb-eco1`, and run r16): setup at ss (-0.571 ns on layout F3 of
+  run r16, whose frozen, clocks and goals checks pass), and no record.
+  The cause is the depth of the patch's synthesized logic; the next step
+  is to keep the close attempt's compare terms as nets of their own in the
+  patched RTL, so that the ECO takes them from the layout (run r16). No
+  clean-checkout `make signoff`, release run or hand-off views of 1.1
+  exist. The committed frozen table is still run r14's.
+- The ECO's repair rounds extract the slow corner with the kit's maximum
+  RC rules and read setup 0.19 to 0.32 ns worse than the sign-off; the
+  release's pattern rules read it 0.125 ns better (runs r15, r16).
 - The project's own checks (scan shift, four-state check, clock report,
-  rule audit) were not run on an ECO layout of run r15; the rule audit
-  failed on one clock trunk net of run r14's first ECO layout.
+  rule audit) were not run on an ECO layout of runs r15 and r16; the rule
+  audit failed on one clock trunk net of run r14's first ECO layout.
 - Review finding FR-4, a close refused for want of an ECC cache slot, is
   open in both releases.
 - The requirements estimate about 37,000 cells and the block has 66,749,
