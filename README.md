@@ -36,8 +36,8 @@ the new registers get clock leaves of their own (layout F3, commit
 goals checks pass on it, and setup at ss fails by 0.571 ns, because the
 patch's synthesized logic rebuilds the close attempt's compares 42 stages
 deep ahead of the new tracking terms; the ECO's repair rounds do not close
-that. `make signoff` of this commit therefore ends in SIGNOFF FAIL on
-setup, with no record. The open items stand in `signoff/pending` with their
+that. `make signoff` of this commit was not run from a clean checkout;
+built as layout F3 was, its sign-off would fail on setup, with no record. The open items stand in `signoff/pending` with their
 figures and causes, and in runs r15 and r16. The figures below are from run
 r13 unless a row names run r15 or r16.
 
