@@ -142,14 +142,23 @@ the release has a net of the same function, and the release's synthesis folded t
 other gates (its enable of ``read_hold_xline`` is an ``a21o`` of the compare terms and ``wait_valid``),
 so no such net exists for ``read_refused`` and most of its terms.
 
+A first trial, outside the flow and not committed: ``read_overtakes``, ``write_overtakes`` and
+``read_refused`` marked as kept nets in a copy of the patched RTL. Synthesis then read -3.146 ns (against
+-3.383 ns) with 67,320 cells, and the cone proof of that netlist against the release's layout took 961
+nets from the layout and refused 219 in 8 rounds, copying 1,269 gates (1,086 without the keeps). The
+release has no nets of these functions, so keeping them in the patched synthesis alone does not let the
+ECO take them.
+
 Next steps, in order:
 
-* Give the patched synthesis the release's cut points: keep ``read_overtakes``, ``write_overtakes``,
-  ``acquire_pinned`` and the release's close enable as nets of their own in the patched RTL (a keep
-  attribute, no change of function), so that the cone proof can take them from the layout and the patch
-  adds only the tracking terms behind them; or write the patch's gates by hand against those nets and
-  prove them as the cones are proved.
-* Then choose between the two placements of the new registers by the sign-off's clock report.
+* Build the patch's new logic against nets that the release does have: the release's close enable of
+  ``read_hold_xline`` (``~wait_valid & read_refused``, an ``a21o`` in its synthesis) and the registers'
+  outputs, as a small netlist of its own (the tracking terms, the waiting bits' next states and the
+  pointer), proved against the patched RTL by the equivalence checker as the cones are proved. The
+  waiting bits need ``read_refused`` itself, which the release does not have either; their next state
+  can be taken as the release's enable where ``wait_valid`` is 0 and a copy of the compare where it is
+  1, which the proof must accept.
+* Keep the new registers on leaves of their own (F3), whose clock and frozen figures pass.
 
 What this leaves open
 ---------------------
