@@ -481,6 +481,11 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--refuse", help="nets of the patched netlist that are never taken from the layout, one a line")
     parser.add_argument("--proof", help="folder for the two sides of the proof of every net taken from the layout")
+    parser.add_argument("--take", help="nets of the patched netlist that the layout's output pin named beside each "
+                                       "stands for, one a line (net, cell, pin, and 'inverted' where the pin "
+                                       "carries the complement); for nets too rarely 1 or 0 to be "
+                                       "found by their values. Each is checked on random values and proved like "
+                                       "every net taken")
     args = parser.parse_args()
 
     refused = set()
@@ -491,6 +496,21 @@ def main():
     released = Netlist(args.released)
     patched = Netlist(args.patched)
     layout = Netlist(args.layout)
+    takes = {}
+    if args.take:
+        for line in open(args.take):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) not in (3, 4) or words[3:] not in ([], ["inverted"]):
+                sys.exit(f"eco cones: {args.take}: expected a net, a cell, a pin and 'inverted' or nothing in "
+                         f"{line.strip()!r}")
+            net, cell, pin = words[:3]
+            if net not in patched.drivers:
+                sys.exit(f"eco cones: {args.take}: the patched netlist has no net {net}")
+            if cell not in layout.cells or layout.cells[cell][1].get(pin) is None or not OUTPUT_PIN.match(pin):
+                sys.exit(f"eco cones: {args.take}: the layout has no output pin {cell}/{pin}")
+            takes[net] = (cell, pin, len(words) == 4)
     functions = cell_functions(args.liberty)
     old_cones = Signatures(released, functions, args.vectors, args.seed)
     new_cones = Signatures(patched, functions, args.vectors, args.seed)
@@ -634,6 +654,24 @@ def main():
         master = patched.cells[cell][0]
         if REGISTER.match(master) or CLOCK_GATE.match(master) or MACRO.match(master):
             nets[net] = ("pin", cell, pin)
+            return nets[net]
+        if net in takes:
+            if net in refused:
+                sys.exit(f"eco cones: the proof refused the layout's {'/'.join(takes[net])} for {net}")
+            if reads_added(net):
+                sys.exit(f"eco cones: {net} reads a new register, so no net of the layout stands for it")
+            cell, pin, complement = takes[net]
+            found = ("pin", cell, pin)
+            if not agrees(net, found, complement):
+                sys.exit(f"eco cones: the layout's {cell}/{pin}{' inverted' if complement else ''} differs from "
+                         f"{net} on random values")
+            taken.append((net, found, complement))
+            if not complement:
+                nets[net] = found
+                return found
+            name = args.prefix + "n" + str(len(nets))
+            nets[net] = ("new", name)
+            inverters.append((args.prefix + "inv" + str(len(inverters)), found, name))
             return nets[net]
         if not reads_added(net) and not TIE.match(master) and net not in refused:
             found = same_structure.get(new_structure.digest(net))
