@@ -58,10 +58,10 @@ $(ECO1_SYNTH): $(ECO1_RTL_DIGEST) $(FUNC_SDC) tools/synth.tcl flow/settings.mk
 
 # every net that the cones take from the layout is proved equal by eqcheck; a net that differs is refused
 # and its cone copied, round by round, until all that are taken are proved
-$(ECO1_CONES): $(ECO1_SYNTH) $(SYNTH_NETLIST) $(ECO_DB) scripts/eco_cones.py tools/eco_proof.py
+$(ECO1_CONES): $(ECO1_SYNTH) $(SYNTH_NETLIST) $(ECO_DB) scripts/eco_cones.py tools/eco_proof.py eco/eco1_take.txt
 	rm -rf $(ECO1)/cones && mkdir -p $(ECO1)/cones
 	python3 tools/eco_proof.py --folder $(ECO1)/cones/proof --threads $(THREADS) -- \
-	  --liberty $(CELL_LIBERTY) --released $(SYNTH_NETLIST) --patched $(ECO1_SYNTH) \
+	  --liberty $(CELL_LIBERTY) --released $(SYNTH_NETLIST) --patched $(ECO1_SYNTH) --take eco/eco1_take.txt \
 	  --layout $(ECO_DIR)/$(DESIGN).v --output $@.new --summary $(ECO1)/cones/summary.txt
 	mv $@.new $@
 
