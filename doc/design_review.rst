@@ -292,7 +292,7 @@ The fair tracking of release 1.1 (interface, Closes under read traffic) was
 first put into the close model and then read against the requirements and
 the plan by a reviewer who had no part in it, before its RTL was written.
 The reviewer ran the close model with changed constants, and read no RTL.
-Each finding is a row below.
+Each finding is a row below; FR-9 came later, from the ECO's timing work.
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +375,31 @@ Each finding is a row below.
      - The priority test reads registers only, and the pointer follows the
        tracked entry in every tracked cycle rather than at its end.
      - timing of the ECO's layouts in runs r14, r15 and r16, which miss setup at ss by 0.158, 0.160 and (run r16) 0.275 to 0.571 ns, in r16 on paths from the close attempt's line into the new tracking's registers (open, ``signoff/pending``)
+   * - FR-9
+     - Found in the ECO's timing work of run r17, not by the reading above.
+       With the waiting bits, the count, the tracked entry and its line all
+       loaded from the attempt's refusal in the attempt's own cycle, the
+       patch needs the close attempt's compares without ``wait_valid``, of
+       which release 1.0 has no net, so its synthesized copy of the compares
+       stood ahead of the inputs of six registers (FR-8, run r16).
+     - moderate
+     - The count, entry and line load as in release 1.0, at every attempt
+       refused only by reads while nothing is tracked; they are read only
+       while an entry is tracked, and a tracking starts in a cycle that
+       loads them. An attempt's outcome reaches its waiting bit one cycle
+       later through ``outcome_valid``, ``outcome_refused`` and
+       ``outcome_entry``, which keeps the rule since two attempts are never
+       in consecutive cycles. Only ``outcome_refused`` reads a copy of the
+       compares; the tracking's start takes the release's net of
+       ``~wait_valid & read_refused`` (``eco/eco1_take.txt``, proved by the
+       equivalence checker with every net taken from the layout).
+     - assertion ``attempt_spacing`` in wcb_evict, in every bench run; the
+       twelve bench runs pass on the changed patch with the close figures of
+       the patch before it (close_flicker 160, 213, 169, 166, 172 and 172
+       cycles, region reads 118, flush 248), and the sign-off's mutants and
+       coverage pass on it (survivors 25 and 28, as before; ``signoff run
+       --only lock,design,bench,mutants,coverage`` on commit ``843f830``).
+       The close model is unchanged: it has no cycle timing of attempts.
 
 Open risks
 ==========

@@ -251,7 +251,15 @@ starts a tracking only while none runs, and only if no other waiting entry
 comes before its own in cyclic entry order from ``track_pointer``, which
 holds the entry after the one tracked last. An entry whose low-water
 eligibility comes and goes therefore cannot keep the tracking from the
-others (release 1.0 tracked the first entry that failed, and could). When the
+others (release 1.0 tracked the first entry that failed, and could). The
+outcome of an attempt reaches its waiting bit one cycle later, through three
+registers (``outcome_valid``, ``outcome_refused``, ``outcome_entry``); two
+attempts are never in consecutive cycles (assertion ``attempt_spacing``), so
+every attempt reads the bits as if they had been written in its own cycle.
+The count, the tracked entry and its ECC line load at every attempt refused
+only by reads while nothing is tracked, as in release 1.0; they are read
+only while an entry is tracked, and a tracking starts in a cycle that loads
+them. When the
 tracked entry has waited ``CLOSE_HOLD_WAIT`` cycles (64) from the failed
 attempt, R1 stops handing reads of its ECC line to R2. The reads already
 looked up finish and unpin, and the entry closes at its next attempt. The
