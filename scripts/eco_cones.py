@@ -281,14 +281,17 @@ class Structure:
 
 class Signatures:
     """values of every net under the same random values of registers, macros, clock gates and ports in
-    both netlists; three blocks of vectors with ones at one half, three quarters and one quarter, so that
-    wide AND and OR terms are seen both ways"""
+    both netlists; blocks of vectors with ones at one half, three quarters and one quarter, so that wide AND
+    and OR terms are seen both ways, and at fifteen sixteenths and one sixteenth, so that two buses compared
+    for equality are often equal (at one half, 23 bits agree once in eight million vectors)"""
+
+    BLOCKS = 5
 
     def __init__(self, netlist, functions, width, seed):
         self.netlist = netlist
         self.functions = functions
         self.width = width
-        self.mask = (1 << (3 * width)) - 1
+        self.mask = (1 << (self.BLOCKS * width)) - 1
         self.seed = seed
         self.memo = {}
 
@@ -297,7 +300,13 @@ class Signatures:
         half = generator.getrandbits(self.width)
         high = generator.getrandbits(self.width) | generator.getrandbits(self.width)
         low = generator.getrandbits(self.width) & generator.getrandbits(self.width)
-        return half | (high << self.width) | (low << (2 * self.width))
+        nearly_one = 0
+        nearly_zero = (1 << self.width) - 1
+        for _ in range(4):
+            nearly_one |= generator.getrandbits(self.width)
+            nearly_zero &= generator.getrandbits(self.width)
+        return (half | (high << self.width) | (low << (2 * self.width)) | (nearly_one << (3 * self.width))
+                | (nearly_zero << (4 * self.width)))
 
     def leaf(self, net):
         driver = self.netlist.drivers.get(net)
@@ -472,7 +481,7 @@ def main():
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--layout", required=True, help="netlist of the routed database")
     parser.add_argument("--liberty", required=True, help="cell library with the cells' functions")
-    parser.add_argument("--vectors", type=int, default=1024, help="random vectors in each of three blocks")
+    parser.add_argument("--vectors", type=int, default=1024, help="random vectors in each of five blocks")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--exact", action="store_true",
                         help="take nets from the layout by equal structure only, not by equal values")
@@ -585,10 +594,19 @@ def main():
 
     # nets of the released netlist that the layout can serve, by their values. A net that is nearly
     # constant under random values is never taken, since two such nets can agree on every vector and still
-    # differ
+    # differ: one with under a tenth of ones or zeros in the first three blocks, unless the last two, where
+    # bus compares are often equal, give it at least RARE_COUNT of each
+    RARE_COUNT = 32
+
     def rare(value):
-        ones = bin(value).count("1")
-        return min(ones, 3 * args.vectors - ones) < 3 * args.vectors // 10
+        vectors = args.vectors
+        first = value & ((1 << (3 * vectors)) - 1)
+        ones = bin(first).count("1")
+        if min(ones, 3 * vectors - ones) >= 3 * vectors // 10:
+            return False
+        last = value >> (3 * vectors)
+        ones = bin(last).count("1")
+        return min(ones, 2 * vectors - ones) < RARE_COUNT
 
     available = {}
     complements = {}
