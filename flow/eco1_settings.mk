@@ -37,5 +37,8 @@ export ECO_MARKER_HALO = 0
 # the slow corner as the sign-off does (ns)
 export ECO1_SETUP_MARGIN = 0.05
 # new registers get clock leaves of their own, of at most this many sinks each, beside the release's
-# leaves (0: they join the release's leaves by the rules above)
-export ECO_NEW_LEAF_SINKS = 16
+# leaves (0: they join the release's leaves by the rules above). At 16 the 54 new registers of run r17 took
+# four leaves, and the detailed route around the close attempt's logic (x 1,240 to 1,300 um, y 1,110 to 1,240 um) stopped after ten rounds with
+# 8,131 violations; at 18, three leaves, as the 46 registers of run r16 took, it left 392 and a marker round
+# none. The release's leaves hold up to 20 sinks
+export ECO_NEW_LEAF_SINKS = 18
