@@ -203,6 +203,75 @@ foreach hook [expr {[info exists ::env(ROUTE_HOOKS)] ? $::env(ROUTE_HOOKS) : {}}
 }
 global_route -start_incremental
 
+# outlying registers of the ECO's own clock leaves
+# with ECO1_LEAF_REACH (um) above 0, a register on a leaf of the ECO (eco1_clk_net_leaf_*) that lies farther
+# than that from its leaf buffer gets a new leaf buffer of the same cell beside it, driven from the net that
+# drives the nearest leaf buffer of the release on clk alone; the nets of these leaves may change in this
+# round. In run r17 one register 190 um from its leaf brought that leaf's clock pins to 154 ps at the
+# typical corner
+set leaf_changes {}
+set leaf_reach [expr {[info exists ::env(ECO1_LEAF_REACH)] ? $::env(ECO1_LEAF_REACH) * $dbu : 0}]
+if {$leaf_reach > 0} {
+  source $flow/../scripts/clock_network.tcl
+  set cfg_leaves {}
+  foreach net [lindex [clock_network $block {clk_cfg}] 1] { dict set cfg_leaves [$net getName] 1 }
+  set siblings {}
+  foreach net [lindex [clock_network $block {clk}] 1] {
+    if {[dict exists $cfg_leaves [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match clk_tree_leaf_* [$driver getName]]} { lappend siblings $driver }
+  }
+  if {[llength $siblings] == 0} { error "eco: no leaf buffer of the release on clk alone" }
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    if {[string match eco1_clk_net_leaf_* [$net getName]]} { lappend leaf_nets $net }
+  }
+  set index [llength $leaf_nets]
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaf_nets] {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] bx by
+    set outliers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $bx) + abs($y - $by) > $leaf_reach} { lappend outliers $iterm }
+    }
+    foreach iterm $outliers {
+      set sink [$iterm getInst]
+      lassign [$sink getLocation] x y
+      set sibling ""
+      set best 1e18
+      foreach leaf $siblings {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best} {
+          set sibling $leaf
+          set best $distance
+        }
+      }
+      incr index
+      set buffer [odb::dbInst_create $block [$driver getMaster] eco1_clk_leaf_$index]
+      set output [odb::dbNet_create $block eco1_clk_net_leaf_$index]
+      $output setSigType CLOCK
+      set tap [[$sibling findITerm A] getNet]
+      [$buffer findITerm A] connect $tap
+      [$buffer findITerm X] connect $output
+      # the registers are held for the repair; the move to the new leaf is not a repair
+      set sink_held [$sink isDoNotTouch]
+      $sink setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $output
+      $sink setDoNotTouch $sink_held
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach name [list [$net getName] [$tap getName] [$output getName]] { dict set leaf_changes $name 1 }
+      puts [format "eco: register %s lies %.1f um from its leaf buffer; new leaf %s driven from %s beside %s (%.1f um away)" \
+        [$sink getName] [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}] [$output getName] [$tap getName] \
+        [$sibling getName] [expr {$best / double($dbu)}]]
+    }
+  }
+}
+
 # clock network
 # the repair may neither buffer nor size anything on the clock nets or their drivers, so both are held
 # for it and released after it (the clk_tree_* cells are held already)
@@ -230,7 +299,8 @@ if {$::env(ECO1_OPT_CONFIG) ne ""} {
 # each repair runs only for a miss, since the earlier stages already keep their margins
 if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 0 -cap_margin $::env(SLEW_MARGIN)
+  repair_design -slew_margin [expr {[info exists ::env(ECO1_SLEW_MARGIN)] ? $::env(ECO1_SLEW_MARGIN) : 0}] \
+    -cap_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 if {[dict get $before setup] < $::env(ECO1_SETUP_MARGIN)} {
@@ -261,7 +331,7 @@ foreach name $changed_cells {
   }
 }
 foreach net $clock_nets {
-  if {[dict exists $changed_nets [$net getName]]} {
+  if {[dict exists $changed_nets [$net getName]] && ![dict exists $leaf_changes [$net getName]]} {
     error "eco: the repair changed the clock net [$net getName]"
   }
 }

@@ -42,3 +42,7 @@ export ECO1_SETUP_MARGIN = 0.05
 # 8,131 violations; at 18, three leaves, as the 46 registers of run r16 took, it left 392 and a marker round
 # none. The release's leaves hold up to 20 sinks
 export ECO_NEW_LEAF_SINKS = 18
+# the third repair round: a new register this far (um) from its leaf buffer gets a leaf of its own, and the
+# slew repair aims this many percent under the limit
+ECO1_THIRD_LEAF_REACH = 100
+ECO1_THIRD_SLEW_MARGIN = 20
