@@ -22,7 +22,8 @@ ECO1_CONES = $(ECO1)/cones/patch.tcl
 ECO1_PATCHED_DB = $(ECO1)/patch/patched.odb
 ECO1_SHIFT_DB = $(ECO1)/shift/shift.odb
 ECO1_FIRST_DB = $(ECO1)/eco/eco.odb
-ECO1_DB = $(ECO1)/eco2/eco.odb
+ECO1_SECOND_DB = $(ECO1)/eco2/eco.odb
+ECO1_DB = $(ECO1)/eco3/eco.odb
 ECO1_FINAL = $(ECO1)/final
 ECO1_DEF = $(ECO1_FINAL)/$(DESIGN).def
 ECO1_GDS = $(ECO1_FINAL)/$(DESIGN).gds
@@ -94,19 +95,32 @@ $(ECO1_FIRST_DB): $(ECO1_SHIFT_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl t
 
 # a second round of the same stage: the first left setup at -0.231 ns with 48 failing ends in the router's
 # extraction, the second -0.035 ns with 8, which the router reads about 0.13 ns below the sign-off at ss
-$(ECO1_DB): CORNERS = slow fast
-$(ECO1_DB): $(ECO1_FIRST_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk flow/eco1_settings.mk
+$(ECO1_SECOND_DB): CORNERS = slow fast
+$(ECO1_SECOND_DB): $(ECO1_FIRST_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco2
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
 	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco2 LOAD_DB=$(ECO1_FIRST_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco2/eco.log 2>&1 \
 	  || (tail -20 $(ECO1)/eco2/eco.log; exit 1)
 	grep "^eco:" $(ECO1)/eco2/eco.log
 
+# a third round that also gives an outlying new register a clock leaf of its own and aims the slew repair
+# under the limit (ECO1_THIRD_LEAF_REACH, ECO1_THIRD_SLEW_MARGIN): on the layout of run r17 the second round
+# left a new register 190 um from its leaf (clock pins at 154 ps, typical corner) and a buffer whose input
+# reached 0.93 ns at the slow corner
+$(ECO1_DB): CORNERS = slow fast
+$(ECO1_DB): $(ECO1_SECOND_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk flow/eco1_settings.mk
+	mkdir -p $(ECO1)/eco3
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco2/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
+	  ECO1_LEAF_REACH=$(ECO1_THIRD_LEAF_REACH) ECO1_SLEW_MARGIN=$(ECO1_THIRD_SLEW_MARGIN) \
+	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco3 LOAD_DB=$(ECO1_SECOND_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco3/eco.log 2>&1 \
+	  || (tail -20 $(ECO1)/eco3/eco.log; exit 1)
+	grep "^eco:" $(ECO1)/eco3/eco.log
+
 $(ECO1_GDS): $(ECO1_DB) scripts/gds_merge.py
 	mkdir -p $(ECO1_FINAL)
-	cp $(ECO1)/eco2/$(DESIGN).def $(ECO1_DEF)
-	cp $(ECO1)/eco2/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).v
-	cp $(ECO1)/eco2/$(DESIGN).sdc $(ECO1_FINAL)/$(DESIGN).sdc
+	cp $(ECO1)/eco3/$(DESIGN).def $(ECO1_DEF)
+	cp $(ECO1)/eco3/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).v
+	cp $(ECO1)/eco3/$(DESIGN).sdc $(ECO1_FINAL)/$(DESIGN).sdc
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO1_DEF) --tech $(PLATFORM_DIR)/sky130hd.lyt --top $(DESIGN) \
 	  --lef $(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)) \
 	  --gds $(CELL_GDS) $(SRAM_GDS) --output $@ > $(ECO1_FINAL)/gds_merge.log 2>&1 || (tail -20 $(ECO1_FINAL)/gds_merge.log; exit 1)
