@@ -374,7 +374,7 @@ Each finding is a row below; FR-9 came later, from the ECO's timing work.
      - moderate
      - The priority test reads registers only, and the pointer follows the
        tracked entry in every tracked cycle rather than at its end.
-     - timing of the ECO's layouts in runs r14, r15 and r16, which miss setup at ss by 0.158, 0.160 and (run r16) 0.275 to 0.571 ns, in r16 on paths from the close attempt's line into the new tracking's registers (open, ``signoff/pending``)
+     - timing of the ECO's layouts in runs r14, r15 and r16, which miss setup at ss by 0.158, 0.160 and (run r16) 0.275 to 0.571 ns, in r16 on paths from the close attempt's line into the new tracking's registers; with FR-9, layout G4/3 of run r17 passes setup at ss by 0.172 ns in the sign-off
    * - FR-9
      - Found in the ECO's timing work of run r17, not by the reading above.
        With the waiting bits, the count, the tracked entry and its line all
@@ -440,16 +440,30 @@ design as it stands.
   legalizer then moves, which the frozen table lists by name, and in run r14
   its routing moved a clock trunk wire onto met2, which the rule audit
   fails.
-- The patched synthesis builds the close attempt's address compares again
-  inside the patch's cones, 42 stages from ``u_evict.try_line`` to the new
-  tracking's registers, since the release's synthesis folded them into
-  other gates and the cone proof finds no release net of their function to
-  take (run r16). Synthesis reads the patched RTL 0.74 ns deeper than the
-  release's. No repair round of the ECO closed these paths.
-- Since run r16 the ECO's new registers hang on three clock leaf buffers of
-  their own, driven from a tap net of the release's tree; the tap net is
-  routed again with its new load, which the frozen clock-tree check passes
-  with the new buffers listed, and the clock report was not run on it.
+- Up to run r16 the patched synthesis built the close attempt's address
+  compares again inside the patch's cones, 42 stages deep. Since run r17
+  the patch loads the tracking's count, entry and line as release 1.0 does
+  and passes an attempt's outcome to its waiting bit one cycle later
+  (FR-9), and the cone script finds compares by values at which buses are
+  often equal; the cones copy 560 gates and setup passes. The one-cycle
+  delay rests on attempts never being in consecutive cycles, which an RTL
+  assertion checks in the bench but no proof covers.
+- The patch stage's detailed route is unsteady in the crowded corner around
+  (1,283, 1,159) um: with the same cones it closed with three new clock
+  leaves and stopped with 8,131 and 18,298 violations with four (run r17).
+  The ECO's rounds route release nets again through that corner, and the
+  global router's detours there leave 17 pins over the slew limit at ss on
+  layout G4/3 (open, ``signoff/pending``).
+- The cone script's list of nets taken by hand (``eco/eco1_take.txt``) names
+  a gate of the release's layout by its name, so it holds only for that
+  layout; the script stops if the gate is missing or differs.
+- Since run r16 the ECO's new registers hang on clock leaf buffers of their
+  own (four in run r17: three of up to 18 registers and one for
+  ``u_evict.outcome_refused``, which the third repair round moves off a
+  leaf it lay 236 um from), driven from tap nets of the release's tree; the
+  tap nets are routed again with their new loads, which the frozen
+  clock-tree and clocks checks pass, and the project's clock report was not
+  run on it.
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is

@@ -51,13 +51,15 @@ Scan
 The block has eight scan chains, stitched by location during layout. Chain
 *n* runs from ``scan_in[n]`` to ``scan_out[n]``. In release 1.0 (run r13) the
 chains hold 1,743 or 1,744 flops each (13,949 in all). The ECO of release 1.1,
-not yet signed off, adds 46 scan flops, each just ahead of the nearest flop on
-the same clock, so on its layout of run r14 the chains hold 1,743, 1,744,
-1,746, 1,787, 1,744, 1,743, 1,744 and 1,744 flops (chains 0 to 7, 13,995 in
-all); the chains of the ECO layouts of runs r15 and r16 were not traced. Since
-run r16 each new flop joins the chain of the nearest flop of its logic and is
-clocked by one of three new clock leaf buffers inside the block; no pin and no
-clock at the block's edge changes. These notes otherwise describe release 1.0. Shift runs at 20 MHz on ``clk`` with ``test_mode`` and
+not yet signed off, adds scan flops, each just ahead of the nearest flop on
+the same clock: 46 up to run r16, so on its layout of run r14 the chains hold
+1,743, 1,744, 1,746, 1,787, 1,744, 1,743, 1,744 and 1,744 flops (chains 0 to
+7, 13,995 in all), and 54 since run r17 (the waiting bits, the tracking
+pointer and the three registers of an attempt's outcome, 14,003 flops in all).
+The chains of the ECO layouts of runs r15 to r17 were not traced. Since run
+r16 each new flop joins the chain of the nearest flop of its logic and is
+clocked by a new clock leaf buffer inside the block (four on layout G4/3 of
+run r17); no pin and no clock at the block's edge changes. These notes otherwise describe release 1.0. Shift runs at 20 MHz on ``clk`` with ``test_mode`` and
 ``scan_en`` at 1 and ``clk_cfg`` held low. The SRAM chip selects are held
 inactive while ``scan_en`` is 1, so shifting never reads or writes a macro.
 No lockup latch is needed, since every scan flop is

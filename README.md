@@ -31,15 +31,20 @@ layout that makes the close tracking fair, is not signed off. In run r15
 the ECO's cones are proved net by net by the equivalence checker, and its
 layout A (commit `7a327c1`) passed the sign-off's equiv and rtl checks,
 which failed in run r14, with DRC, LVS, gatesim, power and IR. In run r16
-the new registers get clock leaves of their own (layout F3, commit
-`b6bf15e`, the flow of this commit): the sign-off's frozen, clocks and
-goals checks pass on it, and setup at ss fails by 0.571 ns, because the
-patch's synthesized logic rebuilds the close attempt's compares 42 stages
-deep ahead of the new tracking terms; the ECO's repair rounds do not close
-that. `make signoff` of this commit was not run from a clean checkout;
-built as layout F3 was, its sign-off would fail on setup, with no record. The open items stand in `signoff/pending` with their
-figures and causes, and in runs r15 and r16. The figures below are from run
-r13 unless a row names run r15 or r16.
+the new registers got clock leaves of their own, and setup at ss failed by
+0.571 ns, because the patch's synthesized logic rebuilt the close
+attempt's compares 42 stages deep. In run r17 the patch passes an
+attempt's outcome to its waiting bit one cycle later and loads the
+tracking's count, entry and line as 1.0 does (review row FR-9), and the
+ECO takes the release's compares from the layout; on layout G4/3 (the flow
+of commit `192d3a6`) setup passes by 0.172 ns at ss and hold by 0.097 ns,
+and the frozen, clocks, routing and antenna checks pass, while the
+electrical check fails on 17 pins over the slew limit at ss (1.397 ns
+against 0.75 ns), release nets that the ECO routed again round a crowded
+corner. Those checks were run with `--only`; no full sign-off, record or
+clean-checkout `make signoff` of release 1.1 passed. The open items stand
+in `signoff/pending` with their figures and causes, and in runs r15 to r17.
+The figures below are from run r13 unless a row names run r15, r16 or r17.
 
 ## Releases
 
@@ -48,7 +53,7 @@ Each release is named by its commit; the repository carries no tags.
 | Release | Commit | RTL | Run | What changed |
 |---|---|---|---|---|
 | 1.0 | `2507bf3` | `dc3bdf0` | r13 | first signed-off layout of the full design |
-| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14, r15, r16 (failed) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
+| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14 to r17 (failed) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
 
 The views of a release are built by `make handoff` into
 `build/pesaro_wcb/handoff/` (1.0) or `make handoff-eco1` into
@@ -119,31 +124,37 @@ the 1.0 layout that `make signoff` rebuilt from a clean clone of `59b22aa`,
 and `signoff run signoff/pesaro_wcb_eco1.toml` with the frozen table that
 `make eco1-changes` wrote for that layout. Not a clean-checkout `make
 signoff` of one commit; the project's own checks were not run on it. Rows
-marked r16 are from layout F3 of run r16 (`make eco1-gds` at commit
-`b6bf15e` on the same 1.0 layout, `signoff run ... --only
-frozen,clocks,slack,goals` with that layout's frozen table).
+marked r17 are from layout G4/3 of run r17 (`make eco1-gds` at 8 threads in
+a clone of `1a06d16` on the same 1.0 layout, with the third repair round of
+`192d3a6` run on it, then `signoff run ... --only
+frozen,clocks,slack,goals,electrical,routing,antenna` with that layout's
+frozen table, the one committed); rows marked r16 are from layout F3 of
+run r16.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | close_flicker case | fails on 1.0, passes on 1.1 | fails at offsets 1 and 3 on 1.0; closed within 160 to 213 of 1,000 cycles on 1.1 (run r14) | `make eco1-flicker`, in CI |
 | Bench, coverage, mutants on the patched RTL | as for 1.0 | 12 of 12 runs; coverage and mutants pass (28 of 30 and 20 of 20 in control logic in run r14; mutants 2, 98, 100 and 104 of run r13 caught) | sign-off bench, coverage and mutants checks, also in CI |
-| Nets taken from the layout | each proved | 804 proved, 129 refused and copied, in 8 rounds | the ECO's cone proof |
+| Nets taken from the layout | each proved | r17: 162 proved in one round, 560 gates copied (r15: 804 proved, 129 refused, 8 rounds) | the ECO's cone proof |
 | Equivalence to the patched netlist and RTL | proven | pass: all 13,995 registers, 370 outputs, 572 macro inputs; the RTL check rests 103 compare points on random cycles | sign-off equiv and rtl checks |
 | Bench on the final netlist | all runs pass | 24 of 24 items | sign-off gatesim check |
-| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | pass, with that layout's own table; r16: pass, 46 new registers and 3 new leaf buffers listed | sign-off frozen check |
-| ECO size | goals from the patch's size | r16: 2,458 added, 183 removed, 787 resized, 235 moved, 14,520 nets routed again, all within their goals (r15: 449 removed, 652 moved, 20,077 nets, over) | goals check |
-| Setup, slow corner | 0 or better | r16: -0.571 ns (87 ends); -0.275 ns on layout F1 (two new registers a leaf); r15: -0.160 ns (31 ends) | sign-off slack check, pending |
-| Hold, every mode and corner | 0 or better | r16: +0.100 ns (func, ff); +0.144 ns in shift at ff | sign-off slack check |
-| Clock pin slew, port skew | at most 150 ps; skew within the limits | r16: 146.6 ps, every skew item passes (r15: 151.5 ps) | sign-off clocks check |
+| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | pass, with that layout's own table; r17: pass, 54 new registers and 4 new leaf buffers listed | sign-off frozen check |
+| ECO size | goals from the patch's size | r17: 1,712 added, 118 removed, 705 resized, 104 moved, 9,752 nets routed again, all within their goals (r16: 2,458, 183, 787, 235, 14,520) | frozen figures; the goals check under `--only` ends in an error on the unmeasured bench and die figures |
+| Setup, slow corner | 0 or better | r17: +0.172 ns (func, ss); r16: -0.571 ns; r15: -0.160 ns | sign-off slack check |
+| Hold, every mode and corner | 0 or better | r17: +0.097 ns (func, ff); +0.100 ns in shift at ff | sign-off slack check |
+| Clock pin slew, port skew | at most 150 ps; skew within the limits | r17: 147.3 ps, every item passes (154.1 ps before the third repair round) | sign-off clocks check |
+| Slew, capacitance, fanout | within the limits | r17: 17 pins over the slew limit at ss, worst 1.397 ns against 0.75 ns | sign-off electrical check, pending |
+| Router markers, antennas | 0 | r17: 0, pass | sign-off routing and antenna checks |
 | Power, IR drop | reported, at most 3% | 194.6 mW, 0.49% (8.8 mV) | sign-off power and ir checks |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs and antenna checks |
 
 ![Layout A of release 1.1](doc/images/pesaro_wcb_eco1_r15a_routed.png)
 
-![Layout F3 of release 1.1](doc/images/pesaro_wcb_eco1_r16f3_routed.png)
+![Layout G4/3 of release 1.1](doc/images/pesaro_wcb_eco1_r17_routed.png)
 
-Layout A of run r15 (top) and layout F3 of run r16 (bottom), drawn by
-`scripts/layout_image.tcl` from their final DEFs.
+Layout A of run r15 (top) and layout G4/3 of run r17 (bottom), drawn by
+`scripts/layout_image.tcl` from their final DEFs; the power, IR, DRC, LVS,
+equivalence and gatesim rows are run r15's, on layout A.
 
 SRAM-dependent timing rests on the macros' typical-only Liberty with a 10%
 derate and is an estimate. `runs/signoff.csv` holds the recorded figures,
@@ -178,7 +189,8 @@ Closed:
 
 - Release 1.1 as far as it goes: the fair tracking, checked in the close
   model (close_flicker passes, close_unfair keeps the counterexample) and
-  read by an independent reviewer (review rows FR-1 to FR-8); the patch
+  read by an independent reviewer (review rows FR-1 to FR-8, and FR-9 from
+  the ECO's timing work); the patch
   `eco/eco1.patch` with the close_flicker bench case, shown failing on the
   release RTL and passing on the patched RTL (`make eco1-flicker`, in CI);
   bench cases that catch mutants 2, 98, 100 and 104 of run r13; the ECO
@@ -190,18 +202,19 @@ Closed:
 Open:
 
 - Release 1.1 is not signed off (`signoff/pending`, two rows for
-  `pesaro_wcb-eco1`, and run r16): setup at ss (-0.571 ns on layout F3 of
-  run r16, whose frozen, clocks and goals checks pass), and no record.
-  The cause is the depth of the patch's synthesized logic; the next step
-  is to keep the close attempt's compare terms as nets of their own in the
-  patched RTL, so that the ECO takes them from the layout (run r16). No
-  clean-checkout `make signoff`, release run or hand-off views of 1.1
-  exist. The committed frozen table is still run r14's.
+  `pesaro_wcb-eco1`, and run r17): the electrical check (17 pins over the
+  slew limit at ss on layout G4/3) and no record. Setup, hold, frozen,
+  clocks, routing and antenna pass on that layout under `--only`. The
+  cause left is the crowded corner around (1,283, 1,159) um, where the
+  patch stage's detailed route is unsteady and rerouted nets detour; the
+  next step is room there for the patch's cells and nets. No full
+  sign-off, clean-checkout `make signoff`, release run or hand-off views
+  of 1.1 exist. The committed frozen table is layout G4/3's.
 - The ECO's repair rounds extract the slow corner with the kit's maximum
   RC rules and read setup 0.19 to 0.32 ns worse than the sign-off; the
-  release's pattern rules read it 0.125 ns better (runs r15, r16).
+  release's pattern rules read it 0.125 ns better (runs r15 to r17).
 - The project's own checks (scan shift, four-state check, clock report,
-  rule audit) were not run on an ECO layout of runs r15 and r16; the rule
+  rule audit) were not run on an ECO layout of runs r15 to r17; the rule
   audit failed on one clock trunk net of run r14's first ECO layout.
 - Review finding FR-4, a close refused for want of an ECC cache slot, is
   open in both releases.
