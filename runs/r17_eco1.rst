@@ -149,6 +149,10 @@ crowded gcells, not the buffers, makes the slew: each round's slew repair judges
 estimate, and the route that follows it goes round the corner. The others are on release nets routed
 again for the same reason (``rebuffer6346`` into ``rebuffer6342``, 1.06 ns).
 
+A fourth round with the third round's settings, run by hand on G4/3 outside the flow, repaired 77 cells
+and routed 137 nets again; its antenna rounds went from 13 to 2 and 3 nets, and the router's extraction of
+its database then stopped on 59 faults of the layout (RCX-0577), so the flow keeps three rounds.
+
 What this leaves open
 ---------------------
 
