@@ -133,9 +133,87 @@ if {$spef_dir ne ""} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
 report_checks -path_delay min_max -format end -group_path_count 20 -digits 3 > $reports/ends_before.rpt
 
-set left [expr {[dict get $before setup] < $::env(ECO1_SETUP_MARGIN) || [dict get $before hold] < 0}]
-foreach check {slew capacitance fanout antennas} {
-  if {[dict get $before $check] > 0} { set left 1 }
+# nets that go round
+# with ECO1_DETOUR_RATIO above 0, a net with a pin over the slew limit whose routed wire is longer than that many
+# times the half perimeter of its pins plus ECO1_DETOUR_ALLOWANCE um is routed again, and the router is asked
+# to keep it within that length (ECO1_NET_LENGTH_HOOK). In run r18 the slew misses of the third round's layout
+# lay on nets of 52 to 330 um across whose routes ran 450 to 1,350 um round the crowded corner near the close
+# attempt's logic; a clock net among them lengthened when the detailed route moved it out of the way
+proc slew_pins {report} {
+  set pins {}
+  set section ""
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> name]} {
+      set section $name
+      continue
+    }
+    if {$section ne "slew" || [string trim $line] eq "" || [regexp {^(Pin\s+Limit|-+$)} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin]} {
+      close $file
+      error "eco: unparsed line in $report: $line"
+    }
+    lappend pins $pin
+  }
+  close $file
+  return $pins
+}
+proc net_of_pin {pin} {
+  set slash [string last / $pin]
+  if {$slash < 0} {
+    set bterm [$::block findBTerm $pin]
+    if {$bterm eq "NULL"} { error "eco: the slew report names $pin, which is no pin of the design" }
+    return [$bterm getNet]
+  }
+  set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "eco: the slew report names $pin, whose cell is not in the design" }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { error "eco: the slew report names $pin, which its cell does not have" }
+  return [$iterm getNet]
+}
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "eco: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of [$net getName] has no shape" }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+set detour_limits {}
+if {[info exists ::env(ECO1_DETOUR_RATIO)] && $::env(ECO1_DETOUR_RATIO) > 0} {
+  foreach pin [slew_pins $reports/electrical_before.rpt] {
+    set net [net_of_pin $pin]
+    if {$net eq "NULL" || [dict exists $detour_limits [$net getName]]} continue
+    if {[$net getWire] eq "NULL"} { error "eco: [$net getName], which has a pin over the slew limit, has no wire" }
+    set length [[$net getWire] getLength]
+    set limit [expr {int($::env(ECO1_DETOUR_RATIO) * [half_perimeter $net] + $::env(ECO1_DETOUR_ALLOWANCE) * $dbu)}]
+    if {$length <= $limit} continue
+    dict set detour_limits [$net getName] $limit
+    puts [format "eco: %s (pin %s over the slew limit) has %.1f um of wire, over %.1f um; routed again within that" \
+      [$net getName] $pin [expr {$length / double($dbu)}] [expr {$limit / double($dbu)}]]
+  }
+  puts "eco: [dict size $detour_limits] nets over the slew limit go round"
+}
+
+# with ECO1_REPAIRS at 0 the round only routes nets again: those that go round and those in the router's markers
+set repairs [expr {![info exists ::env(ECO1_REPAIRS)] || $::env(ECO1_REPAIRS)}]
+if {$repairs} {
+  set left [expr {[dict get $before setup] < $::env(ECO1_SETUP_MARGIN) || [dict get $before hold] < 0}]
+  foreach check {slew capacitance fanout antennas} {
+    if {[dict get $before $check] > 0} { set left 1 }
+  }
+} else {
+  set left [expr {[dict size $detour_limits] > 0}]
 }
 if {[llength $marker_nets] > 0} {
   puts "eco: [llength $marker_nets] nets in the router's markers"
@@ -297,16 +375,16 @@ if {$::env(ECO1_OPT_CONFIG) ne ""} {
   set_opt_config {*}$::env(ECO1_OPT_CONFIG)
 }
 # each repair runs only for a miss, since the earlier stages already keep their margins
-if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+if {$repairs && [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin [expr {[info exists ::env(ECO1_SLEW_MARGIN)] ? $::env(ECO1_SLEW_MARGIN) : 0}] \
     -cap_margin $::env(SLEW_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
-if {[dict get $before setup] < $::env(ECO1_SETUP_MARGIN)} {
+if {$repairs && [dict get $before setup] < $::env(ECO1_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO1_SETUP_MARGIN) {*}$::env(ECO1_SETUP_OPTIONS)
 }
-if {[dict get $before hold] < 0} {
+if {$repairs && [dict get $before hold] < 0} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(ECO1_HOLD_OPTIONS)
 }
 foreach object $held {
@@ -337,6 +415,15 @@ foreach net $clock_nets {
 }
 foreach name $marker_nets {
   dict set changed_nets $name 1
+}
+foreach name [dict keys $detour_limits] {
+  dict set changed_nets $name 1
+}
+if {[dict size $detour_limits] > 0} {
+  if {![info exists ::env(ECO1_NET_LENGTH_HOOK)] || ![file readable $::env(ECO1_NET_LENGTH_HOOK)]} {
+    error "eco: nets that go round are to be routed within a length, and ECO1_NET_LENGTH_HOOK names no readable script"
+  }
+  source $::env(ECO1_NET_LENGTH_HOOK)
 }
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]

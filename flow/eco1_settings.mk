@@ -43,6 +43,15 @@ export ECO1_SETUP_MARGIN = 0.05
 # none. The release's leaves hold up to 20 sinks
 export ECO_NEW_LEAF_SINKS = 18
 # the third repair round: a new register this far (um) from its leaf buffer gets a leaf of its own, and the
-# slew repair aims this many percent under the limit
+# slew repair aims this many percent under the limit. At 20 the third round of run r17 changed 454 cells and
+# routed 827 nets again through the crowded corner near the close attempt's logic, and 17 pins ended over the
+# slew limit at ss on nets that went round it; at 0 it changed 12 cells and routed 31 nets again (run r18)
 ECO1_THIRD_LEAF_REACH = 100
-ECO1_THIRD_SLEW_MARGIN = 20
+ECO1_THIRD_SLEW_MARGIN = 0
+# the fourth round repairs nothing: it routes again each net with a pin over the slew limit whose wire is longer
+# than ECO1_DETOUR_RATIO times the half perimeter of its pins plus ECO1_DETOUR_ALLOWANCE um, within that length.
+# At a ratio of 1.5 the fourth round of run r18 left a release clock net of the tag CAM (_000672_, 587 um
+# across) 667 um long and 0.026 ns over the limit, which the detailed route had lengthened; at 1.0 it took that
+# net and two like it too, and left no pin over the limit in the router's extraction
+ECO1_FOURTH_DETOUR_RATIO = 1.0
+ECO1_FOURTH_DETOUR_ALLOWANCE = 50
