@@ -23,7 +23,9 @@ ECO1_PATCHED_DB = $(ECO1)/patch/patched.odb
 ECO1_SHIFT_DB = $(ECO1)/shift/shift.odb
 ECO1_FIRST_DB = $(ECO1)/eco/eco.odb
 ECO1_SECOND_DB = $(ECO1)/eco2/eco.odb
-ECO1_DB = $(ECO1)/eco3/eco.odb
+ECO1_THIRD_DB = $(ECO1)/eco3/eco.odb
+ECO1_LAST = $(ECO1)/eco4
+ECO1_DB = $(ECO1_LAST)/eco.odb
 ECO1_FINAL = $(ECO1)/final
 ECO1_DEF = $(ECO1_FINAL)/$(DESIGN).def
 ECO1_GDS = $(ECO1_FINAL)/$(DESIGN).gds
@@ -107,8 +109,8 @@ $(ECO1_SECOND_DB): $(ECO1_FIRST_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl 
 # under the limit (ECO1_THIRD_LEAF_REACH, ECO1_THIRD_SLEW_MARGIN): on the layout of run r17 the second round
 # left a new register 190 um from its leaf (clock pins at 154 ps, typical corner) and a buffer whose input
 # reached 0.93 ns at the slow corner
-$(ECO1_DB): CORNERS = slow fast
-$(ECO1_DB): $(ECO1_SECOND_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk flow/eco1_settings.mk
+$(ECO1_THIRD_DB): CORNERS = slow fast
+$(ECO1_THIRD_DB): $(ECO1_SECOND_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco3
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco2/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
 	  ECO1_LEAF_REACH=$(ECO1_THIRD_LEAF_REACH) ECO1_SLEW_MARGIN=$(ECO1_THIRD_SLEW_MARGIN) \
@@ -116,11 +118,25 @@ $(ECO1_DB): $(ECO1_SECOND_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/
 	  || (tail -20 $(ECO1)/eco3/eco.log; exit 1)
 	grep "^eco:" $(ECO1)/eco3/eco.log
 
+# a fourth round that repairs nothing and routes again, each within a length that the router is asked to keep
+# (tools/eco1_net_length.tcl), the nets over the slew limit that go round (ECO1_FOURTH_DETOUR_RATIO and
+# ECO1_FOURTH_DETOUR_ALLOWANCE): on the layout of run r18 the third round left two such nets of its own and a
+# clock net of the release that its detailed route had lengthened
+$(ECO1_DB): CORNERS = slow fast
+$(ECO1_DB): $(ECO1_THIRD_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk tools/eco1_net_length.tcl flow/eco1_settings.mk
+	mkdir -p $(ECO1)/eco4
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco3/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
+	  ECO1_REPAIRS=0 ECO1_DETOUR_RATIO=$(ECO1_FOURTH_DETOUR_RATIO) ECO1_DETOUR_ALLOWANCE=$(ECO1_FOURTH_DETOUR_ALLOWANCE) \
+	  ECO1_NET_LENGTH_HOOK=tools/eco1_net_length.tcl \
+	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco4 LOAD_DB=$(ECO1_THIRD_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco4/eco.log 2>&1 \
+	  || (tail -20 $(ECO1)/eco4/eco.log; exit 1)
+	grep "^eco:" $(ECO1)/eco4/eco.log
+
 $(ECO1_GDS): $(ECO1_DB) scripts/gds_merge.py
 	mkdir -p $(ECO1_FINAL)
-	cp $(ECO1)/eco3/$(DESIGN).def $(ECO1_DEF)
-	cp $(ECO1)/eco3/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).v
-	cp $(ECO1)/eco3/$(DESIGN).sdc $(ECO1_FINAL)/$(DESIGN).sdc
+	cp $(ECO1)/eco4/$(DESIGN).def $(ECO1_DEF)
+	cp $(ECO1)/eco4/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).v
+	cp $(ECO1)/eco4/$(DESIGN).sdc $(ECO1_FINAL)/$(DESIGN).sdc
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO1_DEF) --tech $(PLATFORM_DIR)/sky130hd.lyt --top $(DESIGN) \
 	  --lef $(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)) \
 	  --gds $(CELL_GDS) $(SRAM_GDS) --output $@ > $(ECO1_FINAL)/gds_merge.log 2>&1 || (tail -20 $(ECO1_FINAL)/gds_merge.log; exit 1)
@@ -151,8 +167,9 @@ full-signoff-eco1:
 	exit $$status
 
 # the project's own checks on the ECO's layout; the layout targets run with the ECO's build folder, and with
-# its database and GDS taken as made, so that no stage of 1.0 is built there
-ECO1_AS_BUILD = BUILD=$(ECO1) VIEWS_DIR=$(VIEWS_DIR) -o $(ECO1_GDS) -o $(ECO1_DB)
+# its database and GDS taken as made, so that no stage of 1.0 is built there; the database of the last repair round stands for the
+# release's ECO database there (ECO_DIR), so that the rule audit and the hand-off read the final layout
+ECO1_AS_BUILD = BUILD=$(ECO1) ECO_DIR=$(ECO1_LAST) VIEWS_DIR=$(VIEWS_DIR) -o $(ECO1_GDS) -o $(ECO1_DB)
 eco1-checks:
 	status=0; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift NETLIST=$(ECO1_FINAL)/$(DESIGN).v DFT_DIR=$(ECO1)/dft || status=1; \
