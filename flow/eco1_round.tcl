@@ -205,7 +205,70 @@ if {[info exists ::env(ECO1_DETOUR_RATIO)] && $::env(ECO1_DETOUR_RATIO) > 0} {
   puts "eco: [dict size $detour_limits] nets over the slew limit go round"
 }
 
-# with ECO1_REPAIRS at 0 the round only routes nets again: those that go round and those in the router's markers
+# clock nets that the detailed route lengthened
+# with ECO1_CLOCK_LENGTHS naming the table that scripts/clock_lengths.py writes from the release's layout, a
+# clock net with the release's pins (antenna diodes aside) whose wire is longer than in the release by over
+# ECO1_CLOCK_GROWTH percent plus ECO1_CLOCK_ALLOWANCE um is routed again within that length, as a net that goes
+# round. In run r18 the detailed routes of the repair rounds had moved clk_net_tap_0110 out of the way of other
+# wires, from 1,018 to 1,445 um, which made the leaves behind clk_tree_tap_01101 about 0.13 ns later at ss
+if {[info exists ::env(ECO1_CLOCK_LENGTHS)] && $::env(ECO1_CLOCK_LENGTHS) ne ""} {
+  set file [open $::env(ECO1_CLOCK_LENGTHS)]
+  set lengthened 0
+  set kept 0
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is integer [lindex $line 2]]} {
+      close $file
+      error "eco: unparsed line in $::env(ECO1_CLOCK_LENGTHS): $line"
+    }
+    lassign $line name release_um release_pins
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} {
+      close $file
+      error "eco: the clock net $name of the release is not in the design"
+    }
+    set pins [$net getBTermCount]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "DIODE"} { incr pins }
+    }
+    if {$pins != $release_pins || [dict exists $detour_limits [$net getName]] || [$net getWire] eq "NULL"} continue
+    set length [[$net getWire] getLength]
+    set limit [expr {int(($release_um * (1 + $::env(ECO1_CLOCK_GROWTH) / 100.0) + $::env(ECO1_CLOCK_ALLOWANCE)) * $dbu)}]
+    if {$length <= $limit} {
+      incr kept
+      continue
+    }
+    dict set detour_limits [$net getName] $limit
+    incr lengthened
+    puts [format "eco: clock net %s has %.1f um of wire, %.1f um in the release; routed again within %.1f um" \
+      [$net getName] [expr {$length / double($dbu)}] $release_um [expr {$limit / double($dbu)}]]
+  }
+  close $file
+  puts "eco: $lengthened clock nets of the release routed again, $kept within their length"
+}
+
+# clock nets of the release that drive leaf buffers of the ECO
+# with ECO1_LEAF_DRIVERS at 1, a clock net of the release that drives leaf buffers of the ECO (eco1_clk_leaf_*)
+# besides cells of the release gives those leaves a driver of their own below (drivers of the ECO's leaves)
+set shared_leaf_nets {}
+if {[info exists ::env(ECO1_LEAF_DRIVERS)] && $::env(ECO1_LEAF_DRIVERS)} {
+  foreach inst [$block getInsts] {
+    if {![string match eco1_clk_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { error "eco: the clock leaf buffer [$inst getName] has no input net" }
+    set release_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![string match eco1_clk_leaf_* [[$iterm getInst] getName]]} { incr release_loads }
+    }
+    if {$release_loads > 0} { dict lappend shared_leaf_nets [$net getName] $inst }
+  }
+  puts "eco: [dict size $shared_leaf_nets] clock nets of the release drive leaf buffers of the ECO"
+}
+
+# with ECO1_REPAIRS at 0 the round only routes nets again: those that go round, those in the router's markers and
+# those of new drivers of the ECO's clock leaves
 set repairs [expr {![info exists ::env(ECO1_REPAIRS)] || $::env(ECO1_REPAIRS)}]
 if {$repairs} {
   set left [expr {[dict get $before setup] < $::env(ECO1_SETUP_MARGIN) || [dict get $before hold] < 0}]
@@ -213,7 +276,7 @@ if {$repairs} {
     if {[dict get $before $check] > 0} { set left 1 }
   }
 } else {
-  set left [expr {[dict size $detour_limits] > 0}]
+  set left [expr {[dict size $detour_limits] > 0 || [dict size $shared_leaf_nets] > 0}]
 }
 if {[llength $marker_nets] > 0} {
   puts "eco: [llength $marker_nets] nets in the router's markers"
@@ -348,6 +411,98 @@ if {$leaf_reach > 0} {
         [$sibling getName] [expr {$best / double($dbu)}]]
     }
   }
+}
+
+# sibling nets of the ECO's clock leaves
+# ECO1_LEAF_MOVES lists pairs of clock nets of the release, "from to": the ECO's leaf buffers on the first move to
+# the second, whose driver must be of the same cell as the first's and driven from the same net, so that the
+# leaves keep their polarity and level in the tree
+foreach {from to} [expr {[info exists ::env(ECO1_LEAF_MOVES)] ? $::env(ECO1_LEAF_MOVES) : {}}] {
+  set nets {}
+  foreach name [list $from $to] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      error "eco: ECO1_LEAF_MOVES names $name, which is no driven clock net"
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+    if {[llength $inputs] != 1} { error "eco: the driver [$driver getName] of $name has [llength $inputs] connected inputs" }
+    lappend nets $net [[$driver getMaster] getName] [[lindex $inputs 0] getName]
+  }
+  lassign $nets from_net from_cell from_input to_net to_cell to_input
+  if {$from_cell ne $to_cell || $from_input ne $to_input} {
+    error "eco: ECO1_LEAF_MOVES pairs $from ($from_cell from $from_input) with $to ($to_cell from $to_input), which is no sibling"
+  }
+  if {![dict exists $shared_leaf_nets $from]} { error "eco: ECO1_LEAF_MOVES names $from, which drives no leaf buffer of the ECO" }
+  set held [list $from_net [$from_net isDoNotTouch] $to_net [$to_net isDoNotTouch]]
+  $from_net setDoNotTouch 0
+  $to_net setDoNotTouch 0
+  foreach leaf [dict get $shared_leaf_nets $from] {
+    set pin [$leaf findITerm A]
+    $pin disconnect
+    $pin connect $to_net
+  }
+  foreach {object was} $held { $object setDoNotTouch $was }
+  foreach changed [list $from $to] { dict set leaf_changes $changed 1 }
+  puts "eco: [llength [dict get $shared_leaf_nets $from]] clock leaves of the ECO move from $from to $to, driven by a sibling ($to_cell from $to_input)"
+  dict unset shared_leaf_nets $from
+}
+
+# drivers of the ECO's clock leaves
+# each clock net of the release that drives leaf buffers of the ECO as well as its own cells (above) hands those
+# leaves to a new cell of the same kind as its driver, placed beside it and driven from the driver's input net,
+# so that the net of the release keeps the loads that it had in the release. In run r18 the three leaves of the
+# patch on the tap net clk_net_tap_01101 made that tap's 27 leaves of the release about 0.2 ns later at ss,
+# and the skew of clk 0.68 ns in func and 0.81 ns in shift against 0.6 ns
+dict for {name leaves} $shared_leaf_nets {
+  set net [$block findNet $name]
+  set output_pin [$net getFirstOutput]
+  if {$output_pin eq "NULL"} { error "eco: the clock net $name has no driver" }
+  set driver [$output_pin getInst]
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+  }
+  if {[llength $inputs] != 1} { error "eco: the driver [$driver getName] of $name has [llength $inputs] connected inputs" }
+  set input_pin [lindex $inputs 0]
+  set source [$input_pin getNet]
+  set index 1
+  while {[$block findInst eco1_clk_drive_$index] ne "NULL" || [$block findNet eco1_clk_net_drive_$index] ne "NULL"} { incr index }
+  set master [$driver getMaster]
+  if {[info exists ::env(ECO1_LEAF_DRIVER_CELLS)] && [dict exists $::env(ECO1_LEAF_DRIVER_CELLS) [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $::env(ECO1_LEAF_DRIVER_CELLS) [$master getName]]]
+    if {$master eq "NULL"} { error "eco: ECO1_LEAF_DRIVER_CELLS names a cell that is not in the library" }
+  }
+  set copy [odb::dbInst_create $block $master eco1_clk_drive_$index]
+  set output [odb::dbNet_create $block eco1_clk_net_drive_$index]
+  $output setSigType CLOCK
+  set nets_held {}
+  foreach object [list $source $net] {
+    lappend nets_held $object [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
+  [$copy findITerm [[$input_pin getMTerm] getName]] connect $source
+  [$copy findITerm [[$output_pin getMTerm] getName]] connect $output
+  foreach leaf $leaves {
+    set pin [$leaf findITerm A]
+    $pin disconnect
+    $pin connect $output
+  }
+  foreach {object was} $nets_held {
+    $object setDoNotTouch $was
+  }
+  set x 0
+  set y 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    set x [expr {$x + $lx / [llength $leaves]}]
+    set y [expr {$y + $ly / [llength $leaves]}]
+  }
+  $copy setLocation [expr {int($x)}] [expr {int($y)}]
+  $copy setPlacementStatus PLACED
+  foreach changed [list $name [$source getName] [$output getName]] { dict set leaf_changes $changed 1 }
+  puts "eco: [llength $leaves] clock leaves of the ECO on $name ([join [lmap leaf $leaves {$leaf getName}] {, }]) get their own\
+driver [$copy getName] ([$master getName]) amid them, from [$source getName], the input net of [$driver getName]"
 }
 
 # clock network

@@ -55,3 +55,16 @@ ECO1_THIRD_SLEW_MARGIN = 0
 # net and two like it too, and left no pin over the limit in the router's extraction
 ECO1_FOURTH_DETOUR_RATIO = 1.0
 ECO1_FOURTH_DETOUR_ALLOWANCE = 50
+# the fifth round routes again, within the release's length plus this many percent and um, each clock net of
+# the release that the rounds' detailed routes lengthened beyond that (run r18: nine nets, among them the tap net
+# clk_net_tap_0110, 1,445 um against 1,018 um in the release)
+ECO1_FIFTH_CLOCK_GROWTH = 5
+ECO1_FIFTH_CLOCK_ALLOWANCE = 10
+# the sixth round takes the patch's clock leaf buffers off the release's nets: the three on the tap net
+# clk_net_tap_01101, which also drives 14 leaves of the release, move to the net of its sibling tap
+# clk_tree_tap_01100, and the one on clk_net_delay_175 gets a copy of that net's driver. In run r18, with the
+# three leaves on the tap net, the tap's leaves reached 3.30 ns at ss in the router's extraction, against
+# 3.12 ns in the release; given a driver of their own from the tap's input net (a clkinv_16, 8 or 4), they
+# slowed that net and the leaves still reached 3.24 to 3.31 ns; moved to the sibling, 3.23 ns
+ECO1_SIXTH_LEAF_MOVES = clk_net_tap_01101 clk_net_tap_01100
+ECO1_SIXTH_LEAF_DRIVER_CELLS =
