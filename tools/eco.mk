@@ -24,7 +24,10 @@ ECO1_SHIFT_DB = $(ECO1)/shift/shift.odb
 ECO1_FIRST_DB = $(ECO1)/eco/eco.odb
 ECO1_SECOND_DB = $(ECO1)/eco2/eco.odb
 ECO1_THIRD_DB = $(ECO1)/eco3/eco.odb
-ECO1_LAST = $(ECO1)/eco4
+ECO1_FOURTH_DB = $(ECO1)/eco4/eco.odb
+ECO1_FIFTH_DB = $(ECO1)/eco5/eco.odb
+ECO1_CLOCK_LENGTHS = $(ECO1)/release_clock_lengths.txt
+ECO1_LAST = $(ECO1)/eco6
 ECO1_DB = $(ECO1_LAST)/eco.odb
 ECO1_FINAL = $(ECO1)/final
 ECO1_DEF = $(ECO1_FINAL)/$(DESIGN).def
@@ -122,8 +125,8 @@ $(ECO1_THIRD_DB): $(ECO1_SECOND_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl 
 # (tools/eco1_net_length.tcl), the nets over the slew limit that go round (ECO1_FOURTH_DETOUR_RATIO and
 # ECO1_FOURTH_DETOUR_ALLOWANCE): on the layout of run r18 the third round left two such nets of its own and a
 # clock net of the release that its detailed route had lengthened
-$(ECO1_DB): CORNERS = slow fast
-$(ECO1_DB): $(ECO1_THIRD_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk tools/eco1_net_length.tcl flow/eco1_settings.mk
+$(ECO1_FOURTH_DB): CORNERS = slow fast
+$(ECO1_FOURTH_DB): $(ECO1_THIRD_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk tools/eco1_net_length.tcl flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco4
 	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco3/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
 	  ECO1_REPAIRS=0 ECO1_DETOUR_RATIO=$(ECO1_FOURTH_DETOUR_RATIO) ECO1_DETOUR_ALLOWANCE=$(ECO1_FOURTH_DETOUR_ALLOWANCE) \
@@ -132,11 +135,43 @@ $(ECO1_DB): $(ECO1_THIRD_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/e
 	  || (tail -20 $(ECO1)/eco4/eco.log; exit 1)
 	grep "^eco:" $(ECO1)/eco4/eco.log
 
+# the routed length of each clock net of release 1.0, which the fifth round keeps to
+$(ECO1_CLOCK_LENGTHS): $(FINAL_DEF) scripts/clock_lengths.py
+	mkdir -p $(ECO1)
+	python3 scripts/clock_lengths.py --def $(FINAL_DEF) --output $@
+
+# a fifth round that repairs nothing and routes again, within the router's per-net length, each clock net of the
+# release that the detailed routes of the rounds before lengthened by over ECO1_CLOCK_GROWTH percent plus
+# ECO1_CLOCK_ALLOWANCE um: on the layout of run r18 the tap net above the patch's clock leaves had grown from
+# 1,018 to 1,445 um, and the skew of clk reached 0.65 ns in func at ss in the router's extraction
+$(ECO1_FIFTH_DB): CORNERS = slow fast
+$(ECO1_FIFTH_DB): $(ECO1_FOURTH_DB) $(ECO1_CLOCK_LENGTHS) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk tools/eco1_net_length.tcl \
+		flow/eco1_settings.mk
+	mkdir -p $(ECO1)/eco5
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco4/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
+	  ECO1_REPAIRS=0 ECO1_CLOCK_LENGTHS=$(ECO1_CLOCK_LENGTHS) ECO1_CLOCK_GROWTH=$(ECO1_FIFTH_CLOCK_GROWTH) \
+	  ECO1_CLOCK_ALLOWANCE=$(ECO1_FIFTH_CLOCK_ALLOWANCE) ECO1_NET_LENGTH_HOOK=tools/eco1_net_length.tcl \
+	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco5 LOAD_DB=$(ECO1_FOURTH_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco5/eco.log 2>&1 \
+	  || (tail -20 $(ECO1)/eco5/eco.log; exit 1)
+	grep "^eco:" $(ECO1)/eco5/eco.log
+
+# a sixth round that repairs nothing and takes the patch's clock leaf buffers off the nets of the release's
+# leaves: those of ECO1_SIXTH_LEAF_MOVES move to a sibling net, and the others get a driver of their own
+# (ECO1_SIXTH_LEAF_DRIVER_CELLS)
+$(ECO1_DB): CORNERS = slow fast
+$(ECO1_DB): $(ECO1_FIFTH_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl tools/eco.mk flow/eco1_settings.mk
+	mkdir -p $(ECO1)/eco6
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco5/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
+	  ECO1_REPAIRS=0 ECO1_LEAF_DRIVERS=1 ECO1_LEAF_DRIVER_CELLS="$(ECO1_SIXTH_LEAF_DRIVER_CELLS)" ECO1_LEAF_MOVES="$(ECO1_SIXTH_LEAF_MOVES)" \
+	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco6 LOAD_DB=$(ECO1_FIFTH_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco6/eco.log 2>&1 \
+	  || (tail -20 $(ECO1)/eco6/eco.log; exit 1)
+	grep "^eco:" $(ECO1)/eco6/eco.log
+
 $(ECO1_GDS): $(ECO1_DB) scripts/gds_merge.py
 	mkdir -p $(ECO1_FINAL)
-	cp $(ECO1)/eco4/$(DESIGN).def $(ECO1_DEF)
-	cp $(ECO1)/eco4/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).v
-	cp $(ECO1)/eco4/$(DESIGN).sdc $(ECO1_FINAL)/$(DESIGN).sdc
+	cp $(ECO1_LAST)/$(DESIGN).def $(ECO1_DEF)
+	cp $(ECO1_LAST)/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).v
+	cp $(ECO1_LAST)/$(DESIGN).sdc $(ECO1_FINAL)/$(DESIGN).sdc
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(ECO1_DEF) --tech $(PLATFORM_DIR)/sky130hd.lyt --top $(DESIGN) \
 	  --lef $(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)) \
 	  --gds $(CELL_GDS) $(SRAM_GDS) --output $@ > $(ECO1_FINAL)/gds_merge.log 2>&1 || (tail -20 $(ECO1_FINAL)/gds_merge.log; exit 1)
