@@ -136,7 +136,7 @@ $(ECO1_FOURTH_DB): $(ECO1_THIRD_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl 
 	grep "^eco:" $(ECO1)/eco4/eco.log
 
 # the routed length of each clock net of release 1.0, which the fifth round keeps to
-$(ECO1_CLOCK_LENGTHS): $(FINAL_DEF) scripts/clock_lengths.py
+$(ECO1_CLOCK_LENGTHS): $(FINAL_GDS) scripts/clock_lengths.py
 	mkdir -p $(ECO1)
 	python3 scripts/clock_lengths.py --def $(FINAL_DEF) --output $@
 
