@@ -374,7 +374,7 @@ Each finding is a row below; FR-9 came later, from the ECO's timing work.
      - moderate
      - The priority test reads registers only, and the pointer follows the
        tracked entry in every tracked cycle rather than at its end.
-     - timing of the ECO's layouts in runs r14, r15 and r16, which miss setup at ss by 0.158, 0.160 and (run r16) 0.275 to 0.571 ns, in r16 on paths from the close attempt's line into the new tracking's registers; with FR-9, layout G4/3 of run r17 passes setup at ss by 0.172 ns in the sign-off
+     - timing of the ECO's layouts in runs r14, r15 and r16, which miss setup at ss by 0.158, 0.160 and (run r16) 0.275 to 0.571 ns, in r16 on paths from the close attempt's line into the new tracking's registers; with FR-9, layout G4/3 of run r17 passes setup at ss by 0.172 ns in the sign-off, layout H of run r18 by 0.261 ns
    * - FR-9
      - Found in the ECO's timing work of run r17, not by the reading above.
        With the waiting bits, the count, the tracked entry and its line all
@@ -452,18 +452,29 @@ design as it stands.
   (1,283, 1,159) um: with the same cones it closed with three new clock
   leaves and stopped with 8,131 and 18,298 violations with four (run r17).
   The ECO's rounds route release nets again through that corner, and the
-  global router's detours there leave 17 pins over the slew limit at ss on
-  layout G4/3 (open, ``signoff/pending``).
+  global router's detours there left 17 pins over the slew limit at ss on
+  layout G4/3 (run r17). Since run r18 a fourth round routes such nets again
+  within a length, and layout H has no pin over the limit; the bound is a
+  request to the router, which it keeps "as far as it can", so a later
+  layout can miss it (in trial K of run r18 a clock net ended 561 um long
+  against a bound of 476 um).
 - The cone script's list of nets taken by hand (``eco/eco1_take.txt``) names
   a gate of the release's layout by its name, so it holds only for that
   layout; the script stops if the gate is missing or differs.
 - Since run r16 the ECO's new registers hang on clock leaf buffers of their
-  own (four in run r17: three of up to 18 registers and one for
+  own (four: three of up to 18 registers and one for
   ``u_evict.outcome_refused``, which the third repair round moves off a
-  leaf it lay 236 um from), driven from tap nets of the release's tree; the
-  tap nets are routed again with their new loads, which the frozen
-  clock-tree and clocks checks pass, and the project's clock report was not
-  run on it.
+  leaf it lay 236 um from). Since run r18 the three hang on the net of the
+  tap ``clk_tree_tap_01100`` and the fourth on a copy of the release's
+  ``clk_tree_delay_175`` (``eco1_clk_drive_1``), so that no net of the
+  release's leaves drives them. The project's clock report fails on the
+  ECO's layouts of runs r17 and r18: the skew of ``clk`` at ss is 0.604 ns
+  in func and 0.730 ns in shift on layout H against 0.6 ns (release 1.0:
+  0.47 and 0.58 ns), since the repair rounds' detailed routes move and
+  lengthen clock wires of the release above the close attempt's logic, and
+  rerouting them within their length (fifth round) does not restore their
+  delay. The fifth round's route of ``clk_net_tap_0110`` also left met2
+  jogs on that trunk net, which the rule audit fails (open).
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is

@@ -27,3 +27,4 @@ r14,RTL of dc3bdf0 with eco/eco1.patch (66755 cells synthesized),ECO of the 1.0 
 r15,RTL of dc3bdf0 with eco/eco1.patch (66755 cells synthesized),ECO layouts A to E on the 1.0 layout rebuilt by make signoff from a clean clone of 59b22aa; sign-off of layout A (7a327c1; SIGNOFF FAIL: setup; clock slew; goals; record),-0.160,-2.348,-0.160 sign-off,0.103 sign-off,,0 router / 0 drc,,r15_eco1.rst
 r16,RTL of dc3bdf0 with eco/eco1.patch (66755 cells synthesized),ECO layouts F1 to F3 on the 1.0 layout of run r15; sign-off --only frozen/clocks/slack/goals of F3 (b6bf15e) and slack/clocks/goals of F1 (e1ed758),-0.571,-16.26,-0.571 sign-off,0.100 sign-off,,0 router / not run,,r16_eco1.rst
 r17,RTL of dc3bdf0 with eco/eco1.patch of 72f0ba6 (66731 cells synthesized),ECO layouts G1 to G5 and G4/3 on the 1.0 layout as make signoff rebuilds it; sign-off --only frozen/clocks/slack/goals/electrical/routing/antenna of G4/3 (192d3a6; FAIL: electrical),+0.172,0,+0.172 sign-off,0.097 sign-off,,0 router / not run,,r17_eco1.rst
+r18,RTL of dc3bdf0 with eco/eco1.patch of 72f0ba6 (66721 cells synthesized),G4/3 from a clean checkout of 6b28f92 (SIGNOFF FAIL: electrical; record); trials H1 to H and K; full sign-off --record of layout H (d6f777b; SIGNOFF FAIL: frozen table without eco1_clk_drive_1; pending rows); project clock report and rule audit fail on H,+0.261,0,+0.261 sign-off,0.097 sign-off,,0 router / 0 drc,,r18_eco1.rst

@@ -36,15 +36,22 @@ the new registers got clock leaves of their own, and setup at ss failed by
 attempt's compares 42 stages deep. In run r17 the patch passes an
 attempt's outcome to its waiting bit one cycle later and loads the
 tracking's count, entry and line as 1.0 does (review row FR-9), and the
-ECO takes the release's compares from the layout; on layout G4/3 (the flow
-of commit `192d3a6`) setup passes by 0.172 ns at ss and hold by 0.097 ns,
-and the frozen, clocks, routing and antenna checks pass, while the
-electrical check fails on 17 pins over the slew limit at ss (1.397 ns
-against 0.75 ns), release nets that the ECO routed again round a crowded
-corner. Those checks were run with `--only`; no full sign-off, record or
-clean-checkout `make signoff` of release 1.1 passed. The open items stand
-in `signoff/pending` with their figures and causes, and in runs r15 to r17.
-The figures below are from run r13 unless a row names run r15, r16 or r17.
+ECO takes the release's compares from the layout; on layout G4/3 setup
+passed and 17 pins were over the slew limit at ss, on nets that the ECO
+routed again round a crowded corner. In run r18 three more repair rounds
+route such nets again within a length, take back the length of the
+release's clock nets that the rounds' detailed routes had moved, and take
+the patch's clock leaves off the nets of the release's leaves. On layout H
+(the flow of commit `d6f777b`) the whole sign-off with `--record` passed
+every check but the frozen one, whose table then lacked a new clock driver
+(renewed in `2a0396c`, after which `--only frozen` passed), and the two
+pending rows, which are removed: setup +0.261 ns at ss, hold +0.097 ns, no
+pin over the slew limit. **The project's own clock report fails on layout
+H**: the skew of `clk` at ss is 0.604 ns in func and 0.730 ns in shift
+against 0.6 ns (release 1.0: 0.47 and 0.58 ns), and the rule audit finds a
+clock trunk net on met2 in ten places. So `make signoff` ends in failure
+and 1.1 is not released. The figures below are from run r13 unless a row
+names a later run.
 
 ## Releases
 
@@ -53,7 +60,7 @@ Each release is named by its commit; the repository carries no tags.
 | Release | Commit | RTL | Run | What changed |
 |---|---|---|---|---|
 | 1.0 | `2507bf3` | `dc3bdf0` | r13 | first signed-off layout of the full design |
-| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14 to r17 (failed) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
+| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14 to r18 (not released: clock skew, rule audit) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
 
 The views of a release are built by `make handoff` into
 `build/pesaro_wcb/handoff/` (1.0) or `make handoff-eco1` into
@@ -119,42 +126,43 @@ All figures are from run r13 (`make signoff` from a clean checkout of `2507bf3`)
 | Equivalence, netlists to RTL | proven | pass with scan_en and test_mode at 0; the RTL check rests 103 of 42,789 compare points on 20,000 random cycles | sign-off equiv and rtl checks |
 | Record | within 2% of `runs/signoff.csv` | 19 of 19 items | sign-off record check |
 
-Release 1.1 in run r15, layout A: `make eco1-gds` at commit `7a327c1` on
-the 1.0 layout that `make signoff` rebuilt from a clean clone of `59b22aa`,
-and `signoff run signoff/pesaro_wcb_eco1.toml` with the frozen table that
-`make eco1-changes` wrote for that layout. Not a clean-checkout `make
-signoff` of one commit; the project's own checks were not run on it. Rows
-marked r17 are from layout G4/3 of run r17 (`make eco1-gds` at 8 threads in
-a clone of `1a06d16` on the same 1.0 layout, with the third repair round of
-`192d3a6` run on it, then `signoff run ... --only
-frozen,clocks,slack,goals,electrical,routing,antenna` with that layout's
-frozen table, the one committed); rows marked r16 are from layout F3 of
-run r16.
+Release 1.1 in run r18, layout H: `make eco1-gds` at 8 threads with the
+flow of commit `d6f777b` (its fourth to sixth rounds are the trial
+databases of that run, copied into the build folder) on the 1.0 layout
+that `make signoff` rebuilt from a clean clone, then `signoff run
+signoff/pesaro_wcb_eco1.toml -j 8 -v --record` (which wrote the ECO's rows
+of `runs/signoff.csv`) and `make eco1-checks` with that run's SPEF. Not a
+clean-checkout `make signoff` of one commit: one of commit `77b976d` was
+started in run r18 and had not ended when these notes were written, so no
+clean-checkout figure of layout H stands here. Rows marked r17
+are from layout G4/3, as a clean checkout of `6b28f92` rebuilt it and
+signed it off in full.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| close_flicker case | fails on 1.0, passes on 1.1 | fails at offsets 1 and 3 on 1.0; closed within 160 to 213 of 1,000 cycles on 1.1 (run r14) | `make eco1-flicker`, in CI |
-| Bench, coverage, mutants on the patched RTL | as for 1.0 | 12 of 12 runs; coverage and mutants pass (28 of 30 and 20 of 20 in control logic in run r14; mutants 2, 98, 100 and 104 of run r13 caught) | sign-off bench, coverage and mutants checks, also in CI |
-| Nets taken from the layout | each proved | r17: 162 proved in one round, 560 gates copied (r15: 804 proved, 129 refused, 8 rounds) | the ECO's cone proof |
-| Equivalence to the patched netlist and RTL | proven | pass: all 13,995 registers, 370 outputs, 572 macro inputs; the RTL check rests 103 compare points on random cycles | sign-off equiv and rtl checks |
+| close_flicker case | fails on 1.0, passes on 1.1 | fails at offsets 1 and 3 on 1.0; closed within 160 to 213 of 1,000 cycles on 1.1 (run r14; the same in r18) | `make eco1-flicker`, in CI |
+| Bench, coverage, mutants on the patched RTL | as for 1.0 | 12 of 12 runs; coverage 99.8% and 99.3%, mutants 28 of 30 and 20 of 20 in control logic; mutants 2, 98, 100 and 104 of run r13 caught | sign-off bench, coverage and mutants checks, also in CI |
+| Nets taken from the layout | each proved | 162 proved in one round, 560 gates copied | the ECO's cone proof |
+| Equivalence to the patched netlist and RTL | proven | pass (6 of 6 and 7 of 7 items); the RTL check rests some compare points on random cycles, as for 1.0 | sign-off equiv and rtl checks |
 | Bench on the final netlist | all runs pass | 24 of 24 items | sign-off gatesim check |
-| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | pass, with that layout's own table; r17: pass, 54 new registers and 4 new leaf buffers listed | sign-off frozen check |
-| ECO size | goals from the patch's size | r17: 1,712 added, 118 removed, 705 resized, 104 moved, 9,752 nets routed again, all within their goals (r16: 2,458, 183, 787, 235, 14,520) | frozen figures; the goals check under `--only` ends in an error on the unmeasured bench and die figures |
-| Setup, slow corner | 0 or better | r17: +0.172 ns (func, ss); r16: -0.571 ns; r15: -0.160 ns | sign-off slack check |
-| Hold, every mode and corner | 0 or better | r17: +0.097 ns (func, ff); +0.100 ns in shift at ff | sign-off slack check |
-| Clock pin slew, port skew | at most 150 ps; skew within the limits | r17: 147.3 ps, every item passes (154.1 ps before the third repair round) | sign-off clocks check |
-| Slew, capacitance, fanout | within the limits | r17: 17 pins over the slew limit at ss, worst 1.397 ns against 0.75 ns | sign-off electrical check, pending |
-| Router markers, antennas | 0 | r17: 0, pass | sign-off routing and antenna checks |
-| Power, IR drop | reported, at most 3% | 194.6 mW, 0.49% (8.8 mV) | sign-off power and ir checks |
-| DRC, LVS, antennas | clean | clean | sign-off drc, lvs and antenna checks |
+| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | fail in the run on the unlisted `eco1_clk_drive_1`; pass (7 of 7) with the table renewed after it | sign-off frozen check |
+| ECO size | goals from the patch's size | 1,499 added, 118 removed, 557 resized, 72 moved, 8,815 nets routed again, within 3,600, 250, 4,500, 400 and 20,000 (r17: 1,712, 118, 705, 104, 9,752) | sign-off goals check |
+| Setup, slow corner | 0 or better | +0.261 ns (func, ss; r17: +0.172 ns) | sign-off slack check |
+| Hold, every mode and corner | 0 or better | +0.097 ns (func, ff); +0.130 ns in shift at ff (1.0: +0.075 ns) | sign-off slack check |
+| Clock pin slew, port skew | at most 150 ps; within the limits | 148.2 ps; pass | sign-off clocks check |
+| Clock insertion, skew | at most 3.5 ns, at most 0.6 ns | 3.29 ns; **0.604 ns (func) and 0.730 ns (shift) at ss, over the limit**; 0.30 and 0.36 ns at ff (r17: 0.684 and 0.810 ns at ss) | clock report (project check), fails |
+| Slew, capacitance, fanout | within the limits | pass: no pin over (r17: 17 pins over at ss, worst 1.397 ns) | sign-off electrical check |
+| Router markers, DRC, LVS, antennas | 0, clean | 0, clean, clean, pass | sign-off routing, drc, lvs and antenna checks |
+| Routed-database rule audit | every rule clean | **clock_layer 10**: `clk_net_tap_0110` on met2 near (1,251, 1,222) and (1,273, 1,221) um; padding, reserved met4 and met5 clean | rule audit (project check), fails |
+| Scan shift, four-state check | pass, no memory row collision | pass; 8 chains of 1,743 to 1,797 flops | project checks |
+| Power, IR drop | reported, at most 3% | 194.69 mW, 0.488% (8.8 mV) | sign-off power and ir checks |
+| Record | within 2% of `runs/signoff.csv` | written by this run | sign-off record check |
 
-![Layout A of release 1.1](doc/images/pesaro_wcb_eco1_r15a_routed.png)
+![Layout H of release 1.1](doc/images/pesaro_wcb_eco1_r18_routed.png)
 
-![Layout G4/3 of release 1.1](doc/images/pesaro_wcb_eco1_r17_routed.png)
-
-Layout A of run r15 (top) and layout G4/3 of run r17 (bottom), drawn by
-`scripts/layout_image.tcl` from their final DEFs; the power, IR, DRC, LVS,
-equivalence and gatesim rows are run r15's, on layout A.
+Layout H of run r18, drawn by `scripts/layout_image.tcl` from its final
+DEF. Earlier ECO layouts are in `doc/images/` (r15 layout A, r16 layout F3,
+r17 layout G4/3).
 
 SRAM-dependent timing rests on the macros' typical-only Liberty with a 10%
 derate and is an estimate. `runs/signoff.csv` holds the recorded figures,
@@ -197,25 +205,30 @@ Closed:
   stages (`make eco1`), its configuration `signoff/pesaro_wcb_eco1.toml`
   with its frozen table and goals, and `make signoff` for release 1.1;
   since run r15 every net that the ECO takes from the layout is proved by
-  the equivalence checker, and its layout passes the equiv and rtl checks.
+  the equivalence checker, and its layout passes the equiv and rtl checks;
+  since run r18 no pin of the ECO's layout is over the slew limit, and the
+  sign-off's record holds the figures of layout H.
 
 Open:
 
-- Release 1.1 is not signed off (`signoff/pending`, two rows for
-  `pesaro_wcb-eco1`, and run r17): the electrical check (17 pins over the
-  slew limit at ss on layout G4/3) and no record. Setup, hold, frozen,
-  clocks, routing and antenna pass on that layout under `--only`. The
-  cause left is the crowded corner around (1,283, 1,159) um, where the
-  patch stage's detailed route is unsteady and rerouted nets detour; the
-  next step is room there for the patch's cells and nets. No full
-  sign-off, clean-checkout `make signoff`, release run or hand-off views
-  of 1.1 exist. The committed frozen table is layout G4/3's.
+- Release 1.1 is not released (run r18). On layout H the sign-off's checks
+  pass (the frozen one after its table was renewed), but two of the
+  project's own checks fail: the clock report, with the skew of `clk` at
+  ss 0.604 ns in func and 0.730 ns in shift against 0.6 ns, because the
+  leaves behind `clk_tree_tap_01101`, above the close attempt's logic,
+  arrive about 0.13 ns later than in the release (1.0 left 0.017 ns of
+  shift skew), and the rule audit, with `clk_net_tap_0110` on met2 in ten
+  places after the fifth round routed it again. Next: keep the release's
+  clock wires as they were from the patch stage on, and give the fifth
+  round's reroutes of trunk nets their layer range in the same request.
+  `signoff/pending` is empty, since these two are the project's checks.
+  The `--release` run and the hand-off views of 1.1 were not made.
 - The ECO's repair rounds extract the slow corner with the kit's maximum
   RC rules and read setup 0.19 to 0.32 ns worse than the sign-off; the
-  release's pattern rules read it 0.125 ns better (runs r15 to r17).
-- The project's own checks (scan shift, four-state check, clock report,
-  rule audit) were not run on an ECO layout of runs r15 to r17; the rule
-  audit failed on one clock trunk net of run r14's first ECO layout.
+  release's pattern rules read it 0.125 ns better (runs r15 to r18).
+- The clock report and the rule audit of runs before r18 read an earlier
+  database or layout: `make eco1-checks` took the first repair round's
+  database for the rule audit and the hand-off until commit `999dbce`.
 - Review finding FR-4, a close refused for want of an ECC cache slot, is
   open in both releases.
 - The requirements estimate about 37,000 cells and the block has 66,749,
