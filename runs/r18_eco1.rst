@@ -140,6 +140,10 @@ Project checks on H (``make eco1-checks`` with the SPEF of that run)::
                       and (1,273, 1,221) um, from the fifth round's route of that net
     floorplan and scan target check: 7 of 7 (on the release's placement)
 
+``make handoff-eco1`` on the same build wrote the GDS, the abstract LEF, both netlists, Liberty and SPEF at
+ss and ff, and the SDC of both modes of layout H, and then stopped on the failing rule audit, as the hand-off
+of a layout that fails it must; no read-back ran, and these views are not a release.
+
 Before and after
 ----------------
 

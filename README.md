@@ -222,7 +222,8 @@ Open:
   clock wires as they were from the patch stage on, and give the fifth
   round's reroutes of trunk nets their layer range in the same request.
   `signoff/pending` is empty, since these two are the project's checks.
-  The `--release` run and the hand-off views of 1.1 were not made.
+  No `--release` run of 1.1 was made; `make handoff-eco1` wrote the views
+  of layout H and stopped, as it must, on the failing rule audit.
 - The ECO's repair rounds extract the slow corner with the kit's maximum
   RC rules and read setup 0.19 to 0.32 ns worse than the sign-off; the
   release's pattern rules read it 0.125 ns better (runs r15 to r18).
