@@ -473,8 +473,8 @@ design as it stands.
   0.47 and 0.58 ns), since the repair rounds' detailed routes move and
   lengthen clock wires of the release above the close attempt's logic, and
   rerouting them within their length (fifth round) does not restore their
-  delay. The fifth round's route of ``clk_net_tap_0110`` also left met2
-  jogs on that trunk net, which the rule audit fails (open).
+  delay. The sixth round's detailed route also moved ``clk_net_tap_0110``
+  onto met2 in ten places, which the rule audit fails (open).
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is

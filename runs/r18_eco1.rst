@@ -137,7 +137,8 @@ Project checks on H (``make eco1-checks`` with the SPEF of that run)::
     clock report: func ss skew 0.604 ns, shift ss 0.730 ns (limit 0.600), insertion 3.291 ns: FAIL
                   func ff 0.297 ns, shift ff 0.359 ns: PASS
     RULE AUDIT FAIL   clock_layer 10: clk_net_tap_0110 on met2 and via2 away from its pins near (1,251, 1,222)
-                      and (1,273, 1,221) um, from the fifth round's route of that net
+                      and (1,273, 1,221) um; the database after the fifth round (H3) passes the
+                      audit, so the sixth round's detailed route moved that net there
     floorplan and scan target check: 7 of 7 (on the release's placement)
 
 ``make handoff-eco1`` on the same build wrote the GDS, the abstract LEF, both netlists, Liberty and SPEF at
@@ -175,7 +176,8 @@ What this leaves open
   cannot route the tap branch above the close attempt's logic back to the release's delay.
 * Next: keep the release's clock wires as they were, from the patch stage on (restore each clock net of the
   release with the release's pins to its own wires, or route the patch so that no clock wire of the release
-  is moved), and give the fifth round's reroutes the trunk's layer range in the same request.
+  is moved). A rerun of the fifth round on H2 that gave the rerouted trunk nets their layer range in the
+  same request as their length wrote a DEF identical to H3's.
 
 The picture ``doc/images/pesaro_wcb_eco1_r18_routed.png`` shows layout H, drawn by
 ``scripts/layout_image.tcl`` from its final DEF.

@@ -218,9 +218,10 @@ Open:
   leaves behind `clk_tree_tap_01101`, above the close attempt's logic,
   arrive about 0.13 ns later than in the release (1.0 left 0.017 ns of
   shift skew), and the rule audit, with `clk_net_tap_0110` on met2 in ten
-  places after the fifth round routed it again. Next: keep the release's
-  clock wires as they were from the patch stage on, and give the fifth
-  round's reroutes of trunk nets their layer range in the same request.
+  places, which the sixth round's detailed route moved there (the fifth
+  round's layout passes the audit). Next: keep the release's clock wires
+  as they were from the patch stage on, so that no round's detailed route
+  moves them.
   `signoff/pending` is empty, since these two are the project's checks.
   No `--release` run of 1.1 was made; `make handoff-eco1` wrote the views
   of layout H and stopped, as it must, on the failing rule audit.
