@@ -49,8 +49,9 @@ pending rows, which are removed: setup +0.261 ns at ss, hold +0.097 ns, no
 pin over the slew limit. **The project's own clock report fails on layout
 H**: the skew of `clk` at ss is 0.604 ns in func and 0.730 ns in shift
 against 0.6 ns (release 1.0: 0.47 and 0.58 ns), and the rule audit finds a
-clock trunk net on met2 in ten places. So `make signoff` ends in failure
-and 1.1 is not released. The figures below are from run r13 unless a row
+clock trunk net on met2 in ten places. `make signoff`, which runs these
+checks after the sign-off, cannot pass on this layout, and 1.1 is not
+released. The figures below are from run r13 unless a row
 names a later run.
 
 ## Releases
