@@ -25,8 +25,11 @@ Where this run's figures come from
   databases H2, H3 and H, copied into the build folder and dated after their inputs, rounds 1 to 3 ran in
   the flow) and ``signoff run signoff/pesaro_wcb_eco1.toml -j 8 -v --record`` (out
   ``build/signoff/pesaro_wcb-eco1-r18``), then ``make eco1-checks`` with that run's SPEF.
-* A clean checkout of commit ``77b976d`` ran ``make signoff`` after this record was written; its result is
-  in the README, not here.
+* A clean checkout of commit ``77b976d`` (empty build folder) ran ``make signoff``: it rebuilt release 1.0
+  (final DEF byte for byte as before) and the ECO's six rounds, whose figures matched the trials' round for
+  round, to a final DEF byte for byte equal to layout H's (the GDS differs in its header's date only), and
+  ``make eco1-changes`` found the committed frozen table equal to the layout's changes. Its sign-off was
+  still running when this record was written.
 
 G4/3 from a clean checkout
 --------------------------

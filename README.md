@@ -133,9 +133,11 @@ databases of that run, copied into the build folder) on the 1.0 layout
 that `make signoff` rebuilt from a clean clone, then `signoff run
 signoff/pesaro_wcb_eco1.toml -j 8 -v --record` (which wrote the ECO's rows
 of `runs/signoff.csv`) and `make eco1-checks` with that run's SPEF. Not a
-clean-checkout `make signoff` of one commit: one of commit `77b976d` was
-started in run r18 and had not ended when these notes were written, so no
-clean-checkout figure of layout H stands here. Rows marked r17
+clean-checkout `make signoff` of one commit, but one of commit `77b976d`
+rebuilt release 1.0 and the ECO to a final DEF byte for byte equal to
+layout H's (the GDS differs only in its header's date) and passed `make
+eco1-changes` against the committed frozen table; its sign-off with
+`--release` was still running when these notes were written. Rows marked r17
 are from layout G4/3, as a clean checkout of `6b28f92` rebuilt it and
 signed it off in full.
 
