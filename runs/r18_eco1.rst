@@ -28,8 +28,18 @@ Where this run's figures come from
 * A clean checkout of commit ``77b976d`` (empty build folder) ran ``make signoff``: it rebuilt release 1.0
   (final DEF byte for byte as before) and the ECO's six rounds, whose figures matched the trials' round for
   round, to a final DEF byte for byte equal to layout H's (the GDS differs in its header's date only), and
-  ``make eco1-changes`` found the committed frozen table equal to the layout's changes. Its sign-off was
-  still running when this record was written.
+  ``make eco1-changes`` found the committed frozen table equal to the layout's changes. Its sign-off with
+  ``--release`` (out ``build/signoff/pesaro_wcb-eco1-full``)::
+
+      PASS  frozen       7 of 7 items passed
+      PASS  electrical   19 of 19 items passed
+      PASS  slack        45 of 45 items passed
+      PASS  drc          3 of 3 items passed
+      PASS  record       25 of 25 items passed
+      SIGNOFF PASS pesaro_wcb-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+  The project's checks that ``make signoff`` runs after it fail on this layout as below, so ``make
+  signoff`` does not pass.
 
 G4/3 from a clean checkout
 --------------------------

@@ -49,9 +49,10 @@ pending rows, which are removed: setup +0.261 ns at ss, hold +0.097 ns, no
 pin over the slew limit. **The project's own clock report fails on layout
 H**: the skew of `clk` at ss is 0.604 ns in func and 0.730 ns in shift
 against 0.6 ns (release 1.0: 0.47 and 0.58 ns), and the rule audit finds a
-clock trunk net on met2 in ten places. `make signoff`, which runs these
-checks after the sign-off, cannot pass on this layout, and 1.1 is not
-released. The figures below are from run r13 unless a row
+clock trunk net on met2 in ten places. From a clean checkout of commit
+`77b976d` the sign-off of 1.1 with `--release` ends in SIGNOFF PASS, but
+`make signoff`, which runs these checks after it, cannot pass on this
+layout, and 1.1 is not released. The figures below are from run r13 unless a row
 names a later run.
 
 ## Releases
@@ -136,8 +137,11 @@ of `runs/signoff.csv`) and `make eco1-checks` with that run's SPEF. Not a
 clean-checkout `make signoff` of one commit, but one of commit `77b976d`
 rebuilt release 1.0 and the ECO to a final DEF byte for byte equal to
 layout H's (the GDS differs only in its header's date) and passed `make
-eco1-changes` against the committed frozen table; its sign-off with
-`--release` was still running when these notes were written. Rows marked r17
+eco1-changes` against the committed frozen table, and its sign-off, `signoff
+run signoff/pesaro_wcb_eco1.toml --release`, ended in **SIGNOFF PASS
+pesaro_wcb-eco1: 31 passed** (record 25 of 25 within the recorded
+figures). The project's checks that `make signoff` runs next fail on the
+same layout as above, so release 1.1 is still not released. Rows marked r17
 are from layout G4/3, as a clean checkout of `6b28f92` rebuilt it and
 signed it off in full.
 
