@@ -38,8 +38,9 @@ Where this run's figures come from
       PASS  record       25 of 25 items passed
       SIGNOFF PASS pesaro_wcb-eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-  The project's checks that ``make signoff`` runs after it fail on this layout as below, so ``make
-  signoff`` does not pass.
+  The project's checks that ``make signoff`` runs after it gave the same results as below on layout H
+  (scan shift and four-state check pass; clock report 0.604 and 0.730 ns at ss, rule audit fail), so
+  ``make signoff`` does not pass.
 
 G4/3 from a clean checkout
 --------------------------
