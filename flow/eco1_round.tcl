@@ -588,7 +588,7 @@ puts "eco: [llength $changed_cells] cells new or changed, [dict size $changed_ne
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # detailed route
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
+eco1_detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # antennas
@@ -599,7 +599,7 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && $violations > 0} {incr rou
   set cells [cell_places]
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin $::env(ANTENNA_MARGIN)
   legalize $cells
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
+  eco1_detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   set remaining [check_antennas]
   puts "eco: antenna round $round, $violations -> $remaining nets over their ratio"

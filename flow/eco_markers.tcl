@@ -58,7 +58,7 @@ proc marker_rounds {reports left prefix} {
       if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental -congestion_report_file $reports/congestion_markers.rpt
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
+    eco1_detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
       -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     set before $left
     set left [route_markers $reports/route_drc.rpt]

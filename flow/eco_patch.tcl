@@ -686,7 +686,7 @@ foreach net $clock_nets {
 source $flow/eco_markers.tcl
 set markers -1
 for {set call 0} {$call < $::env(ECO_ROUTE_CALLS)} {incr call} {
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
+  eco1_detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   set left [route_markers $reports/route_drc.rpt]
   puts "eco patch: detailed route call $call leaves $left violations"

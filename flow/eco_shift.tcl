@@ -83,7 +83,7 @@ foreach name [dict keys $changed] {
 puts "eco shift: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 puts "eco shift: repaired, global routes: [figure_line]"
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
+eco1_detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 # fill

@@ -4,6 +4,7 @@ set flow [file dirname [info script]]
 set out $::env(STAGE_DIR)
 source $flow/setup.tcl
 set block [ord::get_db_block]
+source $flow/eco1_clock_hold.tcl
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $out/reports/eco
 file mkdir $reports
