@@ -276,7 +276,8 @@ if {$repairs} {
     if {[dict get $before $check] > 0} { set left 1 }
   }
 } else {
-  set left [expr {[dict size $detour_limits] > 0 || [dict size $shared_leaf_nets] > 0}]
+  set left [expr {[dict size $detour_limits] > 0 || [dict size $shared_leaf_nets] > 0 || \
+    ([info exists ::env(ECO1_CLOCK_INSERTS)] && [llength $::env(ECO1_CLOCK_INSERTS)] > 0)}]
 }
 if {[llength $marker_nets] > 0} {
   puts "eco: [llength $marker_nets] nets in the router's markers"
@@ -503,6 +504,48 @@ dict for {name leaves} $shared_leaf_nets {
   foreach changed [list $name [$source getName] [$output getName]] { dict set leaf_changes $changed 1 }
   puts "eco: [llength $leaves] clock leaves of the ECO on $name ([join [lmap leaf $leaves {$leaf getName}] {, }]) get their own\
 driver [$copy getName] ([$master getName]) amid them, from [$source getName], the input net of [$driver getName]"
+}
+
+# delays on a branch of the clock tree
+# ECO1_CLOCK_INSERTS lists pairs "pin cell": a new cell of that kind (eco1_clk_insert_N) takes the pin's net at
+# its input and drives the pin. In run r18 the configuration registers were the earliest in shift mode at ss,
+# where the clock reaches them through the test input of the clock mux u_cfg_clock (2.57 ns in the router's
+# extraction, against 2.65 ns for the earliest other register and 2.76 ns in func); once the ECO's branches above
+# the latest registers reached 3.16 ns, the skew of shift mode stayed 0.08 ns over that of func
+set inserted 0
+foreach {pin_name cell_name} [expr {[info exists ::env(ECO1_CLOCK_INSERTS)] ? $::env(ECO1_CLOCK_INSERTS) : {}}] {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "eco: ECO1_CLOCK_INSERTS names $pin_name, whose cell is not in the design" }
+  set pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "CLOCK"} {
+    error "eco: ECO1_CLOCK_INSERTS names $pin_name, which is no pin on a clock net"
+  }
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} { error "eco: ECO1_CLOCK_INSERTS names $cell_name, which is not in the library" }
+  set source [$pin getNet]
+  incr inserted
+  set cell [odb::dbInst_create $block $master eco1_clk_insert_$inserted]
+  set output [odb::dbNet_create $block eco1_clk_net_insert_$inserted]
+  $output setSigType CLOCK
+  set held_objects {}
+  foreach object [list $source $inst] {
+    lappend held_objects $object [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
+  $pin disconnect
+  $pin connect $output
+  set inputs [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}]
+  set outputs [lmap mterm [$master getMTerms] {expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}]
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} { error "eco: $cell_name is no buffer" }
+  [$cell findITerm [lindex $inputs 0]] connect $source
+  [$cell findITerm [lindex $outputs 0]] connect $output
+  foreach {object was} $held_objects { $object setDoNotTouch $was }
+  lassign [$inst getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  foreach changed [list [$source getName] [$output getName]] { dict set leaf_changes $changed 1 }
+  puts "eco: $cell_name eco1_clk_insert_$inserted put between [$source getName] and $pin_name"
 }
 
 # clock network

@@ -68,3 +68,24 @@ ECO1_FIFTH_CLOCK_ALLOWANCE = 10
 # slowed that net and the leaves still reached 3.24 to 3.31 ns; moved to the sibling, 3.23 ns
 ECO1_SIXTH_LEAF_MOVES = clk_net_tap_01101 clk_net_tap_01100
 ECO1_SIXTH_LEAF_DRIVER_CELLS =
+# clock wires in every detailed route of the ECO (flow/eco1_clock_hold.tcl): each clock net with the release's
+# pins is put back on the release's wires unless they would come within ECO1_CLOCK_HOLD_ROOM um of a pin of a
+# cell that is new, moved or resized since the release; then every clock net that keeps its wire is held for the
+# route. Beside the trunk of clk, strips out to the next track on met3 and met4 keep the route's new wires off
+# the free tracks (segments of ECO1_CLOCK_KEEPOUT_MIN um or more, pieces of ECO1_CLOCK_KEEPOUT_PIECE um)
+export ECO1_CLOCK_HOLD_ROOM = 1
+export ECO1_CLOCK_KEEPOUT = 1
+export ECO1_CLOCK_KEEPOUT_MIN = 5
+export ECO1_CLOCK_KEEPOUT_PIECE = 10
+# in the sixth round, the strips beside these clock nets move the wires already there as well: the branch above
+# the latest registers at ss, from clk_net_rise to the leaves of clk_tree_tap_01101 and of its sibling, which takes
+# the patch's leaves. On the fifth round's layout of run r18, where clk_tree_leaf_01101_13 reached 3.214 ns at ss in
+# the router's extraction (3.039 ns in the release), the sixth round with the release's clock wires put back and held
+# brought it to 3.204 ns, strips beside clk_net_tap_011 to clk_net_tap_01101 to 3.157 ns, and with the trunk above
+# them and the leaves below to 3.082 ns; the tag CAM's gated registers were then the latest, at 3.165 ns. Strips
+# beside the tag CAM's clock gates and gated nets as well (138 nets) left the router at 31 to 150 violations after
+# its iterations
+ECO1_SIXTH_CLOCK_SPACING_NETS = clk_net_rise clk_net_centre clk_net_tap_0 clk_net_tap_01 clk_net_tap_011* clk_net_leaf_0110*
+# the sixth round also puts a clock buffer on the test input of the configuration clock mux, so that in shift
+# mode the configuration registers are no longer the earliest registers of clk (flow/eco1_round.tcl)
+ECO1_SIXTH_CLOCK_INSERTS = u_cfg_clock.u_cell/A1 sky130_fd_sc_hd__clkbuf_2

@@ -14,7 +14,7 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", re.S | re.M)
 PLACE = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 PHYSICAL = re.compile(r"^sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|fakediode)_")
 REGISTER = re.compile(r"^sky130_fd_sc_hd__s?df[a-z]*_\d+$")
-NEW_CLOCK_CELL = re.compile(r"^eco1_clk_(leaf|drive)_\d+$")
+NEW_CLOCK_CELL = re.compile(r"^eco1_clk_(leaf|drive|insert)_\d+$")
 
 
 def components(path):
@@ -90,7 +90,9 @@ def main():
             listing.write('reason = "functional ECO of release 1.0: the patch removes the old cones of the close tracking '
                           'and adds its new registers, on clock leaf buffers of their own beside the release\'s leaf buffers, '
                           'driven from a tap net of the release or from a copy of the driver of the release\'s net that they '
-                          'first shared; start cells that the repair resized and the '
+                          'first shared; a clock buffer on the test input of the configuration clock mux delays the '
+                          'configuration registers in shift mode, whose skew the ECO\'s later branches had raised; '
+                          'start cells that the repair resized and the '
                           'legalizer then moved beside their place are listed as well"\n')
 
 if __name__ == "__main__":
