@@ -27,6 +27,7 @@ ECO1_THIRD_DB = $(ECO1)/eco3/eco.odb
 ECO1_FOURTH_DB = $(ECO1)/eco4/eco.odb
 ECO1_FIFTH_DB = $(ECO1)/eco5/eco.odb
 ECO1_CLOCK_LENGTHS = $(ECO1)/release_clock_lengths.txt
+ECO1_CLOCK_WIRES = $(ECO1)/release_clock_wires.txt
 ECO1_LAST = $(ECO1)/eco6
 ECO1_DB = $(ECO1_LAST)/eco.odb
 ECO1_FINAL = $(ECO1)/final
@@ -72,18 +73,18 @@ $(ECO1_CONES): $(ECO1_SYNTH) $(SYNTH_NETLIST) $(ECO_DB) scripts/eco_cones.py too
 	mv $@.new $@
 
 $(ECO1_PATCHED_DB): CORNERS = slow fast
-$(ECO1_PATCHED_DB): $(ECO1_CONES) $(ECO_DB) flow/setup.tcl flow/eco_patch.tcl flow/eco_markers.tcl flow/run_eco_patch.tcl flow/eco1_clock_hold.tcl flow/eco1_settings.mk \
+$(ECO1_PATCHED_DB): $(ECO1_CONES) $(ECO_DB) $(ECO1_CLOCK_WIRES) flow/setup.tcl flow/eco_patch.tcl flow/eco_markers.tcl flow/run_eco_patch.tcl flow/eco1_clock_hold.tcl flow/eco1_settings.mk \
 		flow/padding.tcl scripts/clock_network.tcl $(ROUTE_HOOKS) tools/eco.mk
 	mkdir -p $(ECO1)/patch
-	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_PATCH=$(ECO1_CONES) CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO1_RELEASE_CLOCK_WIRES=$(ECO1_CLOCK_WIRES) ECO_PATCH=$(ECO1_CONES) CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
 	  STAGE_DIR=$(ECO1)/patch LOAD_DB=$(ECO_RELEASE_DB) laypnr -exit flow/run_eco_patch.tcl > $(ECO1)/patch/patch.log 2>&1 \
 	  || (tail -20 $(ECO1)/patch/patch.log; exit 1)
 	grep "^eco patch:" $(ECO1)/patch/patch.log
 
 $(ECO1_SHIFT_DB): CORNERS = slow fast
-$(ECO1_SHIFT_DB): $(ECO1_PATCHED_DB) flow/eco_shift.tcl flow/run_eco_shift.tcl flow/eco1_clock_hold.tcl tools/eco.mk
+$(ECO1_SHIFT_DB): $(ECO1_PATCHED_DB) $(ECO1_CLOCK_WIRES) flow/eco_shift.tcl flow/run_eco_shift.tcl flow/eco1_clock_hold.tcl tools/eco.mk
 	mkdir -p $(ECO1)/shift
-	ROUTE_HOOKS="$(ROUTE_HOOKS)" CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO1_RELEASE_CLOCK_WIRES=$(ECO1_CLOCK_WIRES) CORNERS="$(CORNERS)" DESIGN=$(DESIGN) \
 	  STAGE_DIR=$(ECO1)/shift LOAD_DB=$(ECO1_PATCHED_DB) laypnr -exit flow/run_eco_shift.tcl > $(ECO1)/shift/shift.log 2>&1 \
 	  || (tail -20 $(ECO1)/shift/shift.log; exit 1)
 	grep "^eco shift:" $(ECO1)/shift/shift.log
@@ -91,9 +92,9 @@ $(ECO1_SHIFT_DB): $(ECO1_PATCHED_DB) flow/eco_shift.tcl flow/run_eco_shift.tcl f
 # the release's ECO stage then repairs what is left in func, routes the router's markers, repeats the
 # antenna repair and fills, with every register held in its repair (flow/run_eco1_round.tcl)
 $(ECO1_FIRST_DB): CORNERS = slow fast
-$(ECO1_FIRST_DB): $(ECO1_SHIFT_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk flow/eco1_settings.mk
+$(ECO1_FIRST_DB): $(ECO1_SHIFT_DB) $(ECO1_CLOCK_WIRES) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco
-	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/shift/reports/eco_shift/route_drc.rpt CORNERS="$(CORNERS)" \
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO1_RELEASE_CLOCK_WIRES=$(ECO1_CLOCK_WIRES) ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/shift/reports/eco_shift/route_drc.rpt CORNERS="$(CORNERS)" \
 	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco LOAD_DB=$(ECO1_SHIFT_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco/eco.log 2>&1 \
 	  || (tail -20 $(ECO1)/eco/eco.log; exit 1)
 	grep "^eco:" $(ECO1)/eco/eco.log
@@ -101,9 +102,9 @@ $(ECO1_FIRST_DB): $(ECO1_SHIFT_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl f
 # a second round of the same stage: the first left setup at -0.231 ns with 48 failing ends in the router's
 # extraction, the second -0.035 ns with 8, which the router reads about 0.13 ns below the sign-off at ss
 $(ECO1_SECOND_DB): CORNERS = slow fast
-$(ECO1_SECOND_DB): $(ECO1_FIRST_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk flow/eco1_settings.mk
+$(ECO1_SECOND_DB): $(ECO1_FIRST_DB) $(ECO1_CLOCK_WIRES) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco2
-	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO1_RELEASE_CLOCK_WIRES=$(ECO1_CLOCK_WIRES) ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
 	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco2 LOAD_DB=$(ECO1_FIRST_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco2/eco.log 2>&1 \
 	  || (tail -20 $(ECO1)/eco2/eco.log; exit 1)
 	grep "^eco:" $(ECO1)/eco2/eco.log
@@ -113,9 +114,9 @@ $(ECO1_SECOND_DB): $(ECO1_FIRST_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl 
 # left a new register 190 um from its leaf (clock pins at 154 ps, typical corner) and a buffer whose input
 # reached 0.93 ns at the slow corner
 $(ECO1_THIRD_DB): CORNERS = slow fast
-$(ECO1_THIRD_DB): $(ECO1_SECOND_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk flow/eco1_settings.mk
+$(ECO1_THIRD_DB): $(ECO1_SECOND_DB) $(ECO1_CLOCK_WIRES) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco3
-	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco2/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO1_RELEASE_CLOCK_WIRES=$(ECO1_CLOCK_WIRES) ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco2/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
 	  ECO1_LEAF_REACH=$(ECO1_THIRD_LEAF_REACH) ECO1_SLEW_MARGIN=$(ECO1_THIRD_SLEW_MARGIN) \
 	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco3 LOAD_DB=$(ECO1_SECOND_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco3/eco.log 2>&1 \
 	  || (tail -20 $(ECO1)/eco3/eco.log; exit 1)
@@ -126,14 +127,20 @@ $(ECO1_THIRD_DB): $(ECO1_SECOND_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl 
 # ECO1_FOURTH_DETOUR_ALLOWANCE): on the layout of run r18 the third round left two such nets of its own and a
 # clock net of the release that its detailed route had lengthened
 $(ECO1_FOURTH_DB): CORNERS = slow fast
-$(ECO1_FOURTH_DB): $(ECO1_THIRD_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk tools/eco1_net_length.tcl flow/eco1_settings.mk
+$(ECO1_FOURTH_DB): $(ECO1_THIRD_DB) $(ECO1_CLOCK_WIRES) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk tools/eco1_net_length.tcl flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco4
-	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco3/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO1_RELEASE_CLOCK_WIRES=$(ECO1_CLOCK_WIRES) ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco3/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
 	  ECO1_REPAIRS=0 ECO1_DETOUR_RATIO=$(ECO1_FOURTH_DETOUR_RATIO) ECO1_DETOUR_ALLOWANCE=$(ECO1_FOURTH_DETOUR_ALLOWANCE) \
 	  ECO1_NET_LENGTH_HOOK=tools/eco1_net_length.tcl \
 	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco4 LOAD_DB=$(ECO1_THIRD_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco4/eco.log 2>&1 \
 	  || (tail -20 $(ECO1)/eco4/eco.log; exit 1)
 	grep "^eco:" $(ECO1)/eco4/eco.log
+
+# the wires of each clock net of release 1.0 and the places of its cells, which every detailed route of the ECO
+# puts back where the net still has the release's pins (flow/eco1_clock_hold.tcl)
+$(ECO1_CLOCK_WIRES): $(FINAL_GDS) scripts/clock_wires.py
+	mkdir -p $(ECO1)
+	python3 scripts/clock_wires.py --def $(FINAL_DEF) --output $@
 
 # the routed length of each clock net of release 1.0, which the fifth round keeps to
 $(ECO1_CLOCK_LENGTHS): $(FINAL_GDS) scripts/clock_lengths.py
@@ -145,10 +152,10 @@ $(ECO1_CLOCK_LENGTHS): $(FINAL_GDS) scripts/clock_lengths.py
 # ECO1_CLOCK_ALLOWANCE um: on the layout of run r18 the tap net above the patch's clock leaves had grown from
 # 1,018 to 1,445 um, and the skew of clk reached 0.65 ns in func at ss in the router's extraction
 $(ECO1_FIFTH_DB): CORNERS = slow fast
-$(ECO1_FIFTH_DB): $(ECO1_FOURTH_DB) $(ECO1_CLOCK_LENGTHS) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk tools/eco1_net_length.tcl \
+$(ECO1_FIFTH_DB): $(ECO1_FOURTH_DB) $(ECO1_CLOCK_WIRES) $(ECO1_CLOCK_LENGTHS) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk tools/eco1_net_length.tcl \
 		flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco5
-	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco4/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO1_RELEASE_CLOCK_WIRES=$(ECO1_CLOCK_WIRES) ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco4/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
 	  ECO1_REPAIRS=0 ECO1_CLOCK_LENGTHS=$(ECO1_CLOCK_LENGTHS) ECO1_CLOCK_GROWTH=$(ECO1_FIFTH_CLOCK_GROWTH) \
 	  ECO1_CLOCK_ALLOWANCE=$(ECO1_FIFTH_CLOCK_ALLOWANCE) ECO1_NET_LENGTH_HOOK=tools/eco1_net_length.tcl \
 	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco5 LOAD_DB=$(ECO1_FOURTH_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco5/eco.log 2>&1 \
@@ -157,12 +164,14 @@ $(ECO1_FIFTH_DB): $(ECO1_FOURTH_DB) $(ECO1_CLOCK_LENGTHS) flow/eco1_round.tcl fl
 
 # a sixth round that repairs nothing and takes the patch's clock leaf buffers off the nets of the release's
 # leaves: those of ECO1_SIXTH_LEAF_MOVES move to a sibling net, and the others get a driver of their own
-# (ECO1_SIXTH_LEAF_DRIVER_CELLS)
+# (ECO1_SIXTH_LEAF_DRIVER_CELLS); its detailed route moves other wires off the tracks beside the clock nets of
+# ECO1_SIXTH_CLOCK_SPACING_NETS
 $(ECO1_DB): CORNERS = slow fast
-$(ECO1_DB): $(ECO1_FIFTH_DB) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk flow/eco1_settings.mk
+$(ECO1_DB): $(ECO1_FIFTH_DB) $(ECO1_CLOCK_WIRES) flow/eco1_round.tcl flow/run_eco1_round.tcl flow/eco1_clock_hold.tcl tools/eco.mk flow/eco1_settings.mk
 	mkdir -p $(ECO1)/eco6
-	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco5/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
+	ROUTE_HOOKS="$(ROUTE_HOOKS)" ECO1_RELEASE_CLOCK_WIRES=$(ECO1_CLOCK_WIRES) ECO_SPEF_DIR= ECO_MARKERS=$(ECO1)/eco5/reports/eco/route_drc.rpt CORNERS="$(CORNERS)" \
 	  ECO1_REPAIRS=0 ECO1_LEAF_DRIVERS=1 ECO1_LEAF_DRIVER_CELLS="$(ECO1_SIXTH_LEAF_DRIVER_CELLS)" ECO1_LEAF_MOVES="$(ECO1_SIXTH_LEAF_MOVES)" \
+	  ECO1_CLOCK_SPACING_NETS="$(ECO1_SIXTH_CLOCK_SPACING_NETS)" ECO1_CLOCK_INSERTS="$(ECO1_SIXTH_CLOCK_INSERTS)" \
 	  DESIGN=$(DESIGN) STAGE_DIR=$(ECO1)/eco6 LOAD_DB=$(ECO1_FIFTH_DB) laypnr -exit flow/run_eco1_round.tcl > $(ECO1)/eco6/eco.log 2>&1 \
 	  || (tail -20 $(ECO1)/eco6/eco.log; exit 1)
 	grep "^eco:" $(ECO1)/eco6/eco.log
