@@ -560,6 +560,52 @@ proc eco1_keepout {block segments} {
 a supply, an obstruction, a pin or a macro"
 }
 
+# trunk nets of the clock with wire below met3 away from their pins
+# the rule audit allows a trunk net on met1 and met2 (and their vias) only within ECO1_CLOCK_PIN_ACCESS um of one
+# of its pins. A trunk net that a route left to the router can be moved onto met2: in run r19 the sixth round's
+# route put a met2 jog on the tag CAM's clock gate net _000663_ beside the crowded corner
+proc eco1_trunk_layer_offenders {block} {
+  source [file join $::flow .. scripts clock_network.tcl]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {int($::env(ECO1_CLOCK_PIN_ACCESS) * $dbu)}]
+  set offenders {}
+  foreach net [lindex [clock_network $block {clk clk_cfg}] 0] {
+    if {[$net getWire] eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+    foreach shape [eco1_wire_shapes $net] {
+      if {[llength $shape] == 7} {
+        set low [[[lindex $shape 0] getBottomLayer] getName]
+        set box [lrange $shape 3 6]
+      } else {
+        set low [[lindex $shape 0] getName]
+        set box [lrange $shape 1 4]
+      }
+      if {$low ni {li1 met1 met2}} continue
+      lassign $box bx1 by1 bx2 by2
+      set steps [expr {max(1, int(max($bx2 - $bx1, $by2 - $by1) / 100))}]
+      set near 1
+      for {set step 0} {$step <= $steps && $near} {incr step} {
+        set px [expr {$bx1 + ($bx2 - $bx1) * $step / $steps}]
+        set py [expr {$by1 + ($by2 - $by1) * $step / $steps}]
+        set near 0
+        foreach pin $pins {
+          if {$px >= [$pin xMin] - $reach && $py >= [$pin yMin] - $reach && $px <= [$pin xMax] + $reach && $py <= [$pin yMax] + $reach} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {!$near} {
+        lappend offenders $net
+        break
+      }
+    }
+  }
+  return $offenders
+}
+
 # a detailed route with the clock wires held
 proc eco1_detailed_route {args} {
   set held [eco1_hold_clock_wires $::block]

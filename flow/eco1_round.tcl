@@ -650,6 +650,28 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && $violations > 0} {incr rou
   set violations $remaining
 }
 
+# clock trunk layers
+# with ECO1_CLOCK_LAYER_PASSES above 0, a trunk net of the clock with wire on met1 or met2 away from its pins is
+# routed again, that many times at most, with the trunk's layer range of the route hooks; one left so is reported
+# here, and the rule audit fails on it
+set layer_passes [expr {[info exists ::env(ECO1_CLOCK_LAYER_PASSES)] ? $::env(ECO1_CLOCK_LAYER_PASSES) : 0}]
+for {set pass 0} {$pass < $layer_passes} {incr pass} {
+  set offenders [eco1_trunk_layer_offenders $block]
+  if {[llength $offenders] == 0} break
+  puts "eco: clock layer pass $pass: [llength $offenders] trunk nets on met1 or met2 away from their pins routed again\
+([join [lmap net $offenders {$net getName}] {, }])"
+  global_route -start_incremental
+  foreach net $offenders { odb::dbWire_destroy [$net getWire] }
+  global_route -end_incremental -congestion_report_file $reports/congestion_clock_layers.rpt
+  eco1_detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports/route_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+set offenders [eco1_trunk_layer_offenders $block]
+if {[llength $offenders] > 0} {
+  puts "eco: [llength $offenders] clock trunk nets are still on met1 or met2 away from their pins\
+([join [lmap net $offenders {$net getName}] {, }])"
+}
+
 # cells changed
 set added {}
 set resized {}

@@ -74,6 +74,11 @@ ECO1_SIXTH_LEAF_DRIVER_CELLS =
 # route. Beside the trunk of clk, strips out to the next track on met3 and met4 keep the route's new wires off
 # the free tracks (segments of ECO1_CLOCK_KEEPOUT_MIN um or more, pieces of ECO1_CLOCK_KEEPOUT_PIECE um)
 export ECO1_CLOCK_HOLD_ROOM = 1
+# reach of the pin access for clock trunk nets on met1 and met2, as the rule audit takes it (AUDIT_PIN_ACCESS);
+# the sixth round routes again, up to ECO1_SIXTH_CLOCK_LAYER_PASSES times, a trunk net with such wire farther from
+# its pins (layout I of run r19: _000663_, moved onto met2 by that round's route)
+export ECO1_CLOCK_PIN_ACCESS = 2.72
+ECO1_SIXTH_CLOCK_LAYER_PASSES = 2
 export ECO1_CLOCK_KEEPOUT = 1
 export ECO1_CLOCK_KEEPOUT_MIN = 5
 export ECO1_CLOCK_KEEPOUT_PIECE = 10
