@@ -224,9 +224,11 @@ eco1-checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan || status=1; \
 	exit $$status
 
-# hand-off views of release 1.1
+# hand-off views of release 1.1, built again each time: the layout's database and GDS are taken as made (-o),
+# so views already in the folder would otherwise stay as they were (in run r19 they were those of run r18)
 .PHONY: handoff-eco1
 handoff-eco1:
+	rm -rf $(ECO1)/handoff $(ECO1)/handoff_work
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff $(ECO1_AS_BUILD) HANDOFF_RUN="$(HANDOFF_RUN)"
 
 # the close_flicker case of the patched bench must fail on the release RTL and pass on the patched RTL
