@@ -26,16 +26,16 @@ pesaro_wcb-eco1,bench_close_cycles_under_region_reads,118
 pesaro_wcb-eco1,bench_flush_cycles_under_region_reads,248
 pesaro_wcb-eco1,bench_read_hit_latency_cycles,6
 pesaro_wcb-eco1,bench_write_beats_per_kcycle,888
-pesaro_wcb-eco1,cell_area_um2,908121
+pesaro_wcb-eco1,cell_area_um2,908028
 pesaro_wcb-eco1,core_area_um2,6.41119e+06
 pesaro_wcb-eco1,die_area_um2,6.52183e+06
 pesaro_wcb-eco1,excepted_endpoints,7934
 pesaro_wcb-eco1,exceptions,9
-pesaro_wcb-eco1,hold_slack_ns,0.096543
+pesaro_wcb-eco1,hold_slack_ns,0.09821
 pesaro_wcb-eco1,max_delays_ns,26
 pesaro_wcb-eco1,period_ns,13.333
-pesaro_wcb-eco1,power_mw,194.69
-pesaro_wcb-eco1,setup_slack_ns,0.261007
+pesaro_wcb-eco1,power_mw,194.683
+pesaro_wcb-eco1,setup_slack_ns,0.282298
 pesaro_wcb-eco1,synth_cells,66721
 pesaro_wcb-eco1,timed_endpoints,64622
-pesaro_wcb-eco1,wire_length_um,5.90582e+06
+pesaro_wcb-eco1,wire_length_um,5.90534e+06
