@@ -467,14 +467,24 @@ design as it stands.
   leaf it lay 236 um from). Since run r18 the three hang on the net of the
   tap ``clk_tree_tap_01100`` and the fourth on a copy of the release's
   ``clk_tree_delay_175`` (``eco1_clk_drive_1``), so that no net of the
-  release's leaves drives them. The project's clock report fails on the
-  ECO's layouts of runs r17 and r18: the skew of ``clk`` at ss is 0.604 ns
-  in func and 0.730 ns in shift on layout H against 0.6 ns (release 1.0:
-  0.47 and 0.58 ns), since the repair rounds' detailed routes move and
-  lengthen clock wires of the release above the close attempt's logic, and
-  rerouting them within their length (fifth round) does not restore their
-  delay. The sixth round's detailed route also moved ``clk_net_tap_0110``
-  onto met2 in ten places, which the rule audit fails (open).
+  release's leaves drives them. The project's clock report failed on the
+  ECO's layouts of runs r17 and r18 (layout H: skew of ``clk`` at ss 0.604
+  ns in func and 0.730 ns in shift against 0.6 ns; release 1.0: 0.47 and
+  0.58 ns), mostly from coupling to the ECO's new wires beside the clock
+  (run r19: coupling of ``clk_net_tap_01101`` 0.107 to 0.149 pF, ground
+  capacitance +2%). Since run r19 every detailed route of the ECO puts the
+  release's clock wires back where a net keeps the release's pins, holds
+  every clock net that keeps its wire, keeps new wires off free tracks
+  beside the trunk of ``clk``, and in the sixth round moves the wires beside
+  the branch above the latest registers; a clkbuf_2 on the test input of
+  ``u_cfg_clock`` (``eco1_clk_insert_1``, listed in the frozen table) makes
+  the configuration registers later in shift mode only. On layout J the
+  skew at ss is 0.478 ns in both modes in the router's extraction. A clock
+  net near a pin that a route must reach is left to the router and can
+  move: on layout I of run r19 one such net (``_000663_``) ended on met2,
+  which the sixth round now routes again. The margin is held by the last
+  round's strips, and the tag CAM's gated registers, whose clock gate nets
+  keep the ECO's wires, are the latest.
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is

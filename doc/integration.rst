@@ -59,12 +59,18 @@ pointer and the three registers of an attempt's outcome, 14,003 flops in all).
 On layout H of run r18 the chains hold 1,743, 1,744, 1,743, 1,797, 1,745,
 1,743, 1,744 and 1,744 flops (chains 0 to 7), traced by the project's scan
 shift check; the chains of the ECO layouts of runs r15 to r17 were not
-traced. Since run r16 each new flop joins the chain of the nearest flop of
-its logic and is clocked by a new clock leaf buffer inside the block (four,
-and on layout H one copy of a release clock buffer that drives one of
-them); no pin and no clock at the block's edge changes. The clock skew at
-ss on layout H is over the specification's 0.6 ns (0.604 ns in func, 0.730
-ns in shift), so release 1.1 is not released. These notes otherwise describe release 1.0. Shift runs at 20 MHz on ``clk`` with ``test_mode`` and
+traced. On layout J of run r19 they hold 1,743, 1,744, 1,743, 1,797,
+1,745, 1,743, 1,744 and 1,744 flops, traced by the same check. Since run
+r16 each new flop joins the chain of the nearest flop of its logic and is
+clocked by a new clock leaf buffer inside the block (four, and one copy of
+a release clock buffer that drives one of them); since run r19 a clock
+buffer (``eco1_clk_insert_1``) on the test input of the configuration
+clock mux delays the configuration registers in shift mode only (about
+0.16 ns at ss), so that they are no longer the earliest registers of
+``clk`` in shift. No pin and no clock at the block's edge changes. The
+clock skew at ss on layout J is 0.505 ns (clock report on the sign-off's SPEF) in both modes (limit 0.6 ns); release
+1.1 is not yet released (no clean-checkout release run on layout J).
+These notes otherwise describe release 1.0. Shift runs at 20 MHz on ``clk`` with ``test_mode`` and
 ``scan_en`` at 1 and ``clk_cfg`` held low. The SRAM chip selects are held
 inactive while ``scan_en`` is 1, so shifting never reads or writes a macro.
 No lockup latch is needed, since every scan flop is

@@ -21,39 +21,29 @@ channel; the empty northeast keep-out. Each macro is labelled with its
 wrapper's instance. It is drawn by `scripts/layout_image.tcl` from the routed
 DEF, without the supply wires and reserved-track blockages.
 
-**Status: release 1.0 is signed off; release 1.1 is not.** Release 1.0
-(commit `2507bf3`) ended in SIGNOFF PASS from a clean checkout with `make
-signoff` as it then was (run r13). `make signoff-1.0` builds and signs it
-off from files that release 1.1 does not change; in run r15 `make signoff`
-from a clean clone rebuilt its routed DEF byte for byte, but 1.0 was not
-signed off again. Release 1.1, a functional ECO of the release's routed
-layout that makes the close tracking fair, is not signed off. In run r15
-the ECO's cones are proved net by net by the equivalence checker, and its
-layout A (commit `7a327c1`) passed the sign-off's equiv and rtl checks,
-which failed in run r14, with DRC, LVS, gatesim, power and IR. In run r16
-the new registers got clock leaves of their own, and setup at ss failed by
-0.571 ns, because the patch's synthesized logic rebuilt the close
-attempt's compares 42 stages deep. In run r17 the patch passes an
-attempt's outcome to its waiting bit one cycle later and loads the
-tracking's count, entry and line as 1.0 does (review row FR-9), and the
-ECO takes the release's compares from the layout; on layout G4/3 setup
-passed and 17 pins were over the slew limit at ss, on nets that the ECO
-routed again round a crowded corner. In run r18 three more repair rounds
-route such nets again within a length, take back the length of the
-release's clock nets that the rounds' detailed routes had moved, and take
-the patch's clock leaves off the nets of the release's leaves. On layout H
-(the flow of commit `d6f777b`) the whole sign-off with `--record` passed
-every check but the frozen one, whose table then lacked a new clock driver
-(renewed in `2a0396c`, after which `--only frozen` passed), and the two
-pending rows, which are removed: setup +0.261 ns at ss, hold +0.097 ns, no
-pin over the slew limit. **The project's own clock report fails on layout
-H**: the skew of `clk` at ss is 0.604 ns in func and 0.730 ns in shift
-against 0.6 ns (release 1.0: 0.47 and 0.58 ns), and the rule audit finds a
-clock trunk net on met2 in ten places. From a clean checkout of commit
-`77b976d` the sign-off of 1.1 with `--release` ends in SIGNOFF PASS, but
-`make signoff`, which runs these checks after it, cannot pass on this
-layout, and 1.1 is not released. The figures below are from run r13 unless a row
-names a later run.
+**Status: release 1.0 is signed off; release 1.1 is not: layout J passes
+every check, but not yet in one sign-off run, and is not released.** Release 1.0 (commit `2507bf3`) ended in SIGNOFF PASS
+from a clean checkout with `make signoff` as it then was (run r13). `make
+signoff-1.0` builds and signs it off from files that release 1.1 does not
+change. Release 1.1 is a functional ECO of the release's routed layout that
+makes the close tracking fair (runs r14 to r19). Run r18's layout H passed
+the sign-off but not the project's clock report (skew of `clk` at ss 0.604
+ns in func, 0.730 ns in shift, against 0.6 ns) nor its rule audit. Run r19
+found the cause in coupling to the ECO's new wires beside the clock, and
+every detailed route of the ECO now puts the release's clock wires back,
+holds them, and keeps new wires off the tracks beside the trunk of `clk`;
+its last round moves the wires beside the branch above the latest
+registers, routes again a trunk net that a route moved onto met2, and
+delays the configuration registers' clock in shift mode by one buffer. On
+layout J (the flow of commit `9d02e49`, built in the working build folder)
+`signoff run signoff/pesaro_wcb_eco1.toml --release` passed 30 checks and failed only frozen: its table did not list `u_cfg_clock.u_cell`, whose clock input the new buffer now drives; the table is renewed (`scripts/eco_changes.py` lists such cells, commit `0f3806b`) and `--only frozen` passes (7 of 7). The project's
+checks pass on it: clock report 0.505 ns of skew at ss in func and in shift (3.18 ns insertion), rule audit clean, scan shift
+and four-state check, floorplan and scan targets. `make handoff-eco1` wrote
+every view of layout J and read them back. **Release 1.1 is not released**,
+because its release run, `make signoff` from a clean checkout of one
+commit, has not run on layout J: a clean checkout of commit `476ed52` was
+started and stopped in its patch stage to leave time for the sign-off
+above. The figures below are from run r13 unless a row names a later run.
 
 ## Releases
 
@@ -62,7 +52,7 @@ Each release is named by its commit; the repository carries no tags.
 | Release | Commit | RTL | Run | What changed |
 |---|---|---|---|---|
 | 1.0 | `2507bf3` | `dc3bdf0` | r13 | first signed-off layout of the full design |
-| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14 to r18 (not released: clock skew, rule audit) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
+| 1.1 | not released | 1.0 with `eco/eco1.patch` | r14 to r19 (layout J of r19: every check passes in the working build, not yet in one run; no clean-checkout release run) | functional ECO on the routed layout of 1.0: the close tracking is passed on fairly, so a close held back by reads is no longer kept waiting by an entry whose low-water eligibility comes and goes |
 
 The views of a release are built by `make handoff` into
 `build/pesaro_wcb/handoff/` (1.0) or `make handoff-eco1` into
@@ -128,48 +118,42 @@ All figures are from run r13 (`make signoff` from a clean checkout of `2507bf3`)
 | Equivalence, netlists to RTL | proven | pass with scan_en and test_mode at 0; the RTL check rests 103 of 42,789 compare points on 20,000 random cycles | sign-off equiv and rtl checks |
 | Record | within 2% of `runs/signoff.csv` | 19 of 19 items | sign-off record check |
 
-Release 1.1 in run r18, layout H: `make eco1-gds` at 8 threads with the
-flow of commit `d6f777b` (its fourth to sixth rounds are the trial
-databases of that run, copied into the build folder) on the 1.0 layout
-that `make signoff` rebuilt from a clean clone, then `signoff run
-signoff/pesaro_wcb_eco1.toml -j 8 -v --record` (which wrote the ECO's rows
-of `runs/signoff.csv`) and `make eco1-checks` with that run's SPEF. Not a
-clean-checkout `make signoff` of one commit, but one of commit `77b976d`
-rebuilt release 1.0 and the ECO to a final DEF byte for byte equal to
-layout H's (the GDS differs only in its header's date) and passed `make
-eco1-changes` against the committed frozen table, and its sign-off, `signoff
-run signoff/pesaro_wcb_eco1.toml --release`, ended in **SIGNOFF PASS
-pesaro_wcb-eco1: 31 passed** (record 25 of 25 within the recorded
-figures). The project's checks that `make signoff` runs next fail on the
-same layout as above, so release 1.1 is still not released. Rows marked r17
-are from layout G4/3, as a clean checkout of `6b28f92` rebuilt it and
-signed it off in full.
+Release 1.1 in run r19, layout J: `make eco1-gds` at 8 threads with the
+flow of commit `9d02e49` on the 1.0 layout of the working build (rebuilt
+from a clean clone in run r18), `signoff run signoff/pesaro_wcb_eco1.toml
+--record --only design,size,placement,routing,power,slack,exceptions`
+(which renewed the ECO's rows of `runs/signoff.csv`, commit `476ed52`),
+then `signoff run signoff/pesaro_wcb_eco1.toml -j 8 -v --release` (out
+`build/signoff/pesaro_wcb-eco1-r19`) and the project's checks on layout J,
+with the clock report on that run's SPEF. Not a clean-checkout `make
+signoff`: one of `476ed52` was stopped in its patch stage. Rows marked r18
+give layout H for comparison.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| close_flicker case | fails on 1.0, passes on 1.1 | fails at offsets 1 and 3 on 1.0; closed within 160 to 213 of 1,000 cycles on 1.1 (run r14; the same in r18) | `make eco1-flicker`, in CI |
-| Bench, coverage, mutants on the patched RTL | as for 1.0 | 12 of 12 runs; coverage 99.8% and 99.3%, mutants 28 of 30 and 20 of 20 in control logic; mutants 2, 98, 100 and 104 of run r13 caught | sign-off bench, coverage and mutants checks, also in CI |
+| close_flicker case | fails on 1.0, passes on 1.1 | fails at offsets 1 and 3 on 1.0; closed within 160 to 213 of 1,000 cycles on 1.1 (run r14; the same since) | `make eco1-flicker`, in CI |
+| Bench, coverage, mutants on the patched RTL | as for 1.0 | 16 of 16 items; coverage 99.8% and 99.3%, mutants 28 of 30 and 20 of 20 in control logic; mutants 2, 98, 100 and 104 of run r13 caught | sign-off bench, coverage and mutants checks, also in CI |
 | Nets taken from the layout | each proved | 162 proved in one round, 560 gates copied | the ECO's cone proof |
 | Equivalence to the patched netlist and RTL | proven | pass (6 of 6 and 7 of 7 items); the RTL check rests some compare points on random cycles, as for 1.0 | sign-off equiv and rtl checks |
 | Bench on the final netlist | all runs pass | 24 of 24 items | sign-off gatesim check |
-| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | fail in the run on the unlisted `eco1_clk_drive_1`; pass (7 of 7) with the table renewed after it | sign-off frozen check |
-| ECO size | goals from the patch's size | 1,499 added, 118 removed, 557 resized, 72 moved, 8,815 nets routed again, within 3,600, 250, 4,500, 400 and 20,000 (r17: 1,712, 118, 705, 104, 9,752) | sign-off goals check |
-| Setup, slow corner | 0 or better | +0.261 ns (func, ss; r17: +0.172 ns) | sign-off slack check |
-| Hold, every mode and corner | 0 or better | +0.097 ns (func, ff); +0.130 ns in shift at ff (1.0: +0.075 ns) | sign-off slack check |
-| Clock pin slew, port skew | at most 150 ps; within the limits | 148.2 ps; pass | sign-off clocks check |
-| Clock insertion, skew | at most 3.5 ns, at most 0.6 ns | 3.29 ns; **0.604 ns (func) and 0.730 ns (shift) at ss, over the limit**; 0.30 and 0.36 ns at ff (r17: 0.684 and 0.810 ns at ss) | clock report (project check), fails |
-| Slew, capacitance, fanout | within the limits | pass: no pin over (r17: 17 pins over at ss, worst 1.397 ns) | sign-off electrical check |
+| Frozen ports, pins, outline, clock tree, placement | unchanged but for the listed cells | fail in the run on the unlisted `u_cfg_clock.u_cell` (its clock input now from `eco1_clk_insert_1`); (7 of 7) with the table renewed after it | sign-off frozen check |
+| ECO size | goals from the patch's size | 1,480 added, 118 removed, 564 resized, 66 moved, 9,427 nets routed again, within 3,600, 250, 4,500, 400 and 20,000 (r18: 1,499, 118, 557, 72, 8,815) | sign-off goals check |
+| Setup, slow corner | 0 or better | +0.282 ns (func, ss; r18: +0.261 ns) | sign-off slack check |
+| Hold, every mode and corner | 0 or better | +0.098 ns (func, ff); +0.143 ns in shift at ff (1.0: +0.075 ns) | sign-off slack check |
+| Clock pin slew, port skew | at most 150 ps; within the limits | 143.4 ps (r18: 148.2 ps); port skew pass | sign-off clocks check |
+| Clock insertion, skew | at most 3.5 ns, at most 0.6 ns | 3.18 ns; 0.505 ns at ss in func and in shift; 0.26 ns at ff (r18: 0.604 and 0.730 ns at ss, over the limit) | clock report (project check) |
+| Slew, capacitance, fanout | within the limits | pass: no pin over | sign-off electrical check |
 | Router markers, DRC, LVS, antennas | 0, clean | 0, clean, clean, pass | sign-off routing, drc, lvs and antenna checks |
-| Routed-database rule audit | every rule clean | **clock_layer 10**: `clk_net_tap_0110` on met2 near (1,251, 1,222) and (1,273, 1,221) um; padding, reserved met4 and met5 clean | rule audit (project check), fails |
+| Routed-database rule audit | every rule clean | 0 in every rule (clock_layer, padding, reserved met4, met5); r18: clock_layer 10 | rule audit (project check) |
 | Scan shift, four-state check | pass, no memory row collision | pass; 8 chains of 1,743 to 1,797 flops | project checks |
-| Power, IR drop | reported, at most 3% | 194.69 mW, 0.488% (8.8 mV) | sign-off power and ir checks |
-| Record | within 2% of `runs/signoff.csv` | written by this run | sign-off record check |
+| Power, IR drop | reported, at most 3% | 194.68 mW, 0.488% (8.8 mV) | sign-off power and ir checks |
+| Record | within 2% of `runs/signoff.csv` | 25 of 25 items, against the rows renewed from this layout | sign-off record check |
 
-![Layout H of release 1.1](doc/images/pesaro_wcb_eco1_r18_routed.png)
+![Layout J of release 1.1](doc/images/pesaro_wcb_eco1_r19_routed.png)
 
-Layout H of run r18, drawn by `scripts/layout_image.tcl` from its final
+Layout J of run r19, drawn by `scripts/layout_image.tcl` from its final
 DEF. Earlier ECO layouts are in `doc/images/` (r15 layout A, r16 layout F3,
-r17 layout G4/3).
+r17 layout G4/3, r18 layout H).
 
 SRAM-dependent timing rests on the macros' typical-only Liberty with a 10%
 derate and is an estimate. `runs/signoff.csv` holds the recorded figures,
@@ -213,25 +197,31 @@ Closed:
   with its frozen table and goals, and `make signoff` for release 1.1;
   since run r15 every net that the ECO takes from the layout is proved by
   the equivalence checker, and its layout passes the equiv and rtl checks;
-  since run r18 no pin of the ECO's layout is over the slew limit, and the
-  sign-off's record holds the figures of layout H.
+  since run r18 no pin of the ECO's layout is over the slew limit; since
+  run r19 the ECO's detailed routes keep the release's clock wires, the
+  skew of `clk` is back under 0.6 ns and the rule audit is clean, layout
+  J passes 30 of the sign-off's 31 checks with `--release` in the working
+  build, frozen too once its table was renewed, and the project's checks,
+  and `make handoff-eco1` writes
+  and reads back every view of it.
 
 Open:
 
-- Release 1.1 is not released (run r18). On layout H the sign-off's checks
-  pass (the frozen one after its table was renewed), but two of the
-  project's own checks fail: the clock report, with the skew of `clk` at
-  ss 0.604 ns in func and 0.730 ns in shift against 0.6 ns, because the
-  leaves behind `clk_tree_tap_01101`, above the close attempt's logic,
-  arrive about 0.13 ns later than in the release (1.0 left 0.017 ns of
-  shift skew), and the rule audit, with `clk_net_tap_0110` on met2 in ten
-  places, which the sixth round's detailed route moved there (the fifth
-  round's layout passes the audit). Next: keep the release's clock wires
-  as they were from the patch stage on, so that no round's detailed route
-  moves them.
-  `signoff/pending` is empty, since these two are the project's checks.
-  No `--release` run of 1.1 was made; `make handoff-eco1` wrote the views
-  of layout H and stopped, as it must, on the failing rule audit.
+- Release 1.1 is not released: its release run, `make signoff` from a
+  clean checkout of one commit ending in SIGNOFF PASS with the project's
+  checks, has not run on layout J (run r19). A clean checkout of `476ed52`
+  rebuilt release 1.0 but was stopped in the ECO's patch stage, whose
+  detailed route the router's cache did not serve there, so that the
+  working build's sign-off could finish in this session. Run r18 showed the
+  ECO's stages rebuilding a layout byte for byte from a clean checkout.
+  `signoff/pending` is empty.
+- The skew margin of release 1.1 rests on the ECO's last round: the strips
+  beside the branch above the latest registers move other wires (26 nets
+  named by pattern in `flow/eco1_settings.mk`), and the clock buffer on
+  the test input of `u_cfg_clock` is a change to the clock tree listed
+  under the frozen table's exceptions. The tag CAM's gated registers are
+  the latest (3.13 ns at ss in the router's extraction); strips beside
+  their clock gates left the router with violations (run r19, trial r6d).
 - The ECO's repair rounds extract the slow corner with the kit's maximum
   RC rules and read setup 0.19 to 0.32 ns worse than the sign-off; the
   release's pattern rules read it 0.125 ns better (runs r15 to r18).
