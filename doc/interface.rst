@@ -248,10 +248,13 @@ Throughput
 ----------
 
 A stream of full-line writes to consecutive lines, starting on an eight-line
-boundary, is accepted at 888 W beats or more per 1000 cycles in steady state,
-when BREADY, ``sch_cmd_ready`` and ``sch_wready`` are held high. Every eight
-data lines (32 beats) share one ECC line write-back of four beats, so 32 data
-beats take 36 cycles on the scheduler's write data channel.
+boundary, is accepted at 888 W beats or more in every window of 1000 cycles
+once 40 ECC lines of the stream (320 lines) have been written back, when
+BREADY, ``sch_cmd_ready`` and ``sch_wready`` are held high. From then on every
+new ECC line replaces an old one in the ECC cache. The first replacement
+delays one write-back, and a window that holds it can carry as few as 884
+beats. Every eight data lines (32 beats) share one ECC line write-back of four
+beats, so 32 data beats take 36 cycles on the scheduler's write data channel.
 
 DRAM scheduler interface
 ========================
@@ -302,7 +305,12 @@ earlier writes.
 Data lines are always written whole, with every mask bit set. An ECC line
 write-back sets the mask only on its dirty 8-byte sub-blocks, in groups of
 eight bits, and a beat of a write-back can carry a mask of 0. Check bytes are
-Hsiao (72,64) SEC-DED over each 64-bit word.
+Hsiao (72,64) SEC-DED over each 64-bit word. Data bit i of the word has the
+8-bit column i of the matrix. Bits 0 to 55 take the 56 values of weight 3 in
+ascending order, and bits 56 to 63 take 0x1F rotated left by 0 to 7. Check
+bit k is the XOR of the data bits whose column has bit k set. The syndrome
+reported in ERR_INFO is the stored check byte XOR the check byte computed
+again from the data read.
 
 Read tags
 ---------
@@ -384,11 +392,16 @@ Port             Dir Width Function
 ``cfg_irq``      out 1     error interrupt, active high level
 ================ === ===== =============================================
 
-AW and W can arrive in either order. The slave holds one write and one read
-at a time, so a new AW is accepted only after the previous write's B handshake
-and a new AR only after the previous read's R handshake. A write and a read
-can be in progress together. When they touch one register, the read returns
-the value before or after the write, and the order is free.
+AW and W can arrive in either order. The slave carries out one write and one
+read at a time. The next AW and W can still be accepted while the previous
+write's B response waits, also in the cycle of its B handshake, and the next
+AR in the same way while the previous R response waits. A write takes effect
+at the ``clk_cfg`` edge at which its B response is first presented, which
+comes only after the previous write's B handshake. A read returns the values
+held in the cycle before its R response is first presented, which comes only
+after the previous read's R handshake. A write and a read can be in progress
+together. When they touch one register, the read returns the value before or
+after the write, and the order is free.
 
 Address bits 1 and 0 are ignored. A write to an unmapped offset changes
 nothing and is answered SLVERR. A read of an unmapped offset returns 0 with
@@ -462,6 +475,16 @@ EVICT
   at most 1.5 x IDLE_TIMEOUT plus three cycles, when the eviction is not busy
   with another entry.
 
+  The close is not seen at the ports. A close presents the line's write
+  command, or its read-modify-write fill, within 8 cycles when the scheduler
+  interface is otherwise idle and, for a read-modify-write, the line's ECC
+  sub-block is cached. A read-modify-write fill whose sub-block is not cached
+  waits for the fill of the ECC line.
+
+  With LOW_WATER and IDLE_TIMEOUT both 0, entries are closed only when full or
+  by a flush. A write that needs a new entry while all 40 are open then waits
+  until a flush, and the writes behind it wait as well.
+
 IRQ_STATUS and IRQ_ENABLE
   ===== ====== ============================================================
   Bits  Field  Set when a collection from the core raises
@@ -498,8 +521,9 @@ ERR_INFO
   ====== ======== ==============================================================
 
 ERR_CLEAR
-  Writing 1 to bit 0 clears the four counters and the log (ERR_ADDR.VALID
-  becomes 0). IRQ_STATUS is not changed. Reads return 0.
+  Writing 1 to bit 0 clears the four counters and the log. ERR_ADDR and
+  ERR_INFO then read 0 until an event is logged. IRQ_STATUS is not changed.
+  A read returns 0 with OKAY.
 
 Error counters and log
 ----------------------
@@ -536,15 +560,18 @@ event no later than 32 ``clk`` cycles after the last beat of the return that
 carried it, or for POISON after the ``sch_wlast`` handshake of the line
 written. The log holds the first event collected after the last ERR_CLEAR or
 ``rst_cfg_n``, and later events only count. When several events are collected
-together, the logged one is one of those first in time, and among events of
-one cycle the choice is free.
+together, the logged one is the event detected first. A STRAY is detected one
+cycle after its ``sch_rlast`` beat, a CE or UE four cycles after the beat that
+carries the word, and a POISON six cycles after that beat. Among events
+detected in one cycle the choice is free.
 
 Interrupt
 ---------
 
 ``cfg_irq`` is a registered level, set in the ``clk_cfg`` cycle after any bit
 of IRQ_STATUS AND IRQ_ENABLE becomes 1 and cleared in the cycle after all of
-them are 0.
+them are 0. For a write of either register this is the cycle after the one in
+which its B response is first presented.
 
 Flush
 -----
@@ -562,8 +589,8 @@ line. FLUSH_BUSY clears when, after the request, all of these hold together:
 
 When a read of STATUS whose AR handshake follows the B handshake of
 the FLUSH write returns FLUSH_BUSY at 0, every write whose B handshake came
-before the FLUSH write has been accepted by the scheduler, together with its
-check bytes.
+before the later of the FLUSH write's AW and W handshakes has been accepted
+by the scheduler, together with its check bytes.
 
 Traffic continues during a flush. Writes accepted while it runs are also
 written before it completes, so a flush completes only after the fabric stops
@@ -734,9 +761,9 @@ outcome.
        write to DRAM goes on meanwhile.
    * - RREADY held low
      - RVALID and the beat stay stable. Writes, evictions, timeouts and
-       flushes go on. New reads stall once the read buffer is full, and a
-       read that waits only for a read-buffer line does not hold back the
-       close of its line.
+       flushes go on. New reads stall once the read buffer is full or 16
+       bursts are held, and a read that waits only for a read-buffer line
+       does not hold back the close of its line.
    * - Entry to be closed while a DRAM read is in progress on its line, or on
        another of the eight data lines that share its ECC line
      - The entry is not closed until that read's data has returned and been
@@ -761,8 +788,9 @@ outcome.
      - See Flush. Writes merged before the flush completes are included.
    * - CTRL.ECC_CHECK changed during traffic
      - A beat that arrives on ``sch_r*`` after the write's B handshake on
-       ``cfg_b*`` is handled under the new value. A beat in flight at the
-       time is handled under either value. The order is free.
+       ``cfg_b*`` is handled under the new value. A beat that arrived before
+       that handshake is handled under either value, and data already in the
+       read buffer is returned as it was decoded. The order is free.
    * - EVICT changed during traffic
      - Only the time at which entries are closed changes. Data and
        responses are not affected.
@@ -817,7 +845,9 @@ Effect of each reset
        collected, which are collected after the reset
      - none
    * - Meanwhile
-     - a FLUSH write is answered OKAY, changes nothing, and FLUSH_BUSY reads 0
+     - a FLUSH write is answered OKAY and changes nothing. FLUSH_BUSY reads 0
+       for a STATUS read whose AR handshake is 6 or more ``clk`` cycles after
+       the assertion
      - the core runs on the reset values of CTRL and EVICT, and a running
        flush may finish or stop, unreported
      -
@@ -877,6 +907,6 @@ edge at which the reset input is sampled high as edge 1, ``axi_awready`` and
 ``cfg_arready`` (after ``rst_cfg_n``, on ``clk_cfg`` edges), are 1 after edge 3
 at the latest. The first access is then served normally. The first write after
 ``rst_n`` finds an empty write buffer and an empty ECC cache, and the first
-read after ``rst_n`` reads DRAM. ``sch_rvalid`` is ignored until the
-synchronizer releases, and a return whose first beat was ignored is dropped
-and not counted.
+read after ``rst_n`` reads DRAM. A beat on ``sch_rvalid`` at edge 1 or 2 is
+ignored, and one at edge 3 is taken. A return whose first beat was ignored is
+dropped and not counted.

@@ -275,8 +275,9 @@ therefore presents no new data read while the write-back register loads
 (``wb_loading``), so the load ends once the reads already accepted have
 returned.
 
-Hazard entries are taken in turn, and closed full lines are sent in turn, so
-a stream of lines reaches the scheduler in line order.
+Hazard entries are taken in turn, skipping an entry still in use, and line
+writes are sent in turn over the hazard entries. A stream of lines therefore
+reaches the scheduler mostly, but not always, in line order.
 
 A full entry is read out on port 1 in four cycles once its write command has
 been accepted. Each beat's two words are encoded, the line goes to the
@@ -350,10 +351,11 @@ overtake the write-back.
 
 A pin keeps an ECC line from being replaced. A miss or partial-hit read pins
 its ECC line from R3, where the line is filled first if its sub-block is not
-valid, until its return has passed S5. A read-modify-write pins the ECC line
-of its data line from the close until its check bytes are stored. Replacement
-takes an empty slot, else a clean unpinned line after a rotating pointer, and
-a dirty line is written back before its slot is reused.
+valid, until its return has passed S5. Every close, of a full line as well as
+of a read-modify-write, pins the ECC line of its data line until the line's
+check bytes are stored. Replacement takes an empty slot, else a clean unpinned
+line after a rotating pointer, and a dirty line is written back before its
+slot is reused.
 
 Write throughput
 ----------------
@@ -372,7 +374,8 @@ register and the sixteen port 0 writes of check bytes fit in the same 36
 cycles. A simulation of a 1,200-line stream at ``WB_LINES`` 40 and 64 gave 888
 data beats per 1,000 cycles on ``sch_w*`` (444 data and 56 ECC beats in each
 500 cycles, with the channel never idle), which the testbench's workload run
-checks.
+checks. These figures hold from the point at which 40 ECC lines of the stream
+(320 lines) have been written back.
 
 Read pipeline
 =============
