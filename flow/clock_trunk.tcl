@@ -173,12 +173,16 @@ proc leaf_groups {points size {count 0} {span ""}} {
   concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]] $size $first $span] \
     [leaf_groups [lrange $sorted $cut end] $size [expr {$count - $first}] $span]
 }
-proc leaf_level {name net points} {
+proc leaf_level {name net points {driver {}}} {
   global leaf_master leaf_nets
   set group_index 0
   foreach group [leaf_groups $points $::env(CLOCK_LEAF_SIZE)] {
     set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
+    if {[llength $driver]} {
+      set x [expr {($x + [lindex $driver 0]) / 2.0}]
+      set y [expr {($y + [lindex $driver 1]) / 2.0}]
+    }
     set leaf [clock_cell $leaf_master ${name}_[incr group_index] $x $y $net]
     foreach point $group {
       [lindex $point 0] disconnect
@@ -253,6 +257,21 @@ foreach tap $taps {
 # clock gates
 # a gate and its leaves take longer than a tap and its leaves, so the gates get a branch of their own from
 # the rise, with a buffer for each group of CLOCK_GATE_GROUP gates; the balancing below adds what it lacks
+# each gate stands at the middle of its registers, and its leaf buffers halfway between it and their
+# groups. With the leaves at their groups, a gate of a spread tag CAM entry drove about 700 um of net,
+# whose load its output could not turn within the 0.75 ns slew limit (run r20); the leaves drive the
+# longer wires instead
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set registers {}
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} { lappend registers [sink_point $sink] }
+  }
+  if {[llength $registers] == 0} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap point $registers {lindex $point 1}]] / double([llength $registers])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $registers {lindex $point 2}]] / double([llength $registers])}]
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+}
 set gate_points [lmap iterm $gates {sink_point $iterm}]
 set gate_x [expr {[tcl::mathop::+ 0 {*}[lmap point $gate_points {lindex $point 1}]] / double(max(1, [llength $gates]))}]
 set gate_y [expr {[tcl::mathop::+ 0 {*}[lmap point $gate_points {lindex $point 2}]] / double(max(1, [llength $gates]))}]
@@ -272,7 +291,7 @@ foreach chunk [leaf_groups $gate_points $::env(CLOCK_GATE_GROUP)] {
     leaf_level gated_[$gate getId] $gated [lmap sink [$gated getITerms] {
       if {[$sink isOutputSignal]} continue
       sink_point $sink
-    }]
+    }] [lrange [sink_point [$gate findITerm GCLK]] 1 2]
   }
 }
 
