@@ -15,7 +15,7 @@ export ECO1_PATCH_SETUP_OPTIONS = $(ECO1_SETUP_OPTIONS) -skip_size_down
 
 ECO1 = build/$(DESIGN)_eco1
 ECO1_TREE = $(ECO1)/tree
-ECO1_PATCH = eco/eco1.patch
+ECO1_PATCH = patches/close_tracking.patch
 ECO1_SOURCES := $(shell git ls-files 2>/dev/null | grep -E '^(rtl|tb|design.json)' || find rtl tb design.json -type f)
 ECO1_SYNTH = $(ECO1)/synth/$(DESIGN).v
 ECO1_CONES = $(ECO1)/cones/patch.tcl
@@ -44,11 +44,11 @@ eco1-cones: $(ECO1_CONES)
 eco1 eco1-gds: $(ECO1_GDS)
 
 # patched tree, and a design file that names its RTL and bench
-$(ECO1_DESIGN): $(ECO1_PATCH) $(ECO1_SOURCES) scripts/eco_design.py
+$(ECO1_DESIGN): $(ECO1_PATCH) $(ECO1_SOURCES) scripts/tree_design.py
 	rm -rf $(ECO1_TREE) && mkdir -p $(ECO1_TREE)
 	tar cf - $(ECO1_SOURCES) | tar xf - -C $(ECO1_TREE)
 	patch -d $(ECO1_TREE) -p1 --no-backup-if-mismatch < $(ECO1_PATCH)
-	python3 scripts/eco_design.py --tree $(ECO1_TREE) --output $@
+	python3 scripts/tree_design.py --tree $(ECO1_TREE) --output $@
 
 # the digest of the patched RTL is renewed only when it changes, so that a change of the bench alone in the
 # patch does not synthesize and lay out the ECO again

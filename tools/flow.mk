@@ -2,7 +2,6 @@ DESIGN := pesaro_wcb
 comma := ,
 BUILD ?= build/$(DESIGN)
 THREADS ?= 8
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
@@ -36,7 +35,7 @@ global-place: $(GLOBAL_DB)
 place: $(PLACED_DB)
 cts: $(CTS_DB)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.mk
+$(SYNTH_NETLIST): $(RTL_DIGEST) $(FUNC_SDC) tools/synth.tcl flow/settings.mk
 	mkdir -p $(BUILD)/synth
 	SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" \
 	  gatesyn tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
@@ -264,10 +263,10 @@ SIGNOFF_CORES ?= 8
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 .PHONY: full-signoff
 full-signoff:
-	rm -rf $(BUILD)/synth $(VIEWS_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(ECO_DIR) $(FINAL_DIR)
+	rm -rf $(BUILD)/tree $(BUILD)/design.json $(BUILD)/rtl.sha256 $(BUILD)/synth $(VIEWS_DIR) $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(ECO_DIR) $(FINAL_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -v --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -v --release --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) scan-shift NETLIST=$(FINAL_NETLIST) DFT_DIR=$(BUILD)/dft || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck NETLIST=$(FINAL_NETLIST) DFT_DIR=$(BUILD)/dft || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-report CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \

@@ -1,9 +1,10 @@
 # Testbench builds and runs with the simulator (Poppy) and with Verilator.
-#   make -f tools/sim.mk bench                 every run of design.json, in Verilator
+#   make -f tools/sim.mk bench                 every run of the design file (SIM_DESIGN), in Verilator
 #   make -f tools/sim.mk bench-one TEST=csr    one run (SEED=N for the random run)
 #   make -f tools/sim.mk poppy-one TEST=csr    one run in Poppy, four-state
 
 SIM_BUILD ?= build/tb
+SIM_DESIGN ?= design.json
 PDK_ROOT ?= /opt/pdk
 SIM_THREADS ?= 4
 TEST ?= workload
@@ -14,9 +15,9 @@ CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := $(CELL_DIR)/primitives.v $(CELL_DIR)/sky130_fd_sc_hd.v
 SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
 SOURCES := $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS)
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -24,7 +25,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale
 
 .PHONY: bench bench-one poppy-one bench-build
 
-$(SIM_BUILD)/files.f: design.json $(SOURCES)
+$(SIM_BUILD)/files.f: $(SIM_DESIGN) $(SOURCES)
 	mkdir -p $(SIM_BUILD)
 	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS) $(SOURCES) > $@
 
