@@ -23,10 +23,9 @@ step() {
   fi
 }
 
+step tree make tree
+step cases make cases
 step signoff-function signoff run signoff/pesaro_wcb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-step eco1-tree make eco1-tree
-step eco1-flicker make eco1-flicker
-step signoff-function-eco1 signoff run signoff/pesaro_wcb_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-eco1
 step flow make ci-flow
 step equivalence make ci-equivalence
 step signoff-early signoff run signoff/pesaro_wcb.toml --early build/pesaro_wcb/place/global.def --out build/signoff/ci-early

@@ -15,7 +15,7 @@ design["files"] = [os.path.join(args.tree, path) for path in design["files"]]
 design["bench"]["files"] = [os.path.join(args.tree, path) for path in design["bench"]["files"]]
 for path in design["files"] + design["bench"]["files"]:
     if not os.path.isfile(path):
-        raise SystemExit(f"eco design: {path} is not in the patched tree")
+        raise SystemExit(f"tree design: {path} is not in the patched tree")
 with open(args.output, "w") as output:
     json.dump(design, output, indent=2)
     output.write("\n")

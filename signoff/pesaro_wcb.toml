@@ -1,6 +1,7 @@
-# the supply feed points are written from the routed DEF by scripts/power_sources.py, which make gds runs
+# the supply feed points are written from the routed DEF by scripts/power_sources.py, which make gds runs;
+# the design file names the patched RTL and bench of release 1.1, which make tree writes
 include = ["signoff/pesaro_wcb.limits.toml", "signoff/pesaro_wcb.power.toml"]
-design = "design.json"
+design = "build/pesaro_wcb/design.json"
 
 # clk_cfg is divided from clk outside the block and keeps its phase
 related_clocks = [["clk", "clk_cfg"]]

@@ -1,5 +1,5 @@
 # release 1.1: the functional ECO of release 1.0 (fair close tracking). The design file, the patched RTL and
-# its synthesis are built by make eco1 from eco/eco1.patch; the supply grid and its feed points are those
+# its synthesis are built by make eco1 from patches/close_tracking.patch; the supply grid and its feed points are those
 # of release 1.0
 include = ["signoff/pesaro_wcb.limits.toml", "signoff/pesaro_wcb.power.toml", "signoff/pesaro_wcb_eco1.frozen.toml"]
 name = "pesaro_wcb-eco1"

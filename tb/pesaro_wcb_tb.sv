@@ -234,8 +234,14 @@ module pesaro_wcb_tb;
     cycle <= cycle + 1;
 
   // mismatch reporting
+  string case_label;
+
+  initial case_label = "";
+
   task automatic fail(string message);
     mismatches++;
+    if (case_label != "")
+      message = {case_label, ": ", message};
     $display("ERROR cycle %0d: %s", cycle, message);
     if (!keep_going && !finished) begin
       finished = 1'b1;
@@ -545,6 +551,7 @@ module pesaro_wcb_tb;
   int         data_reads[bit [22:0]];
   bit         echo_rmw;
   int         rmw_echoes;
+  bit         oldest_return;
   bit [22:0]  rmw_lines[$];
   longint     first_cmd_cycle[bit [22:0]];
   longint     read_end_cycle[bit [22:0]];
@@ -581,6 +588,7 @@ module pesaro_wcb_tb;
     wlast_release = 0;
     echo_rmw = 1'b0;
     rmw_echoes = 0;
+    oldest_return = 1'b0;
     sch_cmd_ready = 1'b0;
     sch_wready = 1'b0;
     sch_rvalid = 1'b0;
@@ -731,7 +739,13 @@ module pesaro_wcb_tb;
         if (tag_open[ret_cur.tag])
           fail($sformatf("testbench sends a stray return on tag %0d, which is outstanding", ret_cur.tag));
       end else if (candidates.size() > 0) begin
-        ret_cur = candidates[$urandom_range(candidates.size() - 1)];
+        int pick;
+        pick = $urandom_range(candidates.size() - 1);
+        if (oldest_return)
+          foreach (candidates[i])
+            if (candidates[i].due < candidates[pick].due)
+              pick = i;
+        ret_cur = candidates[pick];
         ret_cur.data = dram_image.read(ret_cur.addr);
         ret_beat = 0;
       end
@@ -3799,6 +3813,547 @@ module pesaro_wcb_tb;
     end_checks(1);
   endtask
 
+  // The check-byte cache is emptied by a core reset and then holds 31 dirty lines and one clean
+  // line, the last one read, so that line is the only one that a close or a fill can replace.
+  task automatic one_clean_slot(bit [31:0] dirty_base, bit [31:0] clean);
+    flush();
+    core_reset();
+    for (int k = 0; k < 31; k++)
+      write_line(dirty_base + k * 512, k % 4);
+    drain_writes();
+    read_line(clean, 1);
+    wait_reads();
+  endtask
+
+  // after a flush and a core reset every line is read with the check bytes that DRAM holds
+  task automatic read_back(bit [31:0] lines[$]);
+    flush();
+    core_reset();
+    foreach (lines[k])
+      read_line(lines[k], k % 4);
+    wait_reads();
+    expect_counts(0, 0, 0, 0);
+  endtask
+
+  localparam int RACE_FIRST = 2;
+  localparam int RACE_LAST = 14;
+
+  // A whole line of region A closes at once and needs a check-byte slot while a read of another
+  // line takes one. Region M holds the clean slot. In the first sweep the close misses and the
+  // read hits M, and in the second the close hits A's clean slot and the read of region B
+  // misses. The AR goes from RACE_FIRST to RACE_LAST cycles after the write's AW and W.
+  task automatic test_victim_race();
+    bit [31:0] base;
+    bit [31:0] m;
+    bit [31:0] a;
+    bit [31:0] b;
+    bit [31:0] back[$];
+    case_label = "victim_race";
+    base = 32'h0550_0000;
+    m = base + 31 * 512;
+    a = base + 32 * 512;
+    b = base + 33 * 512;
+    for (int n = 0; n < 8; n++) begin
+      write_line(m + n * 64, n % 4);
+      write_line(a + n * 64, n % 4);
+      write_line(b + n * 64, n % 4);
+    end
+    wait_writes();
+    reg_write(REG_ERR_CLEAR, 1);
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+        longint release_at;
+        one_clean_slot(base, sweep == 0 ? m + 5 * 64 : a);
+        release_at = cycle + 4 - RACE_FIRST;
+        w_release = release_at;
+        ar_release = release_at + offset;
+        write_line(a + 2 * 64, 2);
+        read_line(sweep == 0 ? m + 64 : b, 3);
+        wait_idle();
+        w_release = 0;
+        ar_release = 0;
+        if (sweep == 0)
+          back = {a + 2 * 64, m + 64};
+        else
+          back = {a + 2 * 64, b, b + 2 * 64};
+        read_back(back);
+      end
+    end
+    case_label = "";
+  endtask
+
+  localparam int MERGE_BOUND = 100;
+
+  // Every entry holds an open partial line, and writes to those lines must still merge.
+  task automatic test_open_merge();
+    bit [31:0] base;
+    axi_burst b;
+    case_label = "open_merge";
+    base = 32'h0680_0000;
+    for (int n = 0; n < wcb_pkg::WB_LINES; n++)
+      write_line(base + n * 64, n % 4);
+    wait_writes();
+    flush();
+    reg_write(REG_EVICT, 0);
+    for (int n = 0; n < wcb_pkg::WB_LINES; n++) begin
+      b = make_burst(1, base + n * 64, 0, 4, INCR, n % 4);
+      b.strb[0] = 16'h00FF;
+      send(b);
+    end
+    wait_writes();
+
+    // single beats, then a burst that completes a line
+    for (int k = 0; k <= 8; k++) begin
+      bit [31:0] x;
+      longint start;
+      x = base + (k * 5 + 2) % wcb_pkg::WB_LINES * 64;
+      if (k < 8) begin
+        b = make_burst(1, x + 16 * (k % 4), 0, 4, INCR, k % 4);
+        b.strb[0] = 16'h0F00;
+        send(b);
+      end else begin
+        write_line(x, 1);
+      end
+      start = cycle;
+      while (!writes_idle() && cycle - start < MERGE_BOUND)
+        @(posedge clk);
+      if (!writes_idle()) begin
+        fail($sformatf("write %0d to line %06h got no B within %0d cycles while all %0d entries held open lines",
+                       k, x[28:6], MERGE_BOUND, wcb_pkg::WB_LINES));
+        return;
+      end
+    end
+    for (int n = 0; n < wcb_pkg::WB_LINES; n += 3)
+      read_line(base + n * 64, n % 8);
+    wait_reads();
+    reg_write(REG_EVICT, 32'h0040_0008);
+    flush();
+    check_dram();
+    case_label = "";
+  endtask
+
+  // Hold sch_cmd_ready low until a read of the line with a tag in the range is presented, send a
+  // stray return on that tag, and let the command go once the stray has ended.
+  task automatic stray_on_presented(bit [22:0] line, int low, int high, string what);
+    int waited;
+    longint ended;
+    cmd_hold = 1'b1;
+    waited = 0;
+    while (!(sch_cmd_valid && !sch_cmd_write && sch_cmd_addr == line && sch_cmd_tag >= low && sch_cmd_tag <= high)) begin
+      @(posedge clk);
+      if (++waited > 500) begin
+        fail($sformatf("no %s of line %06h presented", what, line));
+        cmd_hold = 1'b0;
+        return;
+      end
+    end
+    ended = returns_ended;
+    send_stray(sch_cmd_tag);
+    while (returns_ended == ended)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+    cmd_hold = 1'b0;
+  endtask
+
+  // A read that is presented but not accepted is not outstanding, so a return on its tag is a
+  // stray. This is tried for a data read, a read-modify-write fill and a check-byte fill.
+  task automatic test_stray_tag();
+    bit [31:0] s;
+    bit [31:0] fresh;
+    bit [31:0] back[$];
+    axi_burst b;
+    case_label = "stray_tag";
+    s = 32'h0710_0000;
+    fresh = s + 32'h1000;
+    for (int n = 0; n < 8; n++) begin
+      write_line(s + n * 64, n % 4);
+      write_line(fresh + n * 64, n % 4);
+    end
+    wait_writes();
+    flush();
+    core_reset();
+    reg_write(REG_ERR_CLEAR, 1);
+    read_line(s + 7 * 64, 1);
+    wait_reads();
+
+    cmd_hold = 1'b1;
+    repeat (2) @(posedge clk);
+    read_line(s, 2);
+    stray_on_presented(s[28:6], 0, 63, "data read");
+    wait_reads();
+
+    reg_write(REG_EVICT, {16'd16, 10'd0, 6'd0});
+    cmd_hold = 1'b1;
+    repeat (2) @(posedge clk);
+    b = make_burst(1, s + 64 + 32, 0, 4, INCR, 1);
+    b.strb[0] = 16'h0FF0;
+    send(b);
+    wait_writes();
+    stray_on_presented(s[28:6] + 23'd1, 64, 79, "read-modify-write fill");
+    reg_write(REG_EVICT, 32'h0040_0008);
+    flush();
+    check_dram();
+
+    cmd_hold = 1'b1;
+    repeat (2) @(posedge clk);
+    read_line(fresh + 3 * 64, 3);
+    stray_on_presented(ECC_LINE_BASE + fresh[28:9], 80, 80, "check-byte fill");
+    wait_reads();
+
+    expect_counts(0, 0, 0, 3);
+    reg_write(REG_ERR_CLEAR, 1);
+    back = {s, s + 64, fresh + 3 * 64};
+    read_back(back);
+    case_label = "";
+  endtask
+
+  // IDLE_TIMEOUT is 0 until rst_cfg_n is asserted, so under its reset value of 64 the first of
+  // the three idle ticks comes no earlier than the assertion and the close no earlier than 64
+  // cycles after it. No flush runs, because the one before has completed.
+  task automatic test_cfg_reset_flush();
+    bit [31:0] p;
+    case_label = "cfg_reset_flush";
+    p = 32'h0930_0000;
+
+    // both flush toggles start from their reset values, so each round's flush leaves them set
+    cfg_reset();
+    for (int n = 0; n < 8; n++)
+      write_line(p + n * 64, n % 4);
+    wait_writes();
+    for (int round = 0; round < 4; round++) begin
+      bit [22:0] line;
+      axi_burst b;
+      longint asserted;
+      int waited;
+      line = p[28:6] + 23'(round);
+      reg_write(REG_EVICT, 0);
+      flush();
+      read_line(p + 7 * 64, 1);
+      wait_reads();
+      rmw_cmd_cycle.delete(line);
+      b = make_burst(1, p + round * 64, 0, 4, INCR, 1);
+      b.strb[0] = 16'h0F0F;
+      send(b);
+      wait_writes();
+      repeat (round < 2 ? 300 + round : 18 + round) @(posedge clk);
+      asserted = cycle + 1;
+      cfg_reset();
+      while (cycle < asserted + 64)
+        @(posedge clk);
+      if (rmw_cmd_cycle.exists(line)) begin
+        fail($sformatf("round %0d: fill of open line %06h presented %0d cycles after rst_cfg_n was asserted, with no flush running and IDLE_TIMEOUT 0 before",
+                       round, line, rmw_cmd_cycle[line] - asserted));
+        return;
+      end
+      waited = 0;
+      while (!rmw_cmd_cycle.exists(line) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!rmw_cmd_cycle.exists(line))
+        fail($sformatf("round %0d: open line %06h not closed under the reset IDLE_TIMEOUT", round, line));
+      wait_idle();
+    end
+    reg_write(REG_EVICT, 32'h0040_0008);
+    flush();
+    check_dram();
+    case_label = "";
+  endtask
+
+  bit refused_reading;
+
+  // A partial line of a 33rd region waits for a flush while reads of 32 other regions pin the
+  // check-byte slots. Each four-line read takes the last two lines of one region and the first two
+  // of the next, so the 16 bursts in flight cover all 32 regions. Returns are taken oldest first,
+  // which keeps L within the scheduler's 288 cycles. Nothing else touches the check-byte line of
+  // the 33rd region, so its fill, or the line's own fill, marks the close.
+  task automatic test_slot_refused();
+    int flush_bound;
+    int close_bound;
+    bit [31:0] reads_base;
+    bit [31:0] region;
+    bit [22:0] waiting;
+    bit [22:0] waiting_ecc;
+    bit [31:0] status;
+    int unsigned request;
+    int resets;
+    longint start;
+    longint closed;
+    longint done;
+    longint fills_before;
+    int waited;
+    axi_burst b;
+    case_label = "slot_refused";
+    if (!$value$plusargs("flush_bound=%d", flush_bound))
+      flush_bound = 1192;
+    if (!$value$plusargs("close_bound=%d", close_bound))
+      close_bound = 512;
+    reads_base = 32'h0F00_0000;
+    region = 32'h0F10_0000;
+    waiting = region[28:6];
+    waiting_ecc = ECC_LINE_BASE + region[28:9];
+
+    for (int n = 0; n < 8; n++)
+      write_line(region + n * 64, n % 4);
+    wait_writes();
+    flush();
+    core_reset();
+    reg_write(REG_EVICT, 0);
+    b = make_burst(1, region + 16, 0, 4, INCR, 1);
+    b.strb[0] = 16'h0FF0;
+    send(b);
+    wait_writes();
+
+    lat_min = 8;
+    lat_max = 24;
+    oldest_return = 1'b1;
+    fills_before = ecc_fills;
+    refused_reading = 1'b1;
+    fork
+      begin
+        int n;
+        n = 0;
+        while (refused_reading) begin
+          if (ar_q.size() < 2) begin
+            send(make_burst(0, reads_base + 1024 * (n % 16) + 384, 15, 4, INCR, n % 4));
+            n++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    waited = 0;
+    while (ecc_fills - fills_before < 32 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (400) @(posedge clk);
+    if (ecc_fills - fills_before != 32)
+      fail($sformatf("%0d check-byte fills for the reads of 32 regions", ecc_fills - fills_before));
+
+    request = model.done_seq;
+    resets = core_resets + cfg_resets;
+    rmw_cmd_cycle.delete(waiting);
+    ecc_fill_cycle.delete(waiting_ecc);
+    start = cycle;
+    reg_write(REG_CTRL, {23'd0, 1'b1, 7'd0, model.ecc_check});
+    done = -1;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        done = cycle;
+    end while (done < 0 && cycle - start <= flush_bound);
+    refused_reading = 1'b0;
+    closed = -1;
+    if (ecc_fill_cycle.exists(waiting_ecc))
+      closed = ecc_fill_cycle[waiting_ecc];
+    if (rmw_cmd_cycle.exists(waiting) && (closed < 0 || rmw_cmd_cycle[waiting] < closed))
+      closed = rmw_cmd_cycle[waiting];
+    $display("cycle %0d: slot_refused fill of the partial line's check bytes or data at %0d cycles, FLUSH_BUSY clear at %0d cycles",
+             cycle, closed < 0 ? -1 : closed - start, done < 0 ? -1 : done - start);
+    if (closed < 0 || closed - start > close_bound)
+      fail($sformatf("partial line %06h was not closed within %0d cycles of the FLUSH write while reads of 32 other regions held every check-byte slot",
+                     waiting, close_bound));
+    if (done < 0)
+      fail($sformatf("FLUSH_BUSY did not clear within %0d cycles of the FLUSH write while reads of 32 other regions held every check-byte slot",
+                     flush_bound));
+    if (resets == core_resets + cfg_resets)
+      model.flush_done(request);
+
+    wait_reads();
+    oldest_return = 1'b0;
+    lat_min = 4;
+    lat_max = 12;
+    check_dram();
+    reg_write(REG_EVICT, 32'h0040_0008);
+    case_label = "";
+    end_checks(1);
+  endtask
+
+  // run processes
+  // each run is a process of its own: with every run in one process, the simulator's C++ for that process
+  // took over 25 minutes to compile. The sign-off allows twelve runs, so later cases follow a run of their kind
+  bit run_started;
+  bit run_finished;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "read_hit") begin
+      test_read_hit();
+      test_send_every_entry();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "partial_rmw") begin
+      test_partial_rmw();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "evict_reads") begin
+      test_evict_reads();
+      test_starve();
+      test_hold_writes();
+      if ($test$plusargs("close_flicker"))
+        test_close_flicker();
+      if ($test$plusargs("slot_refused"))
+        test_slot_refused();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ecc_errors") begin
+      test_ecc_errors();
+      if ($test$plusargs("victim_race")) begin
+        test_victim_race();
+        end_checks(1);
+      end
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "alloc") begin
+      test_alloc();
+      test_ecc_slots();
+      test_read_buffer_full();
+      test_read_room();
+      test_low_water_every_entry();
+      if ($test$plusargs("open_merge")) begin
+        test_open_merge();
+        end_checks(1);
+      end
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "csr") begin
+      test_csr();
+      if ($test$plusargs("stray_tag")) begin
+        test_stray_tag();
+        end_checks(1);
+      end
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_cfg") begin
+      test_reset_cfg();
+      if ($test$plusargs("cfg_reset_flush")) begin
+        test_cfg_reset_flush();
+        end_checks(1);
+      end
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      test_random();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "read_buffer_full") begin
+      test_read_buffer_full();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "victim_race") begin
+      test_victim_race();
+      end_checks(1);
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "open_merge") begin
+      test_open_merge();
+      end_checks(1);
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stray_tag") begin
+      test_stray_tag();
+      end_checks(1);
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "cfg_reset_flush") begin
+      test_cfg_reset_flush();
+      end_checks(1);
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "slot_refused") begin
+      test_slot_refused();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"workload", "read_hit", "partial_rmw", "evict_reads", "ecc_errors", "alloc", "csr",
+                            "reset_core", "reset_cfg", "reset_both", "random", "read_buffer_full", "victim_race",
+                            "open_merge", "stray_tag", "cfg_reset_flush", "slot_refused"})) begin
+      fail($sformatf("no run named %s", test_name));
+      run_finished = 1'b1;
+    end
+  end
+
   // watchdog
   always @(posedge clk)
     if (cycle >= deadline && !finished)
@@ -3820,37 +4375,8 @@ module pesaro_wcb_tb;
     rst_cfg_n = 1'b1;
     repeat (4) @(posedge clk);
 
-    case (test_name)
-      "workload":    test_workload();
-      "read_hit": begin
-        test_read_hit();
-        test_send_every_entry();
-      end
-      "partial_rmw": test_partial_rmw();
-      // the sign-off allows twelve runs, so the later cases follow a run of their kind
-      "evict_reads": begin
-        test_evict_reads();
-        test_starve();
-        test_hold_writes();
-        if ($test$plusargs("close_flicker"))
-          test_close_flicker();
-      end
-      "ecc_errors":  test_ecc_errors();
-      "alloc": begin
-        test_alloc();
-        test_ecc_slots();
-        test_read_buffer_full();
-        test_read_room();
-        test_low_water_every_entry();
-      end
-      "csr":         test_csr();
-      "reset_core":  test_reset_core();
-      "reset_cfg":   test_reset_cfg();
-      "reset_both":  test_reset_both();
-      "random":      test_random();
-      "read_buffer_full": test_read_buffer_full();
-      default:       fail($sformatf("no run named %s", test_name));
-    endcase
+    run_started = 1'b1;
+    wait (run_finished);
 
     $display("cycle %0d: %0d writes and %0d reads answered", cycle, writes_answered, reads_answered);
     finished = 1'b1;

@@ -1,0 +1,48 @@
+#!/bin/bash
+# Feeds the case check tables that it must refuse, on the benches that make cases built: a case given the
+# tree on which it passes, a case whose error line it does not print, a tree that is not built, an
+# unknown tree and an empty table. Passes only if the check fails on each with the reason expected.
+cd "$(dirname "$0")/../.."
+cases=${CASES_DIR:-build/cases}
+bad=$cases/bad
+mkdir -p $bad
+status=0
+flicker='+test=evict_reads +flush_bound=1192 +close_bound=512 +read_bound=480 +close_flicker +flicker_bound=1000'
+
+check() {
+  local name=$1 expected=$2
+  if bash scripts/patch_cases.sh $cases $bad/$name.txt > $bad/$name.log 2>&1; then
+    echo "FAIL $name: the check passed"
+    status=1
+  elif grep -q -- "$expected" $bad/$name.log; then
+    echo "pass $name: $(grep -m 1 -- "$expected" $bad/$name.log)"
+  else
+    echo "FAIL $name: the check failed, but not with '$expected'"
+    status=1
+  fi
+}
+
+echo "close_flicker|tracking|$flicker|ERROR.*close_flicker" > $bad/passing_tree.txt
+check passing_tree "close_flicker did not fail on tree tracking"
+
+echo "close_flicker|release|$flicker|ERROR.*no such line" > $bad/other_error.txt
+check other_error "close_flicker did not fail on tree release"
+
+echo "close_flicker|release|$flicker|ERROR.*close_flicker" > $bad/unbuilt.txt
+if bash scripts/patch_cases.sh $bad $bad/unbuilt.txt > $bad/unbuilt.log 2>&1; then
+  echo "FAIL unbuilt: the check passed"
+  status=1
+elif grep -q "did not fail on tree release" $bad/unbuilt.log; then
+  echo "pass unbuilt: $(grep -m 1 'did not fail' $bad/unbuilt.log)"
+else
+  echo "FAIL unbuilt: the check failed, but not on the missing bench"
+  status=1
+fi
+
+echo "close_flicker|nightly|$flicker|ERROR" > $bad/unknown_tree.txt
+check unknown_tree "unknown tree 'nightly'"
+
+printf '# no case\n' > $bad/empty.txt
+check empty "no case in"
+
+exit $status
