@@ -218,8 +218,8 @@ A read whose first line is a full hit returns its first beat with RVALID high
 in cycle 6 at the latest, when its AR handshake is cycle 0, RREADY is high
 and no other read is outstanding at the AR handshake. Write traffic and
 evictions do not delay it, with one exception counted as contention: a read
-of an ECC line whose reads are held for a waiting close (see Closes under
-read traffic) waits until that hold ends.
+held for a waiting close (see Closes under read traffic) waits until that
+hold ends.
 
 The bound holds for open entries and for closed entries whose line is being
 written to DRAM. A closed entry serves full hits until its line is sent, which
@@ -602,25 +602,27 @@ Closes under read traffic
 -------------------------
 
 A close of an entry can be held back by reads of the eight data lines that
-share its ECC line (see Requests that meet). An entry whose close attempt is
-refused only by such reads is waiting. It stops waiting at any other outcome
-of one of its attempts (a close, or a refusal by a write of its own line, by
-the hazard table or by the ECC cache), and whenever it is not open or not
-eligible.
+share its ECC line (see Requests that meet), or, when its ECC line is not
+cached, by reads that keep every ECC cache slot pinned. An entry whose close
+attempt is refused only by such reads, or finds no ECC cache slot to take, is
+waiting. It stops waiting at any other outcome of one of its attempts (a
+close, or a refusal by a write of its own line or by the hazard table), and
+whenever it is not open or not eligible.
 
 One entry at a time is tracked. A refused attempt starts a tracking only
 while no entry is tracked, and only if no other waiting entry comes before
 its own in entry order, counted cyclically from the entry after the one
 tracked last (entry 0 after reset). When a tracking has lasted 64 cycles,
-reads of the tracked entry's ECC line are held before their lookup until the
-entry is closed, stops being eligible or is refused by a write of its own line
-that is still on its way into the buffer. Holding reads cannot cure the last
+reads of the tracked entry's ECC line are held before their lookup, and every
+read once an attempt of the tracked entry has found no ECC cache slot, until
+the entry is closed, stops being eligible or is refused by a write of its own
+line that is still on its way into the buffer. Holding reads cannot cure the last
 case, so the tracking ends there as well. Because the next tracking goes to
 the waiting entries after the one just tracked, an entry that leaves and
 regains eligibility cannot keep the tracking from the others. Reads behind the
-held reads in AR order wait as well. No read of that ECC line reaches the
-scheduler as a new command while the hold lasts, apart from reads looked up
-before it began.
+held reads in AR order wait as well. No held read reaches the scheduler as a
+new command while the hold lasts, apart from reads looked up before it
+began.
 
 Take cycle 0 as the first refused attempt of an entry Y that stays eligible
 and is held back only by reads. For each tracking, D is the number of cycles

@@ -187,7 +187,9 @@ Stage Work
 W1    The beat is registered with its line address and checked against the
       16 hazard entries and the close attempted in that cycle. It waits on
       a match, while a merging read return owns the buffer ports, or when
-      no free entry will be lined up for the next cycle.
+      no free entry will be lined up for the next cycle and the idle W2
+      compare bank finds no open entry of its line. A beat let go by that
+      compare leaves W1 two cycles later.
 W2    The line address is compared with every open tag. A hit updates the
       entry. A miss allocates the free entry chosen in the cycle before.
       The beat-written bit is set and the byte-enable row is read. The
@@ -243,8 +245,9 @@ line into the hazard table in the same cycle.
 Reads alone could keep an entry open without end, because a steady stream of
 reads over one 512-byte region keeps its ECC line pinned, or keeps the
 entry's line in R2 or R3 at every attempt. ``wcb_evict`` therefore tracks one
-entry whose attempt fails only because of reads (a read pin, or its line in
-R2 or R3, with no write of the line in W2 to W4). Such an entry is waiting
+entry whose attempt fails only because of reads (a read pin, its line in R2
+or R3, or an ECC cache miss with every slot pinned, with no write of the line
+in W2 to W4). Such an entry is waiting
 (``waiting``, one bit for each entry) until another outcome of one of its
 attempts or the loss of its eligibility clears the bit. A failed attempt
 starts a tracking only while none runs, and only if no other waiting entry
@@ -261,7 +264,9 @@ only by reads while nothing is tracked, as in release 1.0; they are read
 only while an entry is tracked, and a tracking starts in a cycle that loads
 them. When the
 tracked entry has waited ``CLOSE_HOLD_WAIT`` cycles (64) from the failed
-attempt, R1 stops handing reads of its ECC line to R2. The reads already
+attempt, R1 stops handing reads of its ECC line to R2, and every read once
+an attempt of the tracked entry has found no ECC cache slot
+(``read_hold_all``). The reads already
 looked up finish and unpin, and the entry closes at its next attempt. The
 hold ends in the cycle after the tracked entry is closed or stops being
 eligible, and only one entry is tracked at a time. Reads are held in R1 rather than R2 or R3 because a read
@@ -392,6 +397,8 @@ R2    The line address is compared with every tag, closed entries
       hold applies, and takes that line.
 R3    A partial hit or a miss pins its ECC line, filling the sub-block
       first if needed, sets its read context and requests its DRAM read.
+      R3 takes no slot in a cycle with a close attempt, so that the
+      victim of one never is the slot of the other.
 ===== ====================================================================
 
 A closed entry stops serving full hits once it is sent (see Sent and
@@ -467,7 +474,11 @@ that the buffered bytes do not fully cover. A word whose eight bytes are all
 buffered loses its error, and any other bad word answers SLVERR, also for a
 narrow read of only its buffered bytes.
 
-A read tag stops being outstanding when the fourth beat of its return is in
+A read tag becomes outstanding at the handshake of its command on
+``sch_cmd_*``. A data read, a read-modify-write fill or an ECC fill that has
+won the command queue waits in a state of its own until then (``QUEUED``,
+``RMW_QUEUED``, ``FILL_QUEUED``), so a return on its tag before the handshake
+is a stray. A read tag stops being outstanding when the fourth beat of its return is in
 the input register, so a return right behind it on the same tag is a stray
 return. A read return whose tag is not outstanding is dropped and counted as
 STRAY at the ``sch_rlast`` beat that closes four beats taken.
