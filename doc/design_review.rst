@@ -338,16 +338,23 @@ Each finding is a row below; FR-9 came later, from the ECO's timing work.
        whose ECC line is not cached keeps the tracking for good. Release 1.0
        has the same fault.
      - serious
-     - Open. The suggested fix counts a miss with no slot to give as a
-       refusal by reads and stops new data reads while such an entry is
-       held; it is not in release 1.1.
-     - nothing; found by reasoning, no bench case or model run drives it
+     - A miss with no slot to give counts as a refusal by reads, and once
+       the tracked entry has found no slot, R1 holds every read
+       (``read_hold_all``) until the tracking ends (interface, Closes under
+       read traffic).
+     - case slot_refused of bench run test=evict_reads (a 33rd region's
+       partial line and a flush under reads of 32 regions, closed within
+       the 512 and 1,192 cycle bounds). It passes on the RTL without the fix
+       as well, so it does not show the fault: the burst table's 16 entries
+       leave gaps of about 10 cycles in the read pins at every burst
+       turnover, in which an attempt finds a slot, and no port traffic that
+       keeps all 32 slots pinned has been found.
    * - FR-5
-     - An attempt refused by the ECC cache or the hazard table clears the
-       entry's waiting bit, which can cost the entry one more pass.
+     - An attempt refused by the hazard table clears the entry's waiting
+       bit, which can cost the entry one more pass.
      - minor
-     - Kept as specified, because a bit kept by an entry that the ECC cache
-       refuses would hold back every waiting entry after it.
+     - Kept as specified, because a bit kept by an entry that the hazard
+       table refuses would hold back every waiting entry after it.
      - derivation only; the close model has neither refusal
    * - FR-6
      - The close model's close bound of 40 cycles does not grow with the
@@ -400,6 +407,60 @@ Each finding is a row below; FR-9 came later, from the ECO's timing work.
        coverage pass on it (survivors 25 and 28, as before; ``signoff run
        --only lock,design,bench,mutants,coverage`` on commit ``843f830``).
        The close model is unchanged: it has no cycle timing of attempts.
+
+Faults at the ports of release 1.1's RTL
+========================================
+
+Four faults were shown by cases driven at the ports of release 1.0's RTL
+with the close tracking. Each is mended in the RTL of release 1.1, and its
+case fails on the RTL without the mend and passes with it (``make cases``,
+in CI).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PF-1
+     - The ECC cache chose its victim from registered pin and state bits,
+       so a slot that a read was granted at R3, or that a close's acquire
+       hit, was given to the other requester in the same cycle: a read
+       returned another line's bytes, and a close stored its check bytes
+       into another region's ECC line.
+     - serious
+     - R3 takes no slot in a cycle with a close attempt, and the acquire
+       does not depend on the fill's allocation; assertion
+       ``victim_unshared``.
+     - case victim_race of bench run test=ecc_errors
+   * - PF-2
+     - With all 40 entries open, a write to one of their lines waited in W1
+       for a free entry, and every write behind it, until a flush.
+     - serious
+     - The idle W2 compare bank looks up the held beat's line, and a hit
+       lets it go.
+     - case open_merge of bench run test=alloc
+   * - PF-3
+     - A read tag was outstanding from arbitration into the command queue,
+       so a stray return on the tag of a command presented but not accepted
+       was taken as the data of a read, a read-modify-write fill or an ECC
+       fill.
+     - serious
+     - A tag is outstanding from its command handshake; the three units
+       wait in queued states until it.
+     - case stray_tag of bench run test=csr
+   * - PF-4
+     - After a completed flush, ``rst_cfg_n`` alone showed the core a flush
+       for one cycle, which closed every open entry; ``rst_n`` alone let
+       FLUSH_BUSY read 1 in the same way.
+     - moderate
+     - The core's flush is gated by the configuration side's reset, and
+       FLUSH_BUSY by the core's.
+     - case cfg_reset_flush of bench run test=reset_cfg; the FLUSH_BUSY half
+       has no bench case
 
 Open risks
 ==========
