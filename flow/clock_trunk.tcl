@@ -217,8 +217,10 @@ dict for {index group} $tap_points {
 # tap twins
 # a tap whose leaf buffers lie far apart drives a long net, and its leaves then see a slow edge; routed and
 # extracted, such a tap left 36 leaf inputs over the 0.75 ns slew limit. Every tap whose leaves see more
-# than CLOCK_TAP_SLEW by the placement estimate is split by location in two, and the second half gets an
-# inverter of its own on the tap's input, at its middle, so that the count of stages stays the same
+# than CLOCK_TAP_SLEW by the placement estimate is split by location into one part for each CLOCK_TAP_SLEW
+# of that slew, up to CLOCK_TAP_PARTS, and each part after the first gets an inverter of its own on the
+# tap's input, at its middle, so that the count of stages stays the same. Halves alone left a tap of the
+# crowded south middle with leaves 1,100 um apart and 0.4 ns later than the others (run r20)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set twins 0
@@ -235,7 +237,9 @@ foreach tap $taps {
   }
   if {$slew <= $::env(CLOCK_TAP_SLEW)} continue
   set input [driver_input $net]
-  set groups [leaf_groups $leaves 1 2 inf]
+  set parts [expr {min($::env(CLOCK_TAP_PARTS), int(ceil($slew / $::env(CLOCK_TAP_SLEW))))}]
+  puts [format "tap twins: %s with %.2f ns of leaf slew in %d parts" [$net getName] $slew $parts]
+  set groups [leaf_groups $leaves 1 $parts inf]
   set index -1
   foreach group $groups {
     incr index

@@ -34,9 +34,12 @@ export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TRUNK_LEVELS = 5
 export CLOCK_TRUNK_BUFFERED = 4 3 2 1 0
 export CLOCK_TRUNK_AT_SPLIT = 1
-export CLOCK_TAP_LOAD = 1.1
+# at 1.1 times an even share, the full taps of the crowded south middle sent sinks to a tap whose leaves
+# then lay 1,100 um apart, and the latest tap leaf came 0.34 ns later than at 1.3 (run r20)
+export CLOCK_TAP_LOAD = 1.3
 export CLOCK_TAP_ROUNDS = 3
 export CLOCK_TAP_SLEW = 0.4
+export CLOCK_TAP_PARTS = 4
 export CLOCK_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SIZE = 20
 # a gated leaf of 18 registers over 331 x 49 um reached 150.6 ps of clock slew at the typical corner (run r12)
