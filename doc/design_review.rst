@@ -342,13 +342,16 @@ Each finding is a row below; FR-9 came later, from the ECO's timing work.
        the tracked entry has found no slot, R1 holds every read
        (``read_hold_all``) until the tracking ends (interface, Closes under
        read traffic).
-     - case slot_refused of bench run test=evict_reads (a 33rd region's
-       partial line and a flush under reads of 32 regions, closed within
-       the 512 and 1,192 cycle bounds). It passes on the RTL without the fix
-       as well, so it does not show the fault: the burst table's 16 entries
-       leave gaps of about 10 cycles in the read pins at every burst
-       turnover, in which an attempt finds a slot, and no port traffic that
-       keeps all 32 slots pinned has been found.
+     - case slot_refused of bench run test=evict_reads, which fails on the
+       RTL without the fix (``make cases``): a partial line waits for a
+       flush while 31 slots hold dirty lines whose write-back cannot start,
+       because the scheduler holds the write data of the last region's
+       write-back, and steady reads of that region pin the last slot. The
+       close comes 267 to 297 cycles after the FLUSH write with the fix.
+       Reads alone do not show the fault: the burst table's 16 entries leave
+       gaps of about 10 cycles in the read pins of 32 regions, in which an
+       attempt finds a slot; the case's second part checks the bounds
+       there.
    * - FR-5
      - An attempt refused by the hazard table clears the entry's waiting
        bit, which can cost the entry one more pass.

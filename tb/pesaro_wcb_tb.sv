@@ -547,6 +547,7 @@ module pesaro_wcb_tb;
   longint     return_end_cycle;
   bit         hold_wlast;
   longint     wlast_release;
+  bit         hold_ecc_wdata;
   longint     wlast_cycle[bit [22:0]];
   int         data_reads[bit [22:0]];
   bit         echo_rmw;
@@ -586,6 +587,7 @@ module pesaro_wcb_tb;
     return_end_cycle = 0;
     hold_wlast = 1'b0;
     wlast_release = 0;
+    hold_ecc_wdata = 1'b0;
     echo_rmw = 1'b0;
     rmw_echoes = 0;
     oldest_return = 1'b0;
@@ -784,7 +786,7 @@ module pesaro_wcb_tb;
     end
 
     sch_cmd_ready <= #(INPUT_DELAY) !cmd_hold && $urandom_range(99) < cmd_ready_pct;
-    sch_wready <= #(INPUT_DELAY) $urandom_range(99) < sch_wready_pct && !wlast_held();
+    sch_wready <= #(INPUT_DELAY) $urandom_range(99) < sch_wready_pct && !wlast_held() && !ecc_wdata_held();
   endtask
 
   // the last data beat of a data line waits for its release cycle
@@ -792,6 +794,11 @@ module pesaro_wcb_tb;
     if (!hold_wlast || dram_image.wdata_q.size() == 0 || cycle >= wlast_release)
       return 1'b0;
     return dram_image.wdata_q[0].addr < ECC_LINE_BASE && dram_image.wdata_q[0].beats == 3;
+  endfunction
+
+  // check-byte line writes take no data while hold_ecc_wdata is set
+  function automatic bit ecc_wdata_held();
+    return hold_ecc_wdata && dram_image.wdata_q.size() > 0 && dram_image.wdata_q[0].addr >= ECC_LINE_BASE;
   endfunction
 
   task automatic send_stray(bit [6:0] tag);
@@ -4063,11 +4070,138 @@ module pesaro_wcb_tb;
 
   bit refused_reading;
 
-  // A partial line of a 33rd region waits for a flush while reads of 32 other regions pin the
-  // check-byte slots. Each four-line read takes the last two lines of one region and the first two
-  // of the next, so the 16 bursts in flight cover all 32 regions. Returns are taken oldest first,
-  // which keeps L within the scheduler's 288 cycles. Nothing else touches the check-byte line of
-  // the 33rd region, so its fill, or the line's own fill, marks the close.
+  // A partial line of region P waits for a flush while every check-byte slot is taken. 31 slots
+  // hold dirty lines, and the last holds region X, which became fully dirty and whose write-back
+  // data the scheduler does not take. No other dirty line can then be written back to make room,
+  // and only the reads of X, which never stop, keep its slot from being replaced. The fill of P's
+  // check-byte line marks the close, which must come within close_bound cycles of the FLUSH write.
+  task automatic case_slot_dirty(int close_bound);
+    bit [31:0] base;
+    bit [31:0] x;
+    bit [31:0] region;
+    bit [22:0] x_lines[8];
+    bit [22:0] x_ecc;
+    bit [22:0] waiting;
+    bit [22:0] waiting_ecc;
+    bit [31:0] status;
+    int unsigned request;
+    int resets;
+    longint start;
+    longint closed;
+    longint released;
+    longint done;
+    int waited;
+    axi_burst b;
+    base = 32'h0F20_0000;
+    x = base + 31 * 512;
+    region = base + 32 * 512;
+    foreach (x_lines[n])
+      x_lines[n] = x[28:6] + n;
+    x_ecc = ECC_LINE_BASE + x[28:9];
+    waiting = region[28:6];
+    waiting_ecc = ECC_LINE_BASE + region[28:9];
+
+    // open partial line and 31 dirty slots
+    flush();
+    core_reset();
+    reg_write(REG_EVICT, 0);
+    b = make_burst(1, region + 16, 0, 4, INCR, 1);
+    b.strb[0] = 16'h0FF0;
+    send(b);
+    for (int k = 0; k < 31; k++)
+      write_line(base + k * 512, k % 4);
+    drain_writes();
+
+    // X written back, its data held
+    hold_ecc_wdata = 1'b1;
+    ecc_writeback_cycle.delete(x_ecc);
+    foreach (x_lines[n]) begin
+      wlast_cycle.delete(x_lines[n]);
+      write_line(x + n * 64, n % 4);
+    end
+    wait_writes();
+    for (waited = 0; waited < 2000; waited++) begin
+      bit sent;
+      sent = ecc_writeback_cycle.exists(x_ecc);
+      foreach (x_lines[n])
+        sent &= wlast_cycle.exists(x_lines[n]);
+      if (sent)
+        break;
+      @(posedge clk);
+    end
+    if (waited >= 2000)
+      fail($sformatf("no write-back of the fully dirty check-byte line %06h", x_ecc));
+    repeat (40) @(posedge clk);
+
+    // reads of X
+    lat_min = 8;
+    lat_max = 24;
+    oldest_return = 1'b1;
+    refused_reading = 1'b1;
+    fork
+      begin
+        int n;
+        n = 0;
+        while (refused_reading) begin
+          if (ar_q.size() < 2) begin
+            send(make_burst(0, x + 256 * (n % 2), 15, 4, INCR, n % 4));
+            n++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    repeat (200) @(posedge clk);
+
+    // flush and wait for the close
+    request = model.done_seq;
+    resets = core_resets + cfg_resets;
+    rmw_cmd_cycle.delete(waiting);
+    ecc_fill_cycle.delete(waiting_ecc);
+    start = cycle;
+    reg_write(REG_CTRL, {23'd0, 1'b1, 7'd0, model.ecc_check});
+    closed = -1;
+    while (closed < 0 && cycle - start <= close_bound) begin
+      if (ecc_fill_cycle.exists(waiting_ecc))
+        closed = ecc_fill_cycle[waiting_ecc];
+      else if (rmw_cmd_cycle.exists(waiting))
+        closed = rmw_cmd_cycle[waiting];
+      else
+        @(posedge clk);
+    end
+    $display("cycle %0d: slot_refused fill of the partial line's check bytes or data at %0d cycles with every other slot dirty",
+             cycle, closed < 0 ? -1 : closed - start);
+    if (closed < 0)
+      fail($sformatf("partial line %06h was not closed within %0d cycles of the FLUSH write while 31 check-byte slots were dirty and reads of one region held the last",
+                     waiting, close_bound));
+
+    // write-back released, flush completes
+    refused_reading = 1'b0;
+    hold_ecc_wdata = 1'b0;
+    released = cycle;
+    done = -1;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        done = cycle;
+    end while (done < 0 && cycle - released <= 30000);
+    if (done < 0)
+      fail("FLUSH_BUSY did not clear once the check-byte write-back data was taken");
+    else if (resets == core_resets + cfg_resets)
+      model.flush_done(request);
+    wait_reads();
+    oldest_return = 1'b0;
+    lat_min = 4;
+    lat_max = 12;
+    check_dram();
+    reg_write(REG_EVICT, 32'h0040_0008);
+  endtask
+
+  // After case_slot_dirty, a partial line of a 33rd region waits for a flush while reads of 32
+  // other regions pin the check-byte slots. Each four-line read takes the last two lines of one
+  // region and the first two of the next, so the 16 bursts in flight cover all 32 regions. Returns
+  // are taken oldest first, which keeps L within the scheduler's 288 cycles. Nothing else touches
+  // the check-byte line of the 33rd region, so its fill, or the line's own fill, marks the close.
   task automatic test_slot_refused();
     int flush_bound;
     int close_bound;
@@ -4089,6 +4223,8 @@ module pesaro_wcb_tb;
       flush_bound = 1192;
     if (!$value$plusargs("close_bound=%d", close_bound))
       close_bound = 512;
+    case_slot_dirty(close_bound);
+
     reads_base = 32'h0F00_0000;
     region = 32'h0F10_0000;
     waiting = region[28:6];
