@@ -10,8 +10,8 @@ status=0
 flicker='+test=evict_reads +flush_bound=1192 +close_bound=512 +read_bound=480 +close_flicker +flicker_bound=1000'
 
 check() {
-  local name=$1 expected=$2
-  if bash scripts/patch_cases.sh $cases $bad/$name.txt > $bad/$name.log 2>&1; then
+  local name=$1 expected=$2 benches=${3:-$cases}
+  if bash scripts/patch_cases.sh $benches $bad/$name.txt > $bad/$name.log 2>&1; then
     echo "FAIL $name: the check passed"
     status=1
   elif grep -q -- "$expected" $bad/$name.log; then
@@ -29,15 +29,7 @@ echo "close_flicker|release|$flicker|ERROR.*no such line" > $bad/other_error.txt
 check other_error "close_flicker did not fail on tree release"
 
 echo "close_flicker|release|$flicker|ERROR.*close_flicker" > $bad/unbuilt.txt
-if bash scripts/patch_cases.sh $bad $bad/unbuilt.txt > $bad/unbuilt.log 2>&1; then
-  echo "FAIL unbuilt: the check passed"
-  status=1
-elif grep -q "did not fail on tree release" $bad/unbuilt.log; then
-  echo "pass unbuilt: $(grep -m 1 'did not fail' $bad/unbuilt.log)"
-else
-  echo "FAIL unbuilt: the check failed, but not on the missing bench"
-  status=1
-fi
+check unbuilt "close_flicker did not fail on tree release" $bad
 
 echo "close_flicker|nightly|$flicker|ERROR" > $bad/unknown_tree.txt
 check unknown_tree "unknown tree 'nightly'"
