@@ -58,9 +58,11 @@ foreach branch [list [list $gate_input $branch_nets(gated)] [list $config_input 
   puts "balance: [[$input getInst] getName]/[[$input getMTerm] getName] takes $added delay cells"
 }
 
-# the shift path of the clock mux follows the functional one
+# the shift path of the clock mux follows the functional one to within half a step. Within a whole step
+# the configuration registers were the earliest of clk in shift, 0.16 ns ahead of their func arrival, and
+# set its skew at 0.603 ns at ss (run r20)
 for {set added 0} {$added < 40} {incr added} {
-  if {[pin_arrival $config_input] - [pin_arrival $shift_input] < $step} break
+  if {[pin_arrival $config_input] - [pin_arrival $shift_input] < $step / 2.0} break
   add_delay $shift_input
   estimate_parasitics -placement
 }
