@@ -214,6 +214,22 @@ dict for {index group} $tap_points {
   }
 }
 
+# a tap that the neighbours' sinks left empty would drive nothing, so it is removed (run r20)
+set used_taps {}
+foreach tap $taps index [lsearch -all $taps *] {
+  if {[dict exists $tap_points $index]} {
+    lappend used_taps $tap
+    continue
+  }
+  set net [lindex $tap 0]
+  set inst [[$net getFirstOutput] getInst]
+  puts "clock tree: tap [$inst getName] takes no sinks and is removed"
+  set clock_cells [lsearch -all -inline -not -exact $clock_cells $inst]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set taps $used_taps
+
 # tap twins
 # a tap whose leaf buffers lie far apart drives a long net, and its leaves then see a slow edge; routed and
 # extracted, such a tap left 36 leaf inputs over the 0.75 ns slew limit. Every tap whose leaves see more
