@@ -489,73 +489,28 @@ design as it stands.
   at each of its attempts, so another entry held back by reads is never
   tracked (close model run close_unfair). Release 1.1 passes the tracking
   on in entry order (FR-1 to FR-8).
-- A close refused because the ECC cache has no slot to give is not tracked
-  at all (FR-4, open, in both releases).
-- The ECO of release 1.1 finds unchanged logic in the layout by random
-  values and by structure. Values agreed on every vector of two seeds for
-  nets that differ behind a rare compare (in run r14, the next state of an
-  ECC cache pin count against its present state), which left 74 registers
-  unequal. Since run r15 every net taken from the layout is proved equal by
-  the equivalence checker and refused otherwise (129 of 933 on run r15's
-  inputs), but the two sides of that proof are written by the project's own
-  cone script from the cells' Liberty functions, so a fault in that script
-  would reach both; the sign-off's equivalence check of the final layout is
-  the independent one. The ECO's repair resizes start cells that the
-  legalizer then moves, which the frozen table lists by name, and in run r14
-  its routing moved a clock trunk wire onto met2, which the rule audit
-  fails.
-- Up to run r16 the patched synthesis built the close attempt's address
-  compares again inside the patch's cones, 42 stages deep. Since run r17
-  the patch loads the tracking's count, entry and line as release 1.0 does
-  and passes an attempt's outcome to its waiting bit one cycle later
-  (FR-9), and the cone script finds compares by values at which buses are
-  often equal; the cones copy 560 gates and setup passes. The one-cycle
-  delay rests on attempts never being in consecutive cycles, which an RTL
-  assertion checks in the bench but no proof covers.
-- The patch stage's detailed route is unsteady in the crowded corner around
-  (1,283, 1,159) um: with the same cones it closed with three new clock
-  leaves and stopped with 8,131 and 18,298 violations with four (run r17).
-  The ECO's rounds route release nets again through that corner, and the
-  global router's detours there left 17 pins over the slew limit at ss on
-  layout G4/3 (run r17). Since run r18 a fourth round routes such nets again
-  within a length, and layout H has no pin over the limit; the bound is a
-  request to the router, which it keeps "as far as it can", so a later
-  layout can miss it (in trial K of run r18 a clock net ended 561 um long
-  against a bound of 476 um).
-- The cone script's list of nets taken by hand (``eco/eco1_take.txt``) names
-  a gate of the release's layout by its name, so it holds only for that
-  layout; the script stops if the gate is missing or differs.
-- Since run r16 the ECO's new registers hang on clock leaf buffers of their
-  own (four: three of up to 18 registers and one for
-  ``u_evict.outcome_refused``, which the third repair round moves off a
-  leaf it lay 236 um from). Since run r18 the three hang on the net of the
-  tap ``clk_tree_tap_01100`` and the fourth on a copy of the release's
-  ``clk_tree_delay_175`` (``eco1_clk_drive_1``), so that no net of the
-  release's leaves drives them. The project's clock report failed on the
-  ECO's layouts of runs r17 and r18 (layout H: skew of ``clk`` at ss 0.604
-  ns in func and 0.730 ns in shift against 0.6 ns; release 1.0: 0.47 and
-  0.58 ns), mostly from coupling to the ECO's new wires beside the clock
-  (run r19: coupling of ``clk_net_tap_01101`` 0.107 to 0.149 pF, ground
-  capacitance +2%). Since run r19 every detailed route of the ECO puts the
-  release's clock wires back where a net keeps the release's pins, holds
-  every clock net that keeps its wire, keeps new wires off free tracks
-  beside the trunk of ``clk``, and in the sixth round moves the wires beside
-  the branch above the latest registers; a clkbuf_2 on the test input of
-  ``u_cfg_clock`` (``eco1_clk_insert_1``, listed in the frozen table) makes
-  the configuration registers later in shift mode only. On layout J the
-  skew at ss is 0.478 ns in both modes in the router's extraction. A clock
-  net near a pin that a route must reach is left to the router and can
-  move: on layout I of run r19 one such net (``_000663_``) ended on met2,
-  which the sixth round now routes again. The margin is held by the last
-  round's strips, and the tag CAM's gated registers, whose clock gate nets
-  keep the ECO's wires, are the latest.
+- Release 1.0 does not track a close refused because the ECC cache has no
+  slot to give (FR-4). In release 1.1 an entry that first meets read pins
+  and later finds no slot can take about one pass of the close pointer and
+  one read latency more than the 192 + D of the interface's bound; the bench
+  does not drive that order.
+- The functional ECO of runs r14 to r19, which brought the close tracking
+  into the routed layout of release 1.0, is not used: release 1.1 is laid out
+  afresh from its RTL. Its scripts are kept, and its weaknesses are recorded
+  in the records of those runs.
+- With no free entry, a beat to a line with an open entry leaves W1 two
+  cycles later than with one (PF-2).
+- The FLUSH_BUSY half of PF-4 (a STATUS read during ``rst_n`` alone after a
+  completed flush) has no bench case; it was seen only in a throwaway run.
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is
   stated. Its fixed terms are pipeline budgets checked by simulation only.
 - While an ECC write-back register loads, no new data read command is
   presented, also outside a flush. The effect on read latency under mixed
-  traffic was not measured.
+  traffic was not measured. The hold acts where reads enter the command
+  queue, so a data read already queued when the load begins can still be
+  presented during the load.
 - The close model leaves out writes, ECC fills and the hazard table, so the
   end of the hold on a write refusal (CR-4) is checked by the bench alone.
 - A read held at R2 behind an older partial hit of its ID holds the reads of
@@ -592,10 +547,7 @@ design as it stands.
 - The ECO stage routes again every net that a router marker names. On the
   layout of run r09, with 174 markers at SRAM pins, that cleared the one
   short but made another, so the stage is proven only on layouts with few
-  markers. It repairs hold in the functional mode only. The patch stage of
-  release 1.1 needs several such rounds in a crowded corner of ``u_evict``
-  (91, 95, 50 and 0 violations in run r15), and taking the nets near the
-  markers along made it diverge (2,293 and 3,862).
+  markers. It repairs hold in the functional mode only.
 - For an output delay with a reference pin, the router's timer takes the
   reference register's late arrival for hold where the sign-off takes the
   early one, so the flow reads about 110 ps of hold pessimism on 33 shift
