@@ -473,7 +473,10 @@ across a die this size is estimated at 3.4 to 3.9 ns against the 3.5 ns
 limit, and it is measured from the first clock tree. The tree laid by
 script gave 3.52 ns of insertion and 0.63 ns of skew at the slow corner in
 run r09, where one tap drove leaves far apart, and 3.20 ns and 0.43 ns in run
-r10 and r11, once such taps were split. The north strip carries about 175 signals on 220 met3 tracks at its
+r10 and r11, once such taps were split. On release 1.1's RTL the same tree
+first gave 3.71 ns and 0.75 ns, where the crowded south middle left one tap
+with sinks 1,140 um apart, and 3.13 ns and 0.44 ns once taps could take more
+sinks and a slow tap was split into more parts (run r20). The north strip carries about 175 signals on 220 met3 tracks at its
 west end, an estimate. Global routing ends with no overflow in every run since
 r07.
 
