@@ -26,7 +26,8 @@ reserved-track blockages.
 of commit `a7d8f76`, with an empty build folder, laid out the patched RTL
 afresh and ended in SIGNOFF PASS at the release bars, with every project
 check passing (run r20, 46 minutes at 8 threads). Release 1.0 (commit
-`2507bf3`, run r13) stays as released. The figures below come from run r20.
+`2507bf3`, run r13) stays as released. The figures below come from run r20;
+later commits change documents only.
 
 ## Releases
 
@@ -43,8 +44,8 @@ synthesis, the bench and the sign-off read that tree. Release 1.0 is rebuilt
 and signed off by `make signoff` at its own commit. The functional ECO of
 runs r14 to r19, which tried to bring the close tracking into the routed
 layout of 1.0, was never released. Its scripts stay in the tree but are not
-built or run in CI (`tools/eco.mk`, `flow/eco*.tcl` apart from the release
-flow's `flow/eco.tcl`, `flow/eco1_settings.mk`, `eco/eco1_take.txt`,
+built or run in CI (`tools/eco.mk`, the `flow/` files named `eco_*`, `eco1_*`,
+`run_eco_*` and `run_eco1_*`, `eco/eco1_take.txt`,
 `scripts/eco_cones.py`, `scripts/eco_changes.py`, `scripts/clock_wires.py`,
 `scripts/clock_lengths.py`, `tools/eco_proof.py`,
 `tools/eco1_net_length.tcl`, `signoff/pesaro_wcb_eco1*.toml` and the
