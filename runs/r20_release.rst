@@ -105,7 +105,8 @@ shift through eight chains of 1,750 or 1,751 flops with no memory row
 collision; four-state check after reset; floorplan and scan targets 7 of 7.
 The RTL check rests 121 of 42,960 compare points on 20,000 random cycles, as
 for release 1.0. ``make handoff`` wrote and read back every view in the
-working build. CI (``.ci/run``, 7 steps) passed on a clean clone of
+working build and again in the clean checkout after the release run (6
+minutes), with the same LEF, pin table and read-back table. CI (``.ci/run``, 7 steps) passed on a clean clone of
 ``f7b7469`` in about 13 minutes.
 
 Not run or not shown: the FLUSH_BUSY half of PF-4 has no bench case; the

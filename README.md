@@ -151,7 +151,9 @@ Closed:
   `a7d8f76`, SIGNOFF PASS with `--release` (30 checks, record 25 of 25) and
   the project's clock report, rule audit, scan shift, four-state and
   floorplan checks passing.
-- The hand-off views and their read-back (`make handoff`).
+- The hand-off views and their read-back (`make handoff`), built in the
+  release run's clean checkout after its sign-off (6 minutes); its LEF,
+  pin table and read-back table equal those of the working build.
 - CI: the patched tree and the case check; sign-off of lock, design, bench,
   coverage and mutants; the flow through global placement with its checks;
   equivalence of the placed netlist; the early sign-off; the floorplan and
@@ -159,9 +161,6 @@ Closed:
 
 Open:
 
-- The hand-off views of release 1.1 were written and read back by `make
-  handoff` in the working build, whose final DEF is byte-identical to the
-  release run's, and not in the clean checkout itself.
 - `signoff/pending` is empty, and no item is open on the sign-off command.
 - The requirements estimate about 37,000 cells and the block has 66,569,
   which the Sizes section of the specification explains unit by unit.
