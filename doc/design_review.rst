@@ -494,9 +494,9 @@ design as it stands.
   on in entry order (FR-1 to FR-8).
 - Release 1.0 does not track a close refused because the ECC cache has no
   slot to give (FR-4). In release 1.1 an entry that first meets read pins
-  and later finds no slot can take about one pass of the close pointer and
-  one read latency more than the 192 + D of the interface's bound; the bench
-  does not drive that order.
+  and later finds no slot is closed within 192 + D of that later attempt,
+  with D over every read looked up before the hold of every read, as the
+  interface states. The bench does not drive that order.
 - The functional ECO of runs r14 to r19, which brought the close tracking
   into the routed layout of release 1.0, is not used: release 1.1 is laid out
   afresh from its RTL. Its scripts are kept, and its weaknesses are recorded
@@ -511,9 +511,9 @@ design as it stands.
   stated. Its fixed terms are pipeline budgets checked by simulation only.
 - While an ECC write-back register loads, no new data read command is
   presented, also outside a flush. The effect on read latency under mixed
-  traffic was not measured. The hold acts where reads enter the command
-  queue, so a data read already queued when the load begins can still be
-  presented during the load.
+  traffic was not measured. A data read that had entered the command queue
+  before the load began is still presented during the load, as the
+  interface states.
 - The close model leaves out writes, ECC fills and the hazard table, so the
   end of the hold on a write refusal (CR-4) is checked by the bench alone.
 - A read held at R2 behind an older partial hit of its ID holds the reads of

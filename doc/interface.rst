@@ -633,7 +633,9 @@ refused attempt of an entry that stays eligible ends with its close within
 64 + D + 3 x 40 + 8 = 192 + D cycles, because the close pointer tries every
 eligible entry within one pass of 3 x 40 cycles. If no entry is tracked at
 cycle 0 and no other waiting entry comes before Y, Y is tracked from cycle 0
-and closed by cycle 192 + D.
+and closed by cycle 192 + D. When an attempt of the tracked entry finds no
+ECC cache slot, that attempt counts as cycle 0 again, and D also counts every
+read looked up before the hold of every read.
 
 Otherwise let k be the number of other entries tracked before Y. The end of
 each tracking moves the start of the entry order past its own entry, so no
@@ -655,6 +657,10 @@ cycle given below.
    * - Y tracked from cycle 0
      - 192 + D
      - 192 + D
+   * - Y tracked, an attempt of Y finds no ECC cache slot
+     - 192 + D from that attempt, with D over every read looked up before
+       the hold of every read
+     - 192 + D from that attempt
    * - k entries tracked before Y
      - 120 + k x (192 + D + 240) + 192 + D = 312 + D + k x (432 + D)
      - 17,160 + 40 x D
@@ -666,7 +672,8 @@ The check bytes of returning read data are looked up on the same port of the
 ECC line store that loads a write-back register, and the lookup takes the
 port first. Back-to-back returns can use that port in every cycle, so no new
 data read (tag 0 to 63) is presented on ``sch_cmd_*`` while a write-back
-register is loading. The load then finishes once the reads already accepted
+register is loading, apart from a data read that had entered the command
+queue before the load began. The load then finishes once the reads already accepted
 by the scheduler have returned, and a flush completes under steady reads as
 well.
 
@@ -776,8 +783,9 @@ outcome.
        entry's tracking, as given under Closes under read traffic.
    * - Read returns and the load of an ECC write-back register
      - The check-byte lookup of a returning beat is served first. No new data
-       read is presented until the load has issued all sixteen row reads, as
-       given under Closes under read traffic.
+       read is presented until the load has issued all sixteen row reads,
+       apart from a data read that had entered the command queue before the
+       load began, as given under Closes under read traffic.
    * - ECC line fill and write-back of the same ECC line
      - The fill is presented only after the write-back's command and all four
        beats have been accepted.

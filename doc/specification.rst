@@ -277,7 +277,8 @@ After the close, a flush under the same reads still needs the write-back of
 the ECC line, and its sixteen-row load shares port 1 of ``u_ecc_store`` with
 the check-byte lookups of returning reads, which come first. ``wcb_sched_if``
 therefore presents no new data read while the write-back register loads
-(``wb_loading``), so the load ends once the reads already accepted have
+(``wb_loading``), apart from a data read that had entered the command queue
+before the load began, so the load ends once the reads already accepted have
 returned.
 
 Hazard entries are taken in turn, skipping an entry still in use, and line
@@ -348,7 +349,8 @@ these cases:
 The write-back command is requested at the start of the sixteen-cycle load,
 and each beat waits until its four rows are in the register, so the load
 overlaps the command. Returning reads take port 1 first, so while the register
-loads the scheduler interface presents no new data read command. Reads
+loads the scheduler interface presents no new data read command, apart from
+a data read that had entered the command queue before the load began. Reads
 already accepted still return, and the load then finishes within the
 sixteen free cycles that follow them. A fill of the same ECC line is not offered until the
 write-back's command and all four beats have been accepted, so a fill cannot

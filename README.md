@@ -168,7 +168,7 @@ Open:
 Known weaknesses are listed in the review table (`doc/design_review.rst`),
 among them mutants 25 and 28, which change only timing that the interface
 leaves free, two directed sweeps that catch their faults only through the
-RTL's assertions, a close order that FR-4's case does not drive, and 1,482
+RTL's assertions, and 1,482
 cells that a synthesis with free registers saves (counted on release 1.0).
 
 ## Using the repository
