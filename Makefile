@@ -24,7 +24,7 @@ help:
 	@echo "place      full placement with timing repair"
 	@echo "check      sign-off of design and bench"
 	@echo "ci         what CI runs"
-	@echo "tree       the patched RTL and bench of release 1.1 and their design file"
+	@echo "tree       the patched RTL and bench of release 1.2 and their design file"
 	@echo "cases      each bench case of a patch fails without the patch and passes with it"
 	@echo "signoff    rebuild to GDS and sign off at the release bars, with the project's own checks"
 	@echo "record     renew runs/signoff.csv from the built layout (ONLY=groups for a part)"
@@ -48,7 +48,7 @@ early: $(BUILD)/place/placed.def
 ci:
 	bash scripts/ci_steps.sh
 
-# every bench run of the design file of release 1.1
+# every bench run of the design file of release 1.2
 bench: tree
 	$(MAKE) -f tools/sim.mk bench SIM_DESIGN=$(DESIGN_FILE) SIM_BUILD=build/tb
 

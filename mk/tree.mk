@@ -1,6 +1,6 @@
-# the RTL of release 1.1 is the RTL and bench of release 1.0 with the patches below, applied in order in a
+# the RTL of release 1.2 is the RTL and bench of release 1.0 with the patches below, applied in order in a
 # tree of the build folder; synthesis and the sign-off read the design file written there
-RELEASE_PATCHES = patches/close_tracking.patch patches/port_faults.patch
+RELEASE_PATCHES = patches/close_tracking.patch patches/port_faults.patch patches/read_fill.patch
 TREE_SOURCES := $(shell git ls-files 2>/dev/null | grep -E '^(rtl|tb|design.json)' || find rtl tb design.json -type f)
 DESIGN_FILE = $(BUILD)/design.json
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")

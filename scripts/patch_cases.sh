@@ -21,7 +21,7 @@ failed=0
 while IFS='|' read -r name before plusargs pattern; do
   [[ -z "$name" || "$name" == \#* ]] && continue
   count=$((count + 1))
-  if [[ "$before" != release && "$before" != tracking ]]; then
+  if [[ "$before" != release && "$before" != tracking && "$before" != ports ]]; then
     echo "cases: $name: unknown tree '$before'"
     failed=$((failed + 1))
     continue

@@ -4307,6 +4307,156 @@ module pesaro_wcb_tb;
     end_checks(1);
   endtask
 
+  bit starve_writing;
+
+  // Single-beat writes stream over 40 regions, more than the check-byte cache holds, and every line
+  // is partial, so nearly every close needs a fill of its check-byte line. Reads of line 3 of regions
+  // that no write touches follow every 3,000 cycles from cycle 3,000 of the stream (eight by default,
+  // the last at 24,000), and each needs a fill of its own. Whether a read is held depends on the
+  // phase of the closes, so the later reads give a hold that lasts as long as the writes more chances
+  // to show.
+  //
+  // A return is due 60 cycles after its command and can queue behind 17 others (16 read-modify-write
+  // fills and a fill), so L is 60 + 4 x 18 = 132 cycles. A read can wait at R1 for a tracked close that
+  // found no check-byte slot and takes the next slot that a write-back frees (L + 24) at its next attempt
+  // (one pass, 120 cycles). At R3 it waits for the fill in progress and one read-modify-write fill
+  // (L + 16 each), then its own fill and its data read, about 860 cycles in all, hence 1,000.
+  task automatic test_read_starve();
+    localparam int STREAM_CYCLES = 30000;
+    localparam int READ_PERIOD = 3000;
+    int starve_bound;
+    bit [31:0] base;
+    bit [31:0] target;
+    bit [22:0] line;
+    longint start;
+    longint sent;
+    longint command;
+    longint answered;
+    longint first_latency;
+    longint longest_latency;
+    bit [22:0] longest_line;
+    longint writes_before;
+    longint writes_seen;
+    longint last_answer;
+    longint longest_gap;
+    int reads;
+    axi_burst r;
+    case_label = "read_starve";
+    if (!$value$plusargs("starve_bound=%d", starve_bound))
+      starve_bound = 1000;
+    base = 32'h0080_0000;
+    target = 32'h00C0_00C0;
+    if (!$value$plusargs("starve_reads=%d", reads))
+      reads = 8;
+
+    // known data behind the reads, and an empty check-byte cache
+    for (int k = 0; k < reads; k++)
+      write_line(target + 512 * k, k % 4);
+    wait_writes();
+    flush();
+    core_reset();
+    reg_write(REG_CTRL, 1);
+    reg_write(REG_EVICT, {16'd1, 10'd0, 6'd0});
+    lat_min = 60;
+    lat_max = 60;
+
+    // write stream, at most eight writes awaiting B
+    start = cycle;
+    starve_writing = 1'b1;
+    fork
+      begin
+        int n;
+        n = 0;
+        while (cycle - start < STREAM_CYCLES) begin
+          if (writes_pending < 8) begin
+            send(make_burst(1, base + 512 * (n % 40) + 64 * ((n / 40) % 8) + 16 * (n % 4), 0, 4, INCR, n % 4));
+            n++;
+          end
+          @(posedge clk);
+        end
+        starve_writing = 1'b0;
+      end
+    join_none
+
+    // gaps between B responses
+    writes_seen = writes_answered;
+    writes_before = writes_answered;
+    last_answer = start;
+    longest_gap = 0;
+    fork
+      while (starve_writing) begin
+        @(posedge clk);
+        if (writes_answered != writes_seen) begin
+          writes_seen = writes_answered;
+          last_answer = cycle;
+        end else if (cycle - last_answer > longest_gap) begin
+          longest_gap = cycle - last_answer;
+        end
+      end
+    join_none
+
+    // reads, each timed from its AR handshake
+    first_latency = -1;
+    longest_latency = -1;
+    longest_line = '0;
+    for (int k = 0; k < reads; k++) begin
+      longint writes_then;
+      while (cycle - start < READ_PERIOD * (k + 1))
+        @(posedge clk);
+      line = target[28:6] + 8 * k;
+      r = make_burst(0, target + 512 * k, 3, 4, INCR, 5);
+      send(r);
+      sent = cycle;
+      writes_then = writes_answered;
+      command = -1;
+      answered = -1;
+      while (answered < 0 && cycle - (r.ar_cycle < 0 ? sent : r.ar_cycle) <= starve_bound) begin
+        @(posedge clk);
+        if (command < 0 && sch_cmd_valid && !sch_cmd_write && sch_cmd_tag < 64 && sch_cmd_addr == line)
+          command = cycle;
+        if (r.beat > int'(r.len))
+          answered = cycle;
+      end
+      if (r.ar_cycle < 0) begin
+        fail($sformatf("read of line %06h got no AR handshake within %0d cycles", line, starve_bound));
+        break;
+      end
+      if (command < 0) begin
+        fail($sformatf("read of line %06h got no data command within %0d cycles of its AR handshake at stream cycle %0d, while %0d writes were answered",
+                       line, starve_bound, r.ar_cycle - start, writes_answered - writes_then));
+        break;
+      end
+      if (answered < 0) begin
+        fail($sformatf("read of line %06h got no last R beat within %0d cycles of its AR handshake at stream cycle %0d (data command at %0d cycles), while %0d writes were answered",
+                       line, starve_bound, r.ar_cycle - start, command - r.ar_cycle, writes_answered - writes_then));
+        break;
+      end
+      if (k == 0)
+        first_latency = answered - r.ar_cycle;
+      if (answered - r.ar_cycle > longest_latency) begin
+        longest_latency = answered - r.ar_cycle;
+        longest_line = line;
+      end
+    end
+    if (first_latency >= 0)
+      $display("cycle %0d: read_starve read of line %06h answered %0d cycles after its AR handshake, longest of %0d reads %0d cycles (line %06h)",
+               cycle, target[28:6], first_latency, reads, longest_latency, longest_line);
+
+    // the writes must not wait for the reads either
+    while (starve_writing)
+      @(posedge clk);
+    $display("cycle %0d: read_starve %0d writes answered in %0d cycles of writes, longest gap between B responses %0d cycles",
+             cycle, writes_answered - writes_before, cycle - start, longest_gap);
+    if (longest_gap > starve_bound)
+      fail($sformatf("no B response for %0d cycles while the writes went on, more than %0d", longest_gap, starve_bound));
+    wait_idle();
+    lat_min = 4;
+    lat_max = 12;
+    reg_write(REG_EVICT, 32'h0040_0008);
+    case_label = "";
+    end_checks(1);
+  endtask
+
   // run processes
   // each run is a process of its own: with every run in one process, the simulator's C++ for that process
   // took over 25 minutes to compile. The sign-off allows twelve runs, so later cases follow a run of their kind
@@ -4334,6 +4484,8 @@ module pesaro_wcb_tb;
     wait (run_started);
     if (test_name == "partial_rmw") begin
       test_partial_rmw();
+      if ($test$plusargs("read_starve"))
+        test_read_starve();
       run_finished = 1'b1;
     end
   end
@@ -4482,9 +4634,17 @@ module pesaro_wcb_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "read_starve") begin
+      test_read_starve();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (!(test_name inside {"workload", "read_hit", "partial_rmw", "evict_reads", "ecc_errors", "alloc", "csr",
                             "reset_core", "reset_cfg", "reset_both", "random", "read_buffer_full", "victim_race",
-                            "open_merge", "stray_tag", "cfg_reset_flush", "slot_refused"})) begin
+                            "open_merge", "stray_tag", "cfg_reset_flush", "slot_refused", "read_starve"})) begin
       fail($sformatf("no run named %s", test_name));
       run_finished = 1'b1;
     end
