@@ -411,13 +411,13 @@ Each finding is a row below; FR-9 came later, from the ECO's timing work.
        --only lock,design,bench,mutants,coverage`` on commit ``843f830``).
        The close model is unchanged: it has no cycle timing of attempts.
 
-Faults at the ports of release 1.1's RTL
-========================================
+Faults at the ports
+===================
 
-Four faults were shown by cases driven at the ports of release 1.0's RTL
-with the close tracking. Each is mended in the RTL of release 1.1, and its
-case fails on the RTL without the mend and passes with it (``make cases``,
-in CI).
+PF-1 to PF-4 were shown by cases driven at the ports of release 1.0's RTL
+with the close tracking, and are mended in the RTL of release 1.1. PF-5 was
+shown at the ports of release 1.1 and is mended in release 1.2. Each case
+fails on the RTL without its mend and passes with it (``make cases``, in CI).
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +464,21 @@ in CI).
        FLUSH_BUSY by the core's.
      - case cfg_reset_flush of bench run test=reset_cfg; the FLUSH_BUSY half
        has no bench case
+   * - PF-5
+     - Partial writes over 40 regions, more than the 32 ECC lines, kept a
+       read-modify-write fill pending at every idle cycle of the fill engine,
+       which served it ahead of a read waiting at R3 for its ECC fill. That
+       read and every read behind it got no data command in 27,000 cycles
+       of writes. With the engine shared in turn, reads still waited up to
+       3,054 cycles at R1 behind a tracked close that found no slot, while
+       other closes took each slot that a write-back freed.
+     - serious
+     - The fill engine serves reads and read-modify-writes in turn. While a
+       read misses, or a tracked entry waits for a slot, no other close takes
+       a replaceable slot, so the read or the tracked entry takes the next
+       one.
+     - case read_starve of bench run test=partial_rmw (nine reads at 60
+       cycles of scheduler latency took at most 573 cycles over 16 seeds)
 
 Open risks
 ==========

@@ -603,7 +603,8 @@ Closes under read traffic
 
 A close of an entry can be held back by reads of the eight data lines that
 share its ECC line (see Requests that meet), or, when its ECC line is not
-cached, by reads that keep every ECC cache slot pinned. An entry whose close
+cached, by reads that keep every ECC cache slot pinned or by a read that
+misses the ECC cache and waits for a slot. An entry whose close
 attempt is refused only by such reads, or finds no ECC cache slot to take, is
 waiting. It stops waiting at any other outcome of one of its attempts (a
 close, or a refusal by a write of its own line or by the hazard table), and
@@ -617,7 +618,10 @@ reads of the tracked entry's ECC line are held before their lookup, and every
 read once an attempt of the tracked entry has found no ECC cache slot, until
 the entry is closed, stops being eligible or is refused by a write of its own
 line that is still on its way into the buffer. Holding reads cannot cure the last
-case, so the tracking ends there as well. Because the next tracking goes to
+case, so the tracking ends there as well. From the first attempt of the
+tracked entry that finds no ECC cache slot until its tracking ends, no other
+close takes a slot that could be replaced, so the next slot that a
+write-back frees goes to the tracked entry. Because the next tracking goes to
 the waiting entries after the one just tracked, an entry that leaves and
 regains eligibility cannot keep the tracking from the others. Reads behind the
 held reads in AR order wait as well. No held read reaches the scheduler as a
@@ -786,6 +790,18 @@ outcome.
        read is presented until the load has issued all sixteen row reads,
        apart from a data read that had entered the command queue before the
        load began, as given under Closes under read traffic.
+   * - A read that needs an ECC line fill and the closes of other lines
+     - They meet only on the one ECC line fill (tag 80), which serves the two
+       in turn. After a read-modify-write fill, a read that waits for a fill
+       is served next, and after a read's fill a waiting read-modify-write
+       fill is. While a read misses the ECC cache, no close takes a slot that
+       could be replaced (an empty slot or a clean, unpinned line), so such
+       a close finds no ECC cache slot, and a dirty unpinned line is written
+       back for the read. Once a slot can be replaced, the read's fill starts
+       after at most the fill in progress and one read-modify-write fill. A
+       read held before its lookup for a tracked entry that found no slot
+       waits for that entry's close, which takes the next slot that can be
+       replaced (see Closes under read traffic).
    * - ECC line fill and write-back of the same ECC line
      - The fill is presented only after the write-back's command and all four
        beats have been accepted.

@@ -266,7 +266,11 @@ them. When the
 tracked entry has waited ``CLOSE_HOLD_WAIT`` cycles (64) from the failed
 attempt, R1 stops handing reads of its ECC line to R2, and every read once
 an attempt of the tracked entry has found no ECC cache slot
-(``read_hold_all``). The reads already
+(``read_hold_all``). From that attempt until the tracking ends, no other close
+takes a replaceable ECC cache slot (``acquire_reserved``), so the next slot
+that a write-back frees is kept for the tracked entry. Other closes would
+otherwise take each freed slot in turn, and every read would wait on their
+traffic. The reads already
 looked up finish and unpin, and the entry closes at its next attempt. The
 hold ends in the cycle after the tracked entry is closed or stops being
 eligible, and only one entry is tracked at a time. Reads are held in R1 rather than R2 or R3 because a read
@@ -363,6 +367,18 @@ of a read-modify-write, pins the ECC line of its data line until the line's
 check bytes are stored. Replacement takes an empty slot, else a clean unpinned
 line after a rotating pointer, and a dirty line is written back before its
 slot is reused.
+
+The fill engine serves reads and read-modify-writes in turn. After a
+read-modify-write fill, a read in R3 that needs a fill goes next, and the
+engine waits for it through a close attempt's cycle. Closes into uncached ECC
+lines can otherwise keep a read-modify-write fill pending at every idle cycle,
+and hold the read, with every read behind it, for as long as they go on. While
+a read in R3 misses, no close takes a replaceable slot, neither as its victim
+nor by pinning a clean line that it hits, and a dirty unpinned line is written
+back for the read at once (``read_miss``). The same holds for every close but
+the tracked one while a tracked entry waits for a slot (see Eviction). The
+victim therefore stays free until the read or the tracked entry takes it, and
+a close refused in this way counts as one that found no slot.
 
 Write throughput
 ----------------
