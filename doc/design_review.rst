@@ -471,14 +471,15 @@ fails on the RTL without its mend and passes with it (``make cases``, in CI).
        read and every read behind it got no data command in 27,000 cycles
        of writes. With the engine shared in turn, reads still waited up to
        3,054 cycles at R1 behind a tracked close that found no slot, while
-       other closes took each slot that a write-back freed.
+       other closes took each slot that a write-back freed (run r21, probe
+       with nine reads).
      - serious
      - The fill engine serves reads and read-modify-writes in turn. While a
        read misses, or a tracked entry waits for a slot, no other close takes
        a replaceable slot, so the read or the tracked entry takes the next
        one.
-     - case read_starve of bench run test=partial_rmw (nine reads at 60
-       cycles of scheduler latency took at most 573 cycles over 16 seeds)
+     - case read_starve of bench run test=partial_rmw (eight reads within
+       1,000 cycles each; 292 to 654 cycles in run r21)
 
 Open risks
 ==========
@@ -520,6 +521,12 @@ design as it stands.
   cycles later than with one (PF-2).
 - The FLUSH_BUSY half of PF-4 (a STATUS read during ``rst_n`` alone after a
   completed flush) has no bench case; it was seen only in a throwaway run.
+- While a read misses the ECC cache, a close that needs a replaceable slot
+  is refused as finding no slot (PF-5), so a read miss can start a tracking
+  and, 64 cycles later, the hold of every read. The interface bounds a read's
+  wait in fills, not in cycles. The case read_starve checks 1,000 cycles,
+  derived in the testbench for its scheduler latency of 60 cycles, and its
+  check of the gaps between B responses uses the same loose bound.
 - The flush bound in the interface covers one open entry held back by reads
   and one dirty ECC line. With several dirty ECC lines the loads follow one
   another, each waiting for the reads accepted before it, and no bound is

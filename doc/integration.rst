@@ -27,19 +27,19 @@ operation.
 
 The chip balances its own tree against the block's insertion delay, from the
 clock pin to the clock pins of the registers and of the SRAM macros. The
-figures below come from the clock report of run r20 on the sign-off's SPEF,
+figures below come from the clock report of run r21 on the sign-off's SPEF,
 over every register and macro clock pin. The SRAM macros have a typical view only, so the delay to
 their clock pins at the slow and fast corners is an estimate.
 
 ======= ========= =========== ============= =========
 Clock   Corner    Latest (ns) Earliest (ns) Skew (ns)
 ======= ========= =========== ============= =========
-clk     ss, func  3.128       2.760         0.367
-clk     ss, shift 3.128       2.688         0.439
-clk     ff, func  1.217       1.032         0.185
-clk     ff, shift 1.217       0.968         0.249
-clk_cfg ss, func  2.866       2.686         0.180
-clk_cfg ff, func  1.029       0.963         0.065
+clk     ss, func  3.032       2.643         0.389
+clk     ss, shift 3.032       2.643         0.389
+clk     ff, func  1.186       1.014         0.172
+clk     ff, shift 1.186       0.966         0.220
+clk_cfg ss, func  2.773       2.632         0.142
+clk_cfg ff, func  1.013       0.944         0.069
 ======= ========= =========== ============= =========
 
 In shift ``clk_cfg`` is held low and its registers take ``clk`` through the
@@ -49,7 +49,7 @@ Scan
 ====
 
 The block has eight scan chains, stitched by location during layout. Chain
-*n* runs from ``scan_in[n]`` to ``scan_out[n]``. In release 1.1 (run r20) the
+*n* runs from ``scan_in[n]`` to ``scan_out[n]``. In release 1.2 (run r21) the
 chains hold 1,750, 1,751, 1,751, 1,751, 1,750, 1,751, 1,751 and 1,751 flops
 (chains 0 to 7, 14,006 in all), as traced in the final netlist by the scan
 shift check (``make scan-shift``).
@@ -159,7 +159,7 @@ over it at a pitch of 200 um or less for each net, the VDD and VSS straps
 half a pitch apart, each with a via4 on every block strap it crosses. The
 IR sign-off feeds the grid at exactly those crossings. On that assumption the
 block keeps its own static IR drop within 3% of the supply on each rail,
-with 8 mW for each SRAM macro, and run r20 measured 0.49% on VDD (8.8 mV at
+with 8 mW for each SRAM macro, and run r21 measured 0.49% on VDD (8.8 mV at
 ``u_ecc_store``). That is the block's share, and the drop on the chip's met5
 and above adds to it.
 
@@ -222,7 +222,7 @@ therefore 0.9 um wide and centred on its track, and it ends at the macro
 edge, so that a chip wire of minimum width on the track keeps its spacing to
 the obstruction up to the point where the block's blockage ends. The rule
 audit finds no block wire or via on the reserved tracks (``reserved_met4 0``
-in run r20). From the layout of run r20 the
+in run r21). From the layout of run r21 the
 abstract has 701 open tracks in 1,785 stretches, 198 VDD and 209 VSS strap
 shapes, and no pin, strap or obstruction in the keep-out.
 
@@ -230,7 +230,7 @@ Each signal pin carries the gate area (``ANTENNAGATEAREA``) and diffusion
 area (``ANTENNADIFFAREA``) of the cells on its net inside the block, summed
 from the cells' LEF, so that the chip's antenna check counts them. The SRAM
 LEF has no antenna figures, and the block's own wiring to the pin is not
-given as partial metal area. In run r20, 13 inputs reach no cell inside the
+given as partial metal area. In run r21, 13 inputs reach no cell inside the
 block and so carry no gate area: ``cfg_araddr[1:0]``, ``cfg_awaddr[1:0]``,
 ``cfg_wdata[7:6]`` and ``cfg_wdata[15:9]``.
 
@@ -254,7 +254,7 @@ estimates.
 
 The parasitics are extracted in OpenROAD from the final DEF with the kit's
 rules for each corner (maximum for ss, minimum for ff) and the via resistances
-that the sign-off sets. On the layout of run r20 both files equal the
+that the sign-off sets. On the layout of run r21 both files equal the
 sign-off's own SPEF apart from the header lines.
 
 Constraints
@@ -271,81 +271,81 @@ the files keep the driving cells of the clock ports.
 Pins
 ----
 
-The table is written by ``scripts/pin_table.py`` from the routed DEF of run r20
+The table is written by ``scripts/pin_table.py`` from the routed DEF of run r21
 (``make handoff`` writes it again as ``pins.rst``). Positions are the pin
 centres along the edge, in die coordinates.
 
 ===== ================== ========= ==== ===== ============================
 Side  Port               Direction Pins Layer Position along the edge (um)
 ===== ================== ========= ==== ===== ============================
-west  axi_araddr[31:0]   input     32   met3  947.58 to 1,078.14
-west  axi_arlen[7:0]     input     8    met3  948.26 to 1,007.42
-west  axi_arid[5:0]      input     6    met3  951.66 to 999.26
-west  axi_arvalid        input     1    met3  978.18
-west  axi_arready        output    1    met3  978.86
-west  axi_arburst[1:0]   input     2    met3  995.18 to 1,000.62
-west  axi_arsize[2:0]    input     3    met3  1,006.74 to 1,020.34
-west  axi_rdata[127:0]   output    128  met3  1,176.06 to 1,361.02
-west  axi_rresp[1:0]     output    2    met3  1,205.30 to 1,206.66
-west  axi_rlast          output    1    met3  1,209.38
-west  axi_rid[5:0]       output    6    met3  1,222.98 to 1,260.38
-west  axi_rvalid         output    1    met3  1,227.06
-west  axi_rready         input     1    met3  1,227.74
-west  axi_bready         input     1    met3  1,385.50
-west  axi_bvalid         output    1    met3  1,386.18
-west  axi_bresp[1:0]     output    2    met3  1,395.02 to 1,404.54
-west  axi_bid[5:0]       output    6    met3  1,397.06 to 1,412.02
-west  axi_wdata[127:0]   input     128  met3  1,465.74 to 1,563.66
-west  axi_wstrb[15:0]    input     16   met3  1,485.46 to 1,561.62
-west  axi_wlast          input     1    met3  1,528.98
-west  axi_awaddr[31:0]   input     32   met3  1,564.34 to 1,599.70
-west  axi_awid[5:0]      input     6    met3  1,573.18 to 1,591.54
-west  axi_awlen[7:0]     input     8    met3  1,575.22 to 1,596.98
-west  axi_awready        output    1    met3  1,580.66
-west  axi_awsize[2:0]    input     3    met3  1,584.74 to 1,597.66
-west  axi_wready         output    1    met3  1,590.18
-west  axi_awburst[1:0]   input     2    met3  1,592.90 to 1,598.34
-west  axi_awvalid        input     1    met3  1,600.38
-west  axi_wvalid         input     1    met3  1,601.06
-east  sch_rtag[6:0]      input     7    met3  465.46 to 470.90
-east  sch_rdata[127:0]   input     128  met3  468.86 to 557.94
-east  sch_rlast          input     1    met3  474.30
-east  sch_rvalid         input     1    met3  476.34
-east  sch_cmd_tag[6:0]   output    7    met3  918.34 to 1,005.38
-east  sch_cmd_ready      input     1    met3  1,057.06
-east  sch_cmd_valid      output    1    met3  1,057.74
-east  sch_wdata[127:0]   output    128  met3  1,094.46 to 1,296.42
-east  sch_wlast          output    1    met3  1,099.90
-east  sch_wvalid         output    1    met3  1,103.30
-east  sch_wready         input     1    met3  1,103.98
-east  sch_wmask[15:0]    output    16   met3  1,110.10 to 1,141.38
-east  sch_cmd_write      output    1    met3  1,116.22
-east  sch_cmd_addr[22:0] output    23   met3  1,130.50 to 1,190.34
+west  axi_arid[5:0]      input     6    met3  1,014.90 to 1,025.10
+west  axi_araddr[31:0]   input     32   met3  1,035.30 to 1,119.62
+west  axi_arsize[2:0]    input     3    met3  1,036.66 to 1,042.78
+west  axi_arlen[7:0]     input     8    met3  1,052.30 to 1,101.94
+west  axi_arready        output    1    met3  1,062.50
+west  axi_arvalid        input     1    met3  1,063.18
+west  axi_arburst[1:0]   input     2    met3  1,072.70 to 1,077.46
+west  axi_rresp[1:0]     output    2    met3  1,152.26 to 1,159.06
+west  axi_rlast          output    1    met3  1,154.98
+west  axi_rvalid         output    1    met3  1,176.06
+west  axi_rready         input     1    met3  1,177.42
+west  axi_rdata[127:0]   output    128  met3  1,187.62 to 1,329.06
+west  axi_rid[5:0]       output    6    met3  1,196.46 to 1,223.66
+west  axi_bvalid         output    1    met3  1,450.78
+west  axi_bready         input     1    met3  1,451.46
+west  axi_bresp[1:0]     output    2    met3  1,458.26 to 1,458.94
+west  axi_bid[5:0]       output    6    met3  1,461.66 to 1,465.06
+west  axi_wdata[127:0]   input     128  met3  1,465.74 to 1,552.10
+west  axi_wlast          input     1    met3  1,552.78
+west  axi_wready         output    1    met3  1,553.46
+west  axi_wstrb[15:0]    input     16   met3  1,554.14 to 1,570.46
+west  axi_awaddr[31:0]   input     32   met3  1,560.26 to 1,658.18
+west  axi_awid[5:0]      input     6    met3  1,560.94 to 1,582.70
+west  axi_wvalid         input     1    met3  1,566.38
+west  axi_awready        output    1    met3  1,611.26
+west  axi_awvalid        input     1    met3  1,613.98
+west  axi_awburst[1:0]   input     2    met3  1,631.66 to 1,635.06
+west  axi_awsize[2:0]    input     3    met3  1,635.74 to 1,656.14
+west  axi_awlen[7:0]     input     8    met3  1,639.14 to 1,657.50
+east  sch_rvalid         input     1    met3  465.46
+east  sch_rtag[6:0]      input     7    met3  466.14 to 470.22
+east  sch_rlast          input     1    met3  470.90
+east  sch_rdata[127:0]   input     128  met3  471.58 to 557.94
+east  sch_cmd_tag[6:0]   output    7    met3  921.74 to 943.50
+east  sch_cmd_write      output    1    met3  1,052.30
+east  sch_wlast          output    1    met3  1,089.70
+east  sch_wdata[127:0]   output    128  met3  1,091.06 to 1,274.66
+east  sch_wvalid         output    1    met3  1,093.78
+east  sch_wready         input     1    met3  1,094.46
+east  sch_cmd_valid      output    1    met3  1,098.54
+east  sch_cmd_ready      input     1    met3  1,099.90
+east  sch_wmask[15:0]    output    16   met3  1,106.70 to 1,133.90
+east  sch_cmd_addr[22:0] output    23   met3  1,117.58 to 1,180.14
 south scan_in[7:0]       input     8    met2  20.47 to 3,202.29
-south cfg_araddr[11:0]   input     12   met2  23.23 to 1,564.69
-south cfg_awaddr[11:0]   input     12   met2  24.15 to 1,558.25
-south cfg_wdata[31:0]    input     32   met2  25.07 to 1,598.27
-south scan_en            input     1    met2  1,117.57
-south cfg_bresp[1:0]     output    2    met2  1,525.13 to 1,539.85
-south cfg_bvalid         output    1    met2  1,527.43
-south cfg_bready         input     1    met2  1,527.89
-south cfg_awready        output    1    met2  1,529.27
-south cfg_wvalid         input     1    met2  1,529.73
-south cfg_wready         output    1    met2  1,530.19
-south cfg_awvalid        input     1    met2  1,530.65
-south cfg_rvalid         output    1    met2  1,536.17
-south cfg_rready         input     1    met2  1,536.63
-south cfg_rresp[1:0]     output    2    met2  1,538.93 to 1,598.73
-south cfg_arvalid        input     1    met2  1,539.39
-south cfg_arready        output    1    met2  1,540.31
-south cfg_wstrb[3:0]     input     4    met2  1,563.77 to 1,595.05
-south cfg_rdata[31:0]    output    32   met2  1,573.43 to 1,610.69
+south cfg_araddr[11:0]   input     12   met2  23.23 to 1,561.47
+south cfg_awaddr[11:0]   input     12   met2  24.15 to 1,555.49
+south cfg_wdata[31:0]    input     32   met2  25.07 to 1,600.57
+south scan_en            input     1    met2  1,193.47
+south cfg_bresp[1:0]     output    2    met2  1,517.77 to 1,530.65
+south cfg_awready        output    1    met2  1,524.67
+south cfg_awvalid        input     1    met2  1,525.13
+south cfg_wvalid         input     1    met2  1,525.59
+south cfg_wready         output    1    met2  1,526.05
+south cfg_bvalid         output    1    met2  1,527.89
+south cfg_bready         input     1    met2  1,528.35
+south cfg_rdata[31:0]    output    32   met2  1,532.03 to 1,610.69
+south cfg_arready        output    1    met2  1,534.33
+south cfg_rresp[1:0]     output    2    met2  1,536.63 to 1,570.21
+south cfg_arvalid        input     1    met2  1,537.09
+south cfg_rvalid         output    1    met2  1,537.55
+south cfg_rready         input     1    met2  1,538.01
+south cfg_wstrb[3:0]     input     4    met2  1,566.99 to 1,596.43
 south cfg_irq            output    1    met2  1,611.15
-south scan_out[7:0]      output    8    met2  1,618.51 to 1,636.91
-south rst_cfg_n          input     1    met2  1,690.27
-south rst_n              input     1    met2  1,694.41
-south test_mode          input     1    met2  1,695.79
-south clk_cfg            input     1    met2  1,696.71
+south scan_out[7:0]      output    8    met2  1,619.89 to 1,633.69
+south rst_cfg_n          input     1    met2  1,653.93
+south rst_n              input     1    met2  1,658.53
+south test_mode          input     1    met2  1,659.91
+south clk_cfg            input     1    met2  1,660.37
 south clk                input     1    met2  1,728.91
 ===== ================== ========= ==== ===== ============================
 
@@ -369,38 +369,38 @@ earliest arrival, in the session that wrote the model.
 The table compares each arc with the block's own timing at the port in the
 same session. For an input this is the capture period less the latest arrival
 that meets setup, and the earliest arrival that meets hold. For an output it
-is the arrival at the port. The figures are from the layout of run r20, over
+is the arrival at the port. The figures are from the layout of run r21, over
 the sampled ports of each interface and 24 arcs at each corner.
 
 ============ ====================== ================== ==========================================
 Corner       Arc                    Liberty - block    Cause
 ============ ====================== ================== ==========================================
-ss_100C_1v60 setup                  -0.419 to -0.426   clock uncertainty of 0.4 ns and the 5%
+ss_100C_1v60 setup                  -0.420 to -0.423   clock uncertainty of 0.4 ns and the 5%
                                                        derate, which the model leaves out
-ss_100C_1v60 hold                   -0.026 to -0.033   hold uncertainty of 0.05 ns, partly
+ss_100C_1v60 hold                   -0.029 to -0.032   hold uncertainty of 0.05 ns, partly
                                                        offset by the derate
-ss_100C_1v60 clock to output, late  -0.183 to -0.295   late derate: each arc is the block's
+ss_100C_1v60 clock to output, late  -0.183 to -0.283   late derate: each arc is the block's
                                                        figure divided by 1.05
-ss_100C_1v60 clock to output, early +0.172 to +0.281   early derate: each arc is the block's
+ss_100C_1v60 clock to output, early +0.170 to +0.272   early derate: each arc is the block's
                                                        figure divided by 0.95
-ff_n40C_1v95 setup                  -0.406 to -0.410   as at ss
+ff_n40C_1v95 setup                  -0.405 to -0.408   as at ss
 ff_n40C_1v95 hold                   -0.041 to -0.045   as at ss
-ff_n40C_1v95 clock to output, late  -0.066 to -0.107   as at ss
-ff_n40C_1v95 clock to output, early +0.062 to +0.101   as at ss
+ff_n40C_1v95 clock to output, late  -0.067 to -0.102   as at ss
+ff_n40C_1v95 clock to output, early +0.062 to +0.099   as at ss
 ============ ====================== ================== ==========================================
 
 With the clock ports' driving cells of the constraints, the block's arrivals
-at the sampled ``axi_*`` and ``sch_*`` outputs are 0.174 to 0.193 ns later at
-ss and 0.067 to 0.075 ns later at ff, and those at ``cfg_*`` outputs 0.036 to
-0.041 and 0.012 to 0.013 ns later (run r20). That is the delay that the models leave to the
+at the sampled ``axi_*`` and ``sch_*`` outputs are 0.198 to 0.219 ns later at
+ss and 0.076 to 0.085 ns later at ff, and those at ``cfg_*`` outputs 0.035 to
+0.039 and 0.011 to 0.013 ns later (run r21). That is the delay that the models leave to the
 chip's own clock driver. The slow and fast models give different
-clock-to-output arcs, for example 5.933 and 2.129 ns at ``sch_cmd_tag[4]``.
+clock-to-output arcs, for example 5.513 and 2.008 ns at ``axi_rdata[110]``.
 
 With an ideal clock at the block's clock pins, OpenROAD's timer moves the
 launch of each output earlier by the model's clock-tree delay, the late delay
-for late paths and the early delay for early paths. At ``axi_rdata[105]``, for
-example, the late arrival at ss became 2.596 ns where the arc was 5.392 ns on
-the layout of run r20.
+for late paths and the early delay for early paths. At ``axi_rdata[110]``, for
+example, the late arrival at ss became 2.832 ns where the arc was 5.513 ns on
+the layout of run r21.
 The chip's ideal clock then stands for the clock at the block's registers.
 The read-back did not time the model under a propagated chip clock.
 

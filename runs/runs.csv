@@ -30,3 +30,4 @@ r17,RTL of dc3bdf0 with eco/eco1.patch of 72f0ba6 (66731 cells synthesized),ECO 
 r18,RTL of dc3bdf0 with eco/eco1.patch of 72f0ba6 (66721 cells synthesized),G4/3 from a clean checkout of 6b28f92 (SIGNOFF FAIL: electrical; record); trials H1 to H and K; full sign-off --record of layout H (d6f777b; SIGNOFF FAIL: frozen table without eco1_clk_drive_1; pending rows); project clock report and rule audit fail on H,+0.261,0,+0.261 sign-off,0.097 sign-off,,0 router / 0 drc,,r18_eco1.rst
 r19,RTL of dc3bdf0 with eco/eco1.patch of 72f0ba6 (66721 cells synthesized),trials h6 to r6e on the fifth round of layout H; layouts I (922f9b5; rule audit fail) and J (9d02e49): sign-off --record --only (476ed52) then --release in the working build (SIGNOFF FAIL: frozen table without u_cfg_clock.u_cell; --only frozen with the renewed table passes 7 of 7); clock report 0.505 ns at ss in both modes; rule audit clean; hand-off written and read back,+0.282,0,+0.282 sign-off,0.098 sign-off,,0 router / 0 drc,,r19_eco1.rst
 r20,RTL of dc3bdf0 with patches/close_tracking.patch and patches/port_faults.patch (66569 cells),layouts of the trials and r20 in the working build; whole sign-off from a clean checkout of a7d8f76 with --release (SIGNOFF PASS); release run; project checks pass,0,0,+0.421 sign-off,+0.072 sign-off,0 edges,0 router / 0 drc,896698,r20_release.rst
+r21,RTL of dc3bdf0 with patches/close_tracking.patch patches/port_faults.patch and patches/read_fill.patch (66478 cells),first mend probed in the bench (reads held up to 3054 cycles); layout of the final mend in the working build (record renewed); whole sign-off from a clean checkout of 4899f99 with --release (SIGNOFF PASS); project checks pass,0,0,+0.505 sign-off,+0.067 sign-off,0 edges,0 router / 0 drc,893349,r21_release.rst
