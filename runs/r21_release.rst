@@ -94,8 +94,10 @@ eight chains of 1,750 or 1,751 flops with no memory row collision; four-state
 check after reset; floorplan and scan targets 7 of 7. The RTL check rests 109
 of 42,960 compare points on 20,000 random cycles (121 in run r20). The
 gate-level runs of the bench include partial_rmw with read_starve on both
-netlists. ``make handoff`` wrote and read back every view in the working build
-(5 minutes). The pins moved against release 1.1, and the integration notes
+netlists. ``make handoff`` wrote and read back every view in the working build and
+again in the clean checkout after the release run (6 minutes), with the same
+LEF, pin table and read-back table. CI (``.ci/run``, 7 steps) passed on a clean clone of
+``14745b2`` in about 15 minutes. The pins moved against release 1.1, and the integration notes
 carry the new pin table, clock figures and read-back table.
 
 Not run or not shown: the FLUSH_BUSY half of PF-4 still has no bench case; the

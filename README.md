@@ -157,8 +157,8 @@ Closed:
   the project's clock report, rule audit, scan shift, four-state and
   floorplan checks passing.
 - The hand-off views and their read-back (`make handoff`), built in the
-  working build of the same layout (final DEF byte-identical to the release
-  run's), 5 minutes.
+  release run's clean checkout after its sign-off (6 minutes); its LEF, pin
+  table and read-back table equal those of the working build.
 - CI: the patched tree and the case check; sign-off of lock, design, bench,
   coverage and mutants; the flow through global placement with its checks;
   equivalence of the placed netlist; the early sign-off; the floorplan and
